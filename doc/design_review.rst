@@ -1,0 +1,156 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst  Review findings against the plan and their cover
+   ----------------------------------------------------------------------------
+
+============================
+Crosby-ROS Design Review
+============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below was shown by a failing case and changed the
+plan. R1 to R5 are serious and R6 to R9 minor. A finding is closed only by
+the test or run named in its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Four pulses are sent and the stream stops. Copy-out ran only inside
+       the next pulse's load, so the last pulse never left, every packet
+       came one pulse late, and a dropped pulse made copy-out send the wrong
+       slot under the next header.
+     - serious
+     - Copy-out starts when the pulse's own last inverse pass ends and the
+       trip buffers are drained. It overlaps the next load, forward 0 waits
+       for it, and a dropped pulse leaves it untouched (specification,
+       section 3.4).
+     - bench run ``test=errors`` (the stream stops after the last pulse, a
+       dropped pulse between good ones)
+   * - R2
+     - ``res_ready`` high at two edges and low at the third. With ready
+       going into one register only, the output register either drops a
+       beat or repeats one.
+     - serious
+     - ``res_ready`` is the hold enable of the output register, with a
+       two-entry skid buffer behind it. The output stage sits at the east
+       pins.
+     - bench run ``test=backpressure`` (random ready with single-cycle
+       drops, every beat once and in order); east port paths in placed
+       timing
+   * - R3
+     - FIFO empty at pointer 5. ``rst_ddc_n`` cleared the write pointer
+       while the core side popped, so the read synchronizer could see a
+       mixed Gray code and replay stale entries.
+     - serious
+     - ``rst_ddc_n`` alone stops writes and keeps the pointer. The read side
+       discards up to the synchronized write pointer, and the decoder drops
+       the partial packet with a decode error. Only ``rst_core_n`` clears
+       the pointers (specification, section 5.2).
+     - bench run ``test=reset_ddc`` (reset in each cycle of a transfer,
+       configuration checked afterwards)
+   * - R4
+     - ABC on this kit brings about one buffer per logic cell, so an
+       on-plan design counted with buffers would have switched to the
+       shared butterfly, which misses the cycle limit.
+     - serious
+     - Cells are counted as logic cells, buffers and ties aside. Above
+       48,000 the canceller lanes fold into the butterflies first. The
+       shared butterfly needs a changed limit.
+     - first synthesis, logic cells with and without buffers in the run
+       records
+   * - R5
+     - The SRAM read margin used the best table entry, and trip-buffer data
+       crossed 520 to 890 um in the read cycle.
+     - serious
+     - Every macro's read data is captured at its pins, trip buffers
+       included. Macros may be clocked up to 0.4 ns early.
+     - placed timing of every macro read path, excerpted in the run records
+   * - R6
+     - The cancel pass reads XR and E from one bank on both ports. A
+       wrapper built for "A reads, B writes" returns garbage on port B.
+     - minor
+     - Port use is stated per pass, and both ports of every bank have
+       capture registers.
+     - bit-exact comparison of every result beat (all bench runs)
+   * - R7
+     - H and V windows of one pulse share a code. Toggling the engine roles
+       per pulse swaps the trips of the V window.
+     - minor
+     - Roles, trip-buffer routing and the result header follow each
+       pulse's own latched header.
+     - bench run ``test=workload`` (H and V pairs in both code orders)
+   * - R8
+     - ``scan_en`` was constant in both timed modes, so the scan-enable
+       network and capture paths were never timed.
+     - minor
+     - Shift mode holds only ``test_mode``. ``scan_en`` keeps its 40% input
+       delay there.
+     - shift-mode timing showing paths from ``scan_en``
+   * - R9
+     - With the macro rows flush west, the junction of banks U0 and U1 lay
+       inside the replica memory's halo, so the estimator's operands had to
+       detour.
+     - minor
+     - The rows are packed against the east edge with 80 um gaps.
+     - placed layout picture and global-route congestion map
+
+2 Second reading
+================
+
+A second reading of the plan and the requirements found the cases below.
+Each held for the plan and changed the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - After reset, a sink that raises ready only after it sees valid
+       waits for ever, because the output register was enabled by
+       ``res_ready`` alone and so never loaded the first header.
+     - serious
+     - The output register is enabled by ``res_ready`` or an empty
+       register. ``res_valid`` never depends on ``res_ready``
+       (interface specification, section 1).
+     - bench run ``test=lazy_sink``
+   * - S2
+     - ``rst_ddc_n`` cleared ``smp_ready`` asynchronously while the write
+       pointer moved from 3 to 4, so the binary and Gray pointers could
+       split and a header be lost or a stale beat replayed.
+     - serious
+     - ``rst_ddc_n`` is synchronized for assertion and release and blocks
+       writes only synchronously. Its minimum length counts the
+       synchronizer (specification, section 5.2).
+     - bench run ``test=reset_ddc``
+   * - S3
+     - An interrupted R_U load left 200 new and 312 old words marked valid,
+       and after a core reset one loaded replica was enough to start
+       pulses.
+     - serious
+     - One valid bit per replica, cleared when its load starts and set
+       after the 512th word. Pulses are accepted only with both set.
+     - bench run ``test=replica``
+   * - S4
+     - A second-trip echo that began 10 samples before the window opened
+       wraps to gate 502 through circular correlation, a false echo at far
+       range that the estimator would also cancel with.
+     - serious
+     - A guard length G in the control word. The last G gates are left out
+       of every estimate and the header gives 512 - G valid gates
+       (specification, section 2.5).
+     - bench run ``test=guard``; model check against linear correlation

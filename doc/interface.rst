@@ -1,0 +1,192 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst  Crosby-ROS ports, beats, packets and ordering rules
+   ----------------------------------------------------------------------------
+
+==========================================
+Crosby-ROS Interface Specification
+==========================================
+
+1 Ports
+=======
+
+The block has the ports below. Every stream uses valid/ready: a beat
+transfers at a rising edge of its clock where both are high. Once a source
+has raised valid it holds valid and data until the transfer.
+
+========== ============== ===== ====== ========== ===========================================
+Edge       Port           Dir   Width  Clock      Use
+========== ============== ===== ====== ========== ===========================================
+West       ``smp_valid``  in    1      clk_ddc    sample stream valid
+West       ``smp_ready``  out   1      clk_ddc    sample stream ready, from a register
+West       ``smp_data``   in    36     clk_ddc    bits 35:32 beat type, bits 31:0 payload
+West       ``clk_ddc``    in    1      -          down-converter clock, 60 MHz
+West       ``rst_ddc_n``  in    1      -          clk_ddc domain reset, active low
+West       ``clk_core``   in    1      -          core clock, 120 MHz
+West       ``rst_core_n`` in    1      -          clk_core domain reset, active low
+East       ``res_valid``  out   1      clk_core   result stream valid, from a register
+East       ``res_ready``  in    1      clk_core   result stream ready
+East       ``res_data``   out   64     clk_core   header or range beat
+East       ``res_last``   out   1      clk_core   last beat of a packet
+South      ``scan_en``    in    1      both       scan shift enable
+South      ``test_mode``  in    1      both       test mode: bypasses reset synchronizers and clock gates
+South      ``scan_in``    in    8      both       chain 0 on clk_ddc, chains 1 to 7 on clk_core
+South      ``scan_out``   out   8      both       chain outputs
+========== ============== ===== ====== ========== ===========================================
+
+``smp_ready``, ``res_valid``, ``res_data`` and ``res_last`` come straight
+from registers. ``res_data`` and ``res_last`` are 0 whenever ``res_valid``
+is low. ``res_valid`` never depends on ``res_ready``: an empty output
+register loads the next beat whatever the state of ``res_ready``, so a sink
+may wait for valid before it raises ready.
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0 and
+``scan_out`` is undefined.
+
+2 Sample stream beats
+=====================
+
+A sample-stream beat carries a type in bits 35:32 and a payload in bits
+31:0. The types are listed below.
+
+====== ================ ============================================================
+Type   Name             Payload
+====== ================ ============================================================
+0x1    pulse header     31:16 pulse number, 1 code (0 up, 1 down), 0 polarization (0 H, 1 V)
+0x2    sample           31:16 I, 15:0 Q
+0x3    replica header   0 replica (0 R_U, 1 R_D)
+0x4    replica data     31:16 I, 15:0 Q of R[k], Q1.15, k = 0 to 511 in order
+0x5    threshold pair   31:16 T_U, 15:0 T_D (unsigned)
+0x6    control          1:0 iteration count N, 24:16 guard length G
+others unknown          discarded
+====== ================ ============================================================
+
+Payload bits not listed are ignored. A pulse header is followed by exactly
+512 samples. A replica header is followed by exactly 512 replica data
+beats.
+
+3 Result stream beats
+=====================
+
+A result packet is one header beat followed by 512 range beats in range
+order, gate 0 first. ``res_last`` is high on the final range beat only.
+
+The header beat has the fields below. Bits not listed are 0.
+
+======== ================================================================
+Bits     Field
+======== ================================================================
+63:48    pulse number, from the pulse header
+47       polarization
+46       code
+45:44    iteration count N used for the pulse
+43       saturation flag
+42       decode-error flag
+41:32    number of valid gates, 512 - G
+======== ================================================================
+
+Range beat g carries the first trip in bits 63:32 (I in 63:48, Q in
+47:32) and the second trip in bits 31:0 (I in 31:16, Q in 15:0).
+
+Packets leave in the order in which their pulse headers were accepted.
+The stream runs at full rate: with ``res_ready`` high, the 513 beats of a
+packet leave on consecutive cycles.
+
+4 Decoder rules
+===============
+
+4.1 Normal operation
+--------------------
+
+The decoder takes beats from the sample FIFO in order and acts as follows.
+
+- A pulse header is accepted when both replica valid bits are set. The
+  current thresholds, iteration count and guard length are latched with it,
+  together with the decode-error flag, which is then cleared. The decoder
+  holds the header until the engines are free to load. The 512 samples
+  that follow are then loaded.
+- A pulse header that arrives while a replica valid bit is clear is
+  dropped with its 512 samples. No packet is produced and no error is
+  recorded.
+- A replica header clears that replica's valid bit. The decoder holds it
+  until no pulse in flight reads the replica memory (from forward 0 to the
+  last cancel pass). The 512 data beats are then written to the replica
+  memory, and the valid bit is set after the 512th.
+- A threshold pair or control word updates the pending configuration at
+  once. It takes effect at the next accepted pulse header.
+
+4.2 Errors
+----------
+
+Each of the following is a decode error. The beat that reveals it is
+decoded afresh as the first beat of whatever follows.
+
+============================================ ================================================
+Case                                         Outcome
+============================================ ================================================
+any beat other than a sample inside a pulse  pulse dropped, no packet
+(short pulse)
+sample outside a pulse (long pulse, stray)   beat discarded
+any beat other than replica data inside a    load abandoned, valid bit stays clear
+replica load
+replica data outside a load                  beat discarded
+unknown type                                 beat discarded
+reset of clk_ddc alone                       partial pulse or replica load dropped, FIFO
+                                             entries discarded as in the specification,
+                                             section 5.2
+============================================ ================================================
+
+A dropped pulse header that found a replica invalid is not an error, and
+its samples are not errors either.
+
+5 Requests that meet
+====================
+
+The cases below are where two requests meet on one address or resource.
+Each has a fixed outcome.
+
+================================================ ===========================================================
+Case                                             Outcome
+================================================ ===========================================================
+Threshold pair or control word during a pulse    pending value changes at once; the pulse in flight keeps
+                                                 the values latched with its header
+Two configuration beats before one header        the later one wins
+Replica header while a pulse is in flight        held until the pulse's last cancel pass ends; later beats
+                                                 wait behind it in the FIFO
+Pulse header while a replica load is in          cannot happen: beats are decoded in order, so the load
+progress                                         ends first
+Copy-out against the drain of the previous pulse copy-out waits until the last range word of the previous
+                                                 pulse has been read from the trip buffers
+Copy-out against forward 0 of the next pulse     forward 0 waits until copy-out has finished; the load may
+                                                 overlap copy-out
+Same-address read and write on a bank            never issued: the sequencer's pass order guarantees it,
+                                                 and the testbench asserts it
+Load of a new pulse against an unfinished pulse  the header is held until the last inverse pass ends
+Dropped pulse against a pending copy-out         the copy-out is untouched and completes
+rst_ddc_n alone during a transfer                the beat is either written before the reset takes effect
+                                                 or not accepted; entries in the FIFO are discarded
+rst_core_n during a pulse or a drain             pulse, packet and FIFO contents are lost; ``res_valid``
+                                                 falls at once; replicas must be reloaded
+================================================ ===========================================================
+
+6 Resets at the ports
+=====================
+
+Both resets must be held low for at least 4 clk_ddc periods (66.7 ns) with
+both clocks running. The table gives what each does at the ports.
+
+================= =================================================================================
+Reset             Port behaviour
+================= =================================================================================
+``rst_core_n``    ``res_valid`` low at once and until a new packet is ready. ``smp_ready`` low from
+                  the second clk_ddc edge after assertion until the clk_core side is running again.
+                  Configuration returns to thresholds 0xFFFF, N = 2, G = 0, and both replicas are
+                  invalid.
+``rst_ddc_n``     ``smp_ready`` low from the second clk_ddc edge after assertion until the read side
+                  has acknowledged the release. The result stream is not affected. The next packet
+                  has its decode-error flag set.
+================= =================================================================================
+
+A transfer is never accepted while the logic behind the port is in reset.
+A beat offered in the first cycle after a reset ends waits for
+``smp_ready`` and is then processed normally.

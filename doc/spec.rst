@@ -1,0 +1,375 @@
+..
+   ----------------------------------------------------------------------------
+   spec.rst  Crosby-ROS range-overlay separator specification
+   ----------------------------------------------------------------------------
+
+==============================================
+Crosby-ROS Range-Overlay Separator
+==============================================
+
+1 Design
+========
+
+The range-overlay separator takes one receive window of one polarization
+(512 complex samples), compresses it against both chirp replicas and
+separates the first-trip echo from the second-trip echo by iterative
+cancellation. The transmitter alternates up- and down-chirp codes from
+pulse to pulse, so a window holds the first-trip echo in the current code
+and the second-trip echo in the previous one. One instance serves both
+polarizations, one pulse after the other.
+
+The block is one hardened level, ``ros``, built flat on IHP SG13G2 with
+eight SRAM macros. ``clk_core`` runs at 120 MHz and clocks every unit.
+``clk_ddc`` runs at 60 MHz and clocks only the write side of the sample
+FIFO.
+
+The port list, beat formats and ordering rules are given in the interface
+specification (Crosby-ROS Interface Specification). This document gives the
+function, the number formats, the pass schedule, the clocking, the resets
+and the floorplan.
+
+1.1 Units
+---------
+
+The units below are used. Each is one module in one file.
+
+=================== ================= ===============================================
+Unit                Module            Function
+=================== ================= ===============================================
+Sample FIFO         ``ros_ingress``   8-beat asynchronous FIFO, clk_ddc to clk_core
+Packet decoder      ``ros_decoder``   beat parsing, replica loads, configuration
+Engine U, D         ``ros_engine``    two banks, capture registers, one butterfly
+Butterfly           ``ros_butterfly`` radix-2 butterfly, also the replica multiply
+Overlay estimator   ``ros_estimator`` threshold and guard of the opposite engine's output
+Canceller           ``ros_canceller`` cross spectrum K and two lanes Y = XR - E K
+Pass sequencer      ``ros_sequencer`` pass schedule, addresses, twiddle fill, copy-out
+Result streamer     ``ros_egress``    trip buffers, skid buffer and output register
+=================== ================= ===============================================
+
+Every SRAM sits behind a wrapper (``ros_sram_bank``, ``ros_sram_replica``,
+``ros_sram_trip``, ``ros_sram_twiddle``). Clock gates sit behind
+``ros_clock_gate`` and synchronizers behind ``ros_sync`` and
+``ros_reset_sync``.
+
+2 Function
+==========
+
+2.1 Processing of one pulse
+---------------------------
+
+Let x[n], n = 0 to 511, be the samples of one window, and R_U[k], R_D[k] the
+replica spectra of the up- and down-chirp codes. Engine U works with R_U
+and engine D with R_D. Both engines receive the same samples.
+
+The passes of one pulse are:
+
+1. Load. x[n] is written to slot A of both engines at address bitrev(n).
+2. Forward 0. Slot A is transformed in place: X = FFT(x), scaled by 1/512.
+3. Replica. XR = X R is written to slot A in place. Engine U uses R_U,
+   engine D uses R_D.
+4. Inverse 0. y = IFFT(XR), scaled by 1/512, is written to slot B.
+5. For each iteration i = 1 to N (N = 0 to 3, default 2):
+
+   a. Forward i. Each engine reads the opposite engine's slot B through the
+      estimator, which keeps a point only where it passes the threshold and
+      lies outside the guard gates (section 2.4). The thresholded profile is
+      transformed, unscaled, into the engine's own slot B: the estimate
+      spectrum E.
+   b. Cancel i. Y = XR - E K for engine U and Y = XR - E conj(K) for
+      engine D, with K = R_U conj(R_D), written to slot B.
+   c. Inverse i. y = IFFT(Y), scaled by 1/512, in place in slot B.
+
+6. Copy-out. The final profiles in slot B are written in range order to the
+   trip buffers. The first trip is the profile of the engine whose replica
+   matches the pulse's own code: engine U for an up-chirp pulse (code 0),
+   engine D for a down-chirp pulse (code 1). The other engine gives the
+   second trip.
+7. Drain. The result streamer sends the header beat and 512 range beats.
+
+The estimate for engine U is taken from engine D's profile and thresholded
+with T_D. The estimate for engine D is taken from engine U's profile and
+thresholded with T_U. Both engines work in lockstep under one sequencer.
+
+2.2 Number formats
+------------------
+
+Samples, spectra and profiles are complex with 16-bit two's-complement I
+and Q parts. Replica spectra, K and twiddle factors are in Q1.15 format
+(value = integer / 32768).
+
+The following operators are used throughout:
+
+- ``round_s(v)`` = floor((v + 2^(s-1)) / 2^s), an arithmetic shift right by
+  s with rounding half up.
+- ``sat(v)`` clips v to the range -32768 to 32767. A clip in a butterfly or
+  canceller output sets the pulse's saturation flag. A clip of K does not.
+- A complex product W b is exact: Re = Wr br - Wi bi, Im = Wr bi + Wi br.
+
+2.3 Butterfly and transforms
+----------------------------
+
+A butterfly takes points a and b and twiddle W and gives
+
+- a' = sat(round_s(a 2^15 + W b))
+- b' = sat(round_s(a 2^15 - W b))
+
+applied to the I and Q parts separately. The shift s is 16 in the scaled
+transforms (forward 0 and every inverse) and 15 in the unscaled estimate
+transforms (forward i). In stage 0 of every transform W is exactly 1: the
+multiplier is bypassed and W b is taken as b 2^15.
+
+Each transform has nine stages, s = 0 to 8, of 256 butterflies, issued one
+per clock in the order j = 0 to 255. For a stage of span h, pair j has the
+addresses
+
+- a = ((j >> log2 h) << (log2 h + 1)) | (j & (h - 1))
+- b = a + h
+
+Forward transforms take bit-reversed input and give natural-order output.
+Stage s has span h = 2^s and twiddle exponent k = (j & (h - 1)) << (8 - s),
+with W = W512^k.
+
+Inverse transforms take natural-order input and give bit-reversed output.
+Stage s has span h = 2^(8 - s) and twiddle exponent
+k = bitrev8(j >> (8 - s)), with W = conj(W512^k).
+
+Here bitrev8 and bitrev9 reverse the bit order of an 8-bit and a 9-bit
+index. The twiddle factors are defined by the quarter-wave table
+c[m] = floor(32767 cos(2 pi m / 512) + 0.5) for m = 0 to 128 (rounding half
+away from zero is the same for these values):
+
+- Re W512^k = c[k] for k <= 128, and -c[256 - k] for k > 128
+- Im W512^k = -c[128 - k] for k <= 128, and -c[k - 128] for k > 128
+
+The sequencer writes W512^k, k = 0 to 255, into the twiddle table after
+every core reset, as {Re, Im} in bits 31:16 and 15:0.
+
+2.4 Replica, estimate and cancel
+--------------------------------
+
+The replica pass computes XR[k] = sat(round_15(X[k] R[k])) for k = 0 to 511.
+
+The estimator replaces point y[g] of the opposite engine's profile by 0
+unless both conditions hold:
+
+- max(|Re y[g]|, |Im y[g]|) >= T, with T the 16-bit unsigned threshold of
+  the opposite engine (T_D for engine U's estimate, T_U for engine D's)
+- g < 512 - G, with G the guard length (section 2.5)
+
+Here g is the range gate, which is bitrev9 of the storage address, because
+the inverse transform leaves its output in bit-reversed order. The
+thresholded points enter stage 0 of forward i directly.
+
+The canceller computes, for k = 0 to 511,
+
+- K[k] = sat(round_15(R_U[k] conj(R_D[k])))
+- Y[k] = sat(round_15(XR[k] 2^15 - E[k] K'[k]))
+
+with K' = K for engine U and K' = conj(K) for engine D.
+
+2.5 Guard gates
+---------------
+
+A 512-point transform gives circular correlation. An echo that began up to
+L - 1 samples before the window opened, for a code of L samples, wraps into
+the last L - 1 range gates. The control word therefore carries a guard
+length G (0 to 511). The last G gates are excluded from every estimate, and
+the result header gives the number of valid gates, 512 - G. The range beats
+of the guard gates are still sent. The source should set G = L - 1 and
+overlap successive windows by L - 1 samples if those ranges are needed.
+
+2.6 Flags
+---------
+
+The saturation flag of a pulse is set when any butterfly or canceller
+output of that pulse was clipped.
+
+The decode-error flag of a pulse is the OR of every decode error detected
+since the previous accepted pulse header was latched (interface
+specification, section 4). It is latched with the pulse's own header and
+then cleared. A reset of clk_ddc alone counts as a decode error.
+
+3 Pass schedule and cycle budget
+================================
+
+3.1 Storage
+-----------
+
+Each engine has two 512x32 two-port banks. Spectrum index a (0 to 511) is
+stored in bank parity(a), the XOR of its bits, at row {slot, a[8:1]}, with
+slot A = 0 and slot B = 1. The two operands of a butterfly differ in one
+bit, so they always come from different banks. A bank word holds I in bits
+31:16 and Q in bits 15:0.
+
+3.2 Port use
+------------
+
+Port use by pass is listed below. Port A of a bank reads, port B writes,
+except in the cancel pass, where port B also reads.
+
+============= =============================== =============================== ========
+Pass          Port A                          Port B                          Cycles
+============= =============================== =============================== ========
+Load          copy-out read of slot B         sample write to slot A          1,024
+Forward 0     read slot A                     write slot A                    2,310
+Replica       read slot A                     write slot A                    518
+Inverse 0     read slot A (stage 0), slot B   write slot B                    2,310
+Forward i     read by the opposite engine     write slot B                    2,310
+              (stage 0), own slot B
+Cancel i      read XR from slot A             read E from slot B, write Y     521
+Inverse i     read slot B                     write slot B                    2,310
+Copy-out      read slot B                     none                            512
+============= =============================== =============================== ========
+
+The load runs at the rate of the sample stream (one beat every clk_ddc
+cycle, two clk_core cycles). The butterfly passes issue one pair per cycle
+and end when the last write has landed (256 x 9 + 6 cycles). The replica
+pass issues one point per cycle and ends after 512 + 6 cycles. The cancel
+pass issues one point per cycle in storage order, alternating banks each
+cycle, and ends after 512 + 9 cycles. Its latency is odd, so each
+write-back lands on a bank that is not being read in that cycle.
+
+Stage s + 1 of a transform starts in the cycle after the last pair of
+stage s was issued. With the pair order of section 2.3, no pair of stage
+s + 1 reads an address until 6 cycles after stage s issued its write, so no
+bubble is needed. No bank address is read in the cycle in which it is
+written. The testbench asserts both rules.
+
+3.3 Cycle budget
+----------------
+
+One pulse with two iterations takes 1,024 + 2,310 + 518 + 2,310 +
+2 x (2,310 + 521 + 2,310) = 16,444 cycles plus the pass changes, against
+the specification's limit of 17,500 clk_core cycles. The figure is measured
+by the testbench as the largest interval between successive ``res_last``
+beats in the sustained workload (four or more pulses, both polarizations,
+two iterations, a beat every clk_ddc cycle, ``res_ready`` high).
+
+3.4 Overlap of pulses
+---------------------
+
+Copy-out of a pulse starts as soon as its last inverse pass ends and the
+trip buffers have been drained of the pulse before. It can overlap the
+load of the next pulse (port A of slot B against port B of slot A).
+Forward 0 of the next pulse uses both ports of slot A and port A, so it
+waits until the copy-out has finished. A dropped pulse leaves a pending
+copy-out untouched.
+
+The load of the next pulse starts when the engines have finished the last
+inverse pass of the pulse before. Until then the decoder holds the pulse
+header and the FIFO fills, so ``smp_ready`` falls.
+
+4 Butterfly pipeline
+====================
+
+The read-to-write-back latency of the butterfly is 6 cycles, the
+specification's limit. Cycle n is the clock period that ends with edge n.
+
+======= ===============================================================
+Cycle   Step
+======= ===============================================================
+0       address register drives the SRAM, which samples it at edge 0
+1       SRAM data captured beside the macro pins
+2, 3    complex multiply: partial products, then final adds
+4       add and subtract
+5       round, scale and saturate into the write register
+6       write register drives port B, the SRAM writes at edge 6
+======= ===============================================================
+
+In stage 0 the multiplier is bypassed. The estimator's operand, which
+crosses the die from the opposite engine's banks, therefore has cycles 2
+and 3 for transport and thresholding. Twiddle and replica reads are issued
+ahead of the pair that uses them and travel in their own pipeline.
+
+The cancel pass has a latency of 9 cycles: address, capture, two cycles of
+E K' multiply, subtract, round and saturate, and three register stages that
+carry the result to the write port of the bank.
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+============ =========== ======================================================
+Clock        Period (ns) Use
+============ =========== ======================================================
+clk_core     8.333       every unit; read side of the sample FIFO
+clk_ddc      16.667      write side of the sample FIFO, ``smp_ready``
+============ =========== ======================================================
+
+The clocks are asynchronous. The only data crossing is the sample FIFO,
+whose pointers cross in Gray code through two-flop synchronizers. Its
+reset handshake (section 5.2) crosses through two-flop synchronizers as
+well.
+
+Clock gates are placed per register group that is idle between passes:
+each engine's butterfly pipeline, the canceller lanes, the estimator and
+the twiddle fill logic.
+
+5.2 Resets
+----------
+
+Each domain has its own active-low reset. Both must be held low for at
+least 4 periods of clk_ddc (66.7 ns, 8 periods of clk_core) with both
+clocks running. The length covers the synchronizer of either reset into
+the other domain and one clock of margin.
+
+``rst_core_n`` is asserted asynchronously and released through
+``ros_reset_sync``. It clears every clk_core register, the FIFO read
+pointer, the configuration (thresholds 0xFFFF, iteration count 2, guard
+length 0), both replica valid bits, the pulse in flight and the result in
+flight. It is synchronized into clk_ddc, where it clears the FIFO write
+pointer and holds ``smp_ready`` low. The replica memory keeps its contents
+but is marked invalid, so pulses are dropped until both replicas have been
+loaded again. After release the sequencer fills the twiddle table (256
+cycles) before it accepts a pulse.
+
+``rst_ddc_n`` is synchronized into clk_ddc for assertion and release, and
+is used only as a synchronous block on ``smp_ready`` and on FIFO writes.
+Its effect therefore starts 2 clk_ddc edges after it falls and ends 2
+edges after it rises. It leaves the write pointer as it is. The read side
+sees the reset through a synchronizer and discards every entry up to the
+synchronized write pointer for as long as it sees it. ``smp_ready`` stays
+low until the read side's acknowledgement has been seen to fall, so no new
+beat can be discarded. The decoder drops a partly received pulse or
+replica load and records a decode error. Configuration, completed replica
+loads, the engines and the result stream are not affected.
+
+``smp_ready`` is low while either domain is in reset, and ``res_valid`` is
+low while clk_core is in reset.
+
+5.3 Modes
+---------
+
+Two modes are timed. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift``, ``test_mode`` is 1, ``scan_en`` toggles, and both clocks run at
+25 MHz. In test mode the reset synchronizers and clock gates are bypassed
+from the pins. The eight scan chains never mix clocks: chain 0 holds the
+clk_ddc registers and chains 1 to 7 the clk_core registers. No lockup
+latch is needed.
+
+6 Floorplan
+===========
+
+The outline is a rectangle of 1.5 to 1 (east-west), sized for 52%
+utilization counting cells and macros over the core. Macros sit in rows
+flush with the core edges, pins facing the centre, with 40 um halos.
+
+- North row, orientation R0, packed against the east edge: the first-trip
+  buffer at the east corner, then bank U1, then bank U0.
+- South row, orientation MX: second-trip buffer, bank D1, bank D0.
+- West end of the middle band: the replica memory (MX) at mid-height and
+  the twiddle table (R0) above it, pins facing each other across a channel
+  that opens on the west pins.
+
+The sample FIFO and decoder sit in that channel. Each butterfly sits at
+its banks' pins where bank 0 meets bank 1. The canceller lanes sit beside
+their butterflies and the estimator on the corridor between the engines.
+The result streamer sits at the middle of the east edge, between the trip
+buffers, with its output stage at the pins. The scan and test pins use the
+free end of the south row.
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1 rails,
+TopMetal1 straps and ring, and Metal5 straps over the macros. TopMetal2 is
+left to the chip.

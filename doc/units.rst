@@ -1,0 +1,122 @@
+..
+   ----------------------------------------------------------------------------
+   units.rst  Crosby-ROS unit boundaries and internal handshakes
+   ----------------------------------------------------------------------------
+
+===================================
+Crosby-ROS Unit Interfaces
+===================================
+
+1 Hierarchy
+===========
+
+The top ``ros`` contains the instances below. The macro instance inside
+every SRAM wrapper is named ``u_sram``, and the cell inside every clock
+gate ``u_cell``.
+
+======================== ===================== ==========================================
+Instance                 Module                Contents
+======================== ===================== ==========================================
+``u_core_reset``         ``ros_reset_sync``    clk_core reset synchronizer
+``u_ingress``            ``ros_ingress``       sample FIFO and its reset handshake
+``u_decoder``            ``ros_decoder``       beat parser, configuration, replica valid bits
+``u_replica``            ``ros_sram_replica``  RM_IHPSG13_1P_512x64_c2_bm_bist
+``u_twiddle``            ``ros_sram_twiddle``  RM_IHPSG13_1P_256x32_c2_bm_bist
+``u_sequencer``          ``ros_sequencer``     pass control, addresses, twiddle fill
+``u_engine_u``           ``ros_engine``        ``u_bank0``, ``u_bank1`` (``ros_sram_bank``), ``u_butterfly``
+``u_engine_d``           ``ros_engine``        as engine U
+``u_estimator``          ``ros_estimator``     two threshold lanes
+``u_canceller``          ``ros_canceller``     K multiplier and two lanes
+``u_egress``             ``ros_egress``        ``u_trip_first``, ``u_trip_second`` (``ros_sram_trip``)
+======================== ===================== ==========================================
+
+2 SRAM wrappers
+===============
+
+Every wrapper ties the macro's ``*_DLY`` pins to 1 and its BIST inputs to
+0, and captures read data in a register beside the macro pins. A request
+presented from registers in cycle t is sampled by the macro at edge t (the
+end of cycle t). Read data is valid at the wrapper output from the capture
+register in cycle t + 2 and holds until the next read of that port. A write
+presented in cycle t is done at edge t.
+
+============== ================================================================================
+Wrapper        Ports
+============== ================================================================================
+sram_bank      clk; a_read, a_addr[8:0], a_rdata[31:0]; b_read, b_write, b_addr[8:0],
+               b_wdata[31:0], b_rdata[31:0]
+sram_replica   clk; enable, write, addr[8:0], wdata[63:0], wmask[63:0], rdata[63:0]
+sram_trip      clk; enable, write, addr[8:0], wdata[31:0], rdata[31:0]
+sram_twiddle   clk; enable, write, addr[7:0], wdata[31:0], rdata[31:0]
+============== ================================================================================
+
+3 Decoder to sequencer
+======================
+
+All signals below are on clk_core and are driven from registers.
+
+============================= ===== ===========================================================
+Signal                        From  Meaning
+============================= ===== ===========================================================
+hdr_valid                     dec   an accepted pulse header waits for the engines
+hdr_ready                     seq   the engines take it (load starts); transfer on both high
+hdr_pulse[15:0], hdr_pol,     dec   pulse context latched with the header
+hdr_code, hdr_iter[1:0],
+hdr_thr_u[15:0],
+hdr_thr_d[15:0],
+hdr_guard[8:0], hdr_error
+smp_write                     dec   sample n of the loading pulse, at most one per cycle
+smp_index[8:0], smp_iq[31:0]  dec   n and {I, Q}
+load_abort                    dec   one-cycle pulse: the loading pulse is dropped
+rep_free                      seq   no pulse in flight reads the replica memory
+rep_write, rep_addr[8:0],     dec   one replica word, written through the top's port mux
+rep_sel, rep_data[31:0]
+============================= ===== ===========================================================
+
+A header transfer happens only when the sequencer is idle. The load is
+complete after sample 511. ``load_abort`` can come only between the header
+transfer and sample 511. ``rep_free`` is low from the header transfer until
+the last cancel pass of that pulse has ended.
+
+The top drives the replica memory from the decoder while ``rep_write`` is
+high and from the sequencer otherwise. The decoder writes only while
+``rep_free`` is high, and the sequencer reads only while a pulse is in
+flight, so the two never meet. ``rep_sel`` = 0 writes R_U into bits 63:32
+and ``rep_sel`` = 1 writes R_D into bits 31:0, through the write mask.
+
+4 Sequencer to result streamer
+==============================
+
+=================================== ===== =====================================================
+Signal                              From  Meaning
+=================================== ===== =====================================================
+trip_free                           egr   the trip buffers have been drained of the last packet
+cp_write, cp_gate[8:0],             seq   one range gate of copy-out, first and second trip
+cp_first[31:0], cp_second[31:0]
+cp_done, cp_header[63:0]            seq   one-cycle pulse after the last gate, with the
+                                          finished header beat
+=================================== ===== =====================================================
+
+Copy-out starts only while ``trip_free`` is high. ``trip_free`` falls in
+the cycle after ``cp_done`` and rises once the streamer has issued its
+read of gate 511, so copy-out writes and drain reads never meet on the
+single port of a trip buffer.
+
+5 Other internal signals
+========================
+
+=============== =========== =====================================================================
+Signal          Domain      Meaning
+=============== =========== =====================================================================
+core_rst_n      clk_core    synchronized clk_core reset (``ros_reset_sync``), asynchronous assert
+fifo_valid,     clk_core    read side of the sample FIFO
+fifo_ready,
+fifo_data[35:0]
+ddc_flush       clk_core    the read side sees clk_ddc in reset and discards; the decoder aborts
+=============== =========== =====================================================================
+
+``ros_clock_gate`` has the ports clk, enable, test_enable and gclk, and
+instantiates sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK). ``test_enable`` is
+``test_mode``. ``ros_sync`` has a WIDTH parameter and the ports clk,
+rst_n, d and q (two stages, cleared by rst_n). ``ros_reset_sync`` has
+the ports clk, rst_n, test_mode and rst_n_out.

@@ -1,0 +1,66 @@
+# Crosby-ROS range-overlay separator, level ros: the specification's limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size 32,000 instances; ceiling at twice that
+cells = 64000
+
+[limits]
+ir_drop_pct = 3.0
+
+# signals on Metal1 to Metal5; supply up to TopMetal1; TopMetal2 stays with the chip
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clocks: setup uncertainty 3% of each period, hold 50 ps
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_ddc"
+modes = ["func"]
+period_ns = 16.667
+uncertainty_ns = [0.05, 0.5]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# sample stream, west edge: input and ready output delay 7.5 ns on clk_ddc
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# result stream, east edge: output and ready input delay 65% of the clk_core period
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_pct = [0.0, 65]
+output_pct = [0.0, 65]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan and test pins, and every port in scan shift: 40% budgets
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0.0, 40]
+output_pct = [0.0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# one pulse of one polarization, two iterations: at most 17,500 clk_core cycles
+[[goal]]
+figure = "bench_pulse_cycles"
+max = 17500
