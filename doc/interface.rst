@@ -178,11 +178,11 @@ both clocks running. The table gives what each does at the ports.
 ================= =================================================================================
 Reset             Port behaviour
 ================= =================================================================================
-``rst_core_n``    ``res_valid`` low at once and until a new packet is ready. ``smp_ready`` low from
-                  the second clk_ddc edge after assertion until the clk_core side is running again.
+``rst_core_n``    ``res_valid`` low at once and until a new packet is ready. ``smp_ready`` low at
+                  once and until the clk_core side is running again.
                   Configuration returns to thresholds 0xFFFF, N = 2, G = 0, and both replicas are
                   invalid.
-``rst_ddc_n``     ``smp_ready`` low from the second clk_ddc edge after assertion until the read side
+``rst_ddc_n``     ``smp_ready`` low from the third clk_ddc edge after assertion until the read side
                   has acknowledged the release. The result stream is not affected. The next packet
                   has its decode-error flag set.
 ================= =================================================================================

@@ -327,8 +327,10 @@ cycles) before it accepts a pulse.
 
 ``rst_ddc_n`` is synchronized into clk_ddc for assertion and release, and
 is used only as a synchronous block on ``smp_ready`` and on FIFO writes.
-Its effect therefore starts 2 clk_ddc edges after it falls and ends 2
-edges after it rises. It leaves the write pointer as it is. The read side
+The synchronizer and the ready register delay its effect, so
+``smp_ready`` is low from the third clk_ddc edge after the reset falls. A
+beat accepted before then is written and then discarded with the other
+entries. The reset leaves the write pointer as it is. The read side
 sees the reset through a synchronizer and discards every entry up to the
 synchronized write pointer for as long as it sees it. ``smp_ready`` stays
 low until the read side's acknowledgement has been seen to fall, so no new

@@ -1,0 +1,55 @@
+# -----------------------------------------------------------------------------
+# ros_ports.sdc  Port drivers, loads and budgets
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+set core [at_mean_arrival clk_core]
+set ddc  [at_mean_arrival clk_ddc]
+
+if {$ros_mode eq "shift"} {
+    set sample_budget [expr {0.40 * $ddc_period}]
+    set result_budget [expr {0.40 * $core_period}]
+} else {
+    set sample_budget 7.5
+    set result_budget [expr {0.65 * $core_period}]
+}
+set core_test_budget [expr {0.40 * $core_period}]
+set ddc_test_budget  [expr {0.40 * $ddc_period}]
+
+# Sample stream, west edge
+set sample_inputs [get_ports {smp_valid smp_data[*]}]
+set_input_delay  {*}$ddc -max $sample_budget $sample_inputs
+set_input_delay  {*}$ddc -min 0.0            $sample_inputs
+set_output_delay {*}$ddc -max $sample_budget [get_ports smp_ready]
+set_output_delay {*}$ddc -min 0.0            [get_ports smp_ready]
+
+# Result stream, east edge
+set result_outputs [get_ports {res_valid res_data[*] res_last}]
+set_input_delay  {*}$core -max $result_budget [get_ports res_ready]
+set_input_delay  {*}$core -min 0.0            [get_ports res_ready]
+set_output_delay {*}$core -max $result_budget $result_outputs
+set_output_delay {*}$core -min 0.0            $result_outputs
+
+# Scan and test pins, south edge
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $core_test_budget           $test_inputs
+set_input_delay {*}$core -min 0.0                         $test_inputs
+set_input_delay {*}$ddc  -max $ddc_test_budget -add_delay $test_inputs
+set_input_delay {*}$ddc  -min 0.0              -add_delay $test_inputs
+
+set core_scan_in  [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$core -max $core_test_budget $core_scan_in
+set_input_delay  {*}$core -min 0.0               $core_scan_in
+set_output_delay {*}$core -max $core_test_budget $core_scan_out
+set_output_delay {*}$core -min 0.0               $core_scan_out
+
+set_input_delay  {*}$ddc -max $ddc_test_budget [get_ports {scan_in[0]}]
+set_input_delay  {*}$ddc -min 0.0              [get_ports {scan_in[0]}]
+set_output_delay {*}$ddc -max $ddc_test_budget [get_ports {scan_out[0]}]
+set_output_delay {*}$ddc -min 0.0              [get_ports {scan_out[0]}]

@@ -1,0 +1,12 @@
+# -----------------------------------------------------------------------------
+# ros_shift.sdc  Scan shift mode at 25 MHz
+# -----------------------------------------------------------------------------
+
+set ros_mode shift
+source constraints/ros_clocks.sdc
+
+# Test mode bypasses the reset synchronizers and clock gates from the pins.
+# scan_en stays free, so shift and capture paths and the enable tree are timed.
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/ros_ports.sdc

@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# flow.mk  Synthesis, floorplan and placement targets for ros
+# -----------------------------------------------------------------------------
+
+ROS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ROS_WORK  ?= $(ROS_ROOT)/build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+NUM_CORES  = 6
+
+ROS_CONFIG  = $(ROS_ROOT)/flow/config.mk
+ROS_RESULTS = $(ROS_WORK)/results/ihp-sg13g2/ros/base
+ROS_CELLS   = $(ROS_WORK)/cells
+ROS_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+ROS_MACROS  = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+ROS_ORFS = cd $(ROS_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(ROS_CONFIG) NUM_CORES=$(NUM_CORES) ROS_ROOT=$(ROS_ROOT) ROS_WORK=$(ROS_WORK) \
+           $(if $(ROS_RTL_FILES),ROS_RTL_FILES="$(ROS_RTL_FILES)")
+
+ROS_RTL_DEPS = $(if $(ROS_RTL_FILES),$(ROS_RTL_FILES),$(wildcard $(ROS_ROOT)/design.json $(ROS_ROOT)/rtl/*))
+ROS_SDC_DEPS = $(wildcard $(ROS_ROOT)/constraints/*.sdc)
+ROS_TCL_DEPS = $(wildcard $(ROS_ROOT)/flow/scripts/*.tcl)
+
+.PHONY: synth place check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
+
+# =============================================================================
+# Approved cells
+# =============================================================================
+
+$(ROS_CELLS)/approved.txt $(ROS_CELLS)/dont_use.txt &: $(ROS_ROOT)/scripts/approved_cells.py
+	python3 $< --liberty $(ROS_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --same-cells $(ROS_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	               $(ROS_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	  --out $(ROS_CELLS) > $(ROS_CELLS).log || { cat $(ROS_CELLS).log; exit 1; }
+	tail -n 1 $(ROS_CELLS).log
+
+# =============================================================================
+# ORFS stages
+# =============================================================================
+
+$(ROS_RESULTS)/1_synth.odb: $(ROS_CELLS)/dont_use.txt $(ROS_RTL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)
+	$(ROS_ORFS) clean_synth
+	$(ROS_ORFS) synth
+
+$(ROS_RESULTS)/3_place.odb: $(ROS_RESULTS)/1_synth.odb $(ROS_TCL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)
+	$(ROS_ORFS) clean_floorplan clean_place
+	$(ROS_ORFS) do-floorplan
+	$(ROS_ORFS) do-place
+
+synth: $(ROS_RESULTS)/1_synth.odb
+
+place: $(ROS_RESULTS)/3_place.odb
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+ROS_OFFLIST = python3 $(ROS_ROOT)/scripts/check_offlist.py --approved $(ROS_CELLS)/approved.txt \
+              $(addprefix --macro ,$(ROS_MACROS))
+
+check-offlist: $(ROS_CELLS)/approved.txt
+	@netlists="$$(ls $(ROS_RESULTS)/*.v $(ROS_RESULTS)/*.odb $(ROS_RESULTS)/*.def 2>/dev/null)"; \
+	if [ -z "$$netlists" ]; then echo "OFFLIST ERROR no netlist in $(ROS_RESULTS)"; exit 1; fi; \
+	$(ROS_OFFLIST) $$netlists
+
+check-offlist-selftest: $(ROS_CELLS)/approved.txt
+	@if $(ROS_OFFLIST) $(ROS_ROOT)/tests/cases/offlist_bad.v > $(ROS_CELLS)/selftest.log; then \
+	  cat $(ROS_CELLS)/selftest.log; echo "selftest: the check passed a bad netlist"; exit 1; fi
+	@cat $(ROS_CELLS)/selftest.log
+	@grep -q "sg13g2_nand4_1 .* 1 " $(ROS_CELLS)/selftest.log || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on the bad netlist, as expected"
+
+ROS_CHECK_FLOORPLAN = cd $(ROS_ROOT) && ROS_ODB=$(ROS_RESULTS)/3_place.odb \
+                      ROS_FLOORPLAN_ODB=$(ROS_RESULTS)/2_1_floorplan.odb \
+                      ROS_SETTINGS=$(ROS_RESULTS)/ros_settings.tcl \
+                      openroad -no_init -no_splash -exit $(ROS_ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(ROS_CHECK_FLOORPLAN)
+
+check-floorplan-selftest:
+	@if ROS_CHECK_ASPECT=0.667 $(ROS_CHECK_FLOORPLAN) > $(ROS_WORK)/check_floorplan_selftest.log 2>&1; then \
+	  cat $(ROS_WORK)/check_floorplan_selftest.log; echo "selftest: the check passed a swapped aspect"; exit 1; fi
+	@grep "FAIL" $(ROS_WORK)/check_floorplan_selftest.log
+	@grep -q "FAIL aspect" $(ROS_WORK)/check_floorplan_selftest.log || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on the swapped aspect, as expected"

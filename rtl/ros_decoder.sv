@@ -1,0 +1,239 @@
+// -----------------------------------------------------------------------------
+// ros_decoder.sv  Sample stream parser and configuration
+// -----------------------------------------------------------------------------
+
+module ros_decoder (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        fifo_valid,
+  output logic        fifo_ready,
+  input  logic [35:0] fifo_data,
+  input  logic        ddc_flush,
+
+  output logic        hdr_valid,
+  input  logic        hdr_ready,
+  output logic [15:0] hdr_pulse,
+  output logic        hdr_pol,
+  output logic        hdr_code,
+  output logic [1:0]  hdr_iter,
+  output logic [15:0] hdr_thr_u,
+  output logic [15:0] hdr_thr_d,
+  output logic [8:0]  hdr_guard,
+  output logic        hdr_error,
+
+  output logic        smp_write,
+  output logic [8:0]  smp_index,
+  output logic [31:0] smp_iq,
+  output logic        load_abort,
+
+  input  logic        rep_free,
+  output logic        rep_write,
+  output logic [8:0]  rep_addr,
+  output logic        rep_sel,
+  output logic [31:0] rep_data
+);
+
+  localparam logic [3:0] TYPE_PULSE        = 4'h1;
+  localparam logic [3:0] TYPE_SAMPLE       = 4'h2;
+  localparam logic [3:0] TYPE_REPLICA      = 4'h3;
+  localparam logic [3:0] TYPE_REPLICA_DATA = 4'h4;
+  localparam logic [3:0] TYPE_THRESHOLD    = 4'h5;
+  localparam logic [3:0] TYPE_CONTROL      = 4'h6;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    HEADER,
+    LOAD,
+    DROP,
+    REPLICA_WAIT,
+    REPLICA_LOAD
+  } state_t;
+
+  state_t      state;
+  logic [8:0]  count;
+  logic [1:0]  replica_valid;
+  logic        error_flag;
+  logic [15:0] threshold_u;
+  logic [15:0] threshold_d;
+  logic [1:0]  iterations;
+  logic [8:0]  guard;
+  logic [8:0]  word_index;
+  logic [31:0] word_data;
+
+  logic [3:0]  beat_type;
+  logic [31:0] payload;
+  logic        is_sample;
+  logic        is_replica_data;
+  logic        last_beat;
+
+  assign beat_type       = fifo_data[35:32];
+  assign payload         = fifo_data[31:0];
+  assign is_sample       = beat_type == TYPE_SAMPLE;
+  assign is_replica_data = beat_type == TYPE_REPLICA_DATA;
+  assign last_beat       = &count;
+
+  // Beat acceptance
+  // A beat that ends a pulse or a load early is left in the FIFO, so that it
+  // is decoded again from the idle state in the next cycle.
+  always_comb begin
+    case (state)
+      IDLE:         fifo_ready = ~ddc_flush;
+      LOAD, DROP:   fifo_ready = ~ddc_flush & is_sample;
+      REPLICA_LOAD: fifo_ready = ~ddc_flush & is_replica_data;
+      default:      fifo_ready = 1'b0;
+    endcase
+  end
+
+  // ===========================================================================
+  // Parser
+  // ===========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      count         <= '0;
+      replica_valid <= '0;
+      error_flag    <= 1'b0;
+      threshold_u   <= 16'hffff;
+      threshold_d   <= 16'hffff;
+      iterations    <= 2'd2;
+      guard         <= '0;
+      hdr_valid     <= 1'b0;
+      smp_write     <= 1'b0;
+      load_abort    <= 1'b0;
+      rep_write     <= 1'b0;
+      rep_sel       <= 1'b0;
+    end else begin
+      smp_write  <= 1'b0;
+      load_abort <= 1'b0;
+      rep_write  <= 1'b0;
+
+      if (ddc_flush) begin
+        // A header taken in this cycle has started a load, which is aborted.
+        error_flag <= 1'b1;
+        load_abort <= (state == LOAD) | (hdr_valid & hdr_ready);
+        hdr_valid  <= 1'b0;
+        state      <= IDLE;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (fifo_valid) begin
+              case (beat_type)
+                TYPE_PULSE: begin
+                  if (&replica_valid) begin
+                    hdr_valid  <= 1'b1;
+                    error_flag <= 1'b0;
+                    state      <= HEADER;
+                  end else begin
+                    count <= '0;
+                    state <= DROP;
+                  end
+                end
+                TYPE_REPLICA: begin
+                  replica_valid[payload[0]] <= 1'b0;
+                  rep_sel                   <= payload[0];
+                  state                     <= REPLICA_WAIT;
+                end
+                TYPE_THRESHOLD: begin
+                  threshold_u <= payload[31:16];
+                  threshold_d <= payload[15:0];
+                end
+                TYPE_CONTROL: begin
+                  iterations <= payload[1:0];
+                  guard      <= payload[24:16];
+                end
+                default: begin
+                  error_flag <= 1'b1;
+                end
+              endcase
+            end
+          end
+
+          HEADER: begin
+            if (hdr_ready) begin
+              hdr_valid <= 1'b0;
+              count     <= '0;
+              state     <= LOAD;
+            end
+          end
+
+          LOAD, DROP: begin
+            if (fifo_valid) begin
+              if (is_sample) begin
+                smp_write <= state == LOAD;
+                count     <= count + 9'd1;
+                if (last_beat) begin
+                  state <= IDLE;
+                end
+              end else begin
+                error_flag <= 1'b1;
+                load_abort <= state == LOAD;
+                state      <= IDLE;
+              end
+            end
+          end
+
+          REPLICA_WAIT: begin
+            if (rep_free) begin
+              count <= '0;
+              state <= REPLICA_LOAD;
+            end
+          end
+
+          REPLICA_LOAD: begin
+            if (fifo_valid) begin
+              if (is_replica_data) begin
+                rep_write <= 1'b1;
+                count     <= count + 9'd1;
+                if (last_beat) begin
+                  replica_valid[rep_sel] <= 1'b1;
+                  state                  <= IDLE;
+                end
+              end else begin
+                error_flag <= 1'b1;
+                state      <= IDLE;
+              end
+            end
+          end
+
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Header, sample and replica words
+  // ===========================================================================
+
+  // Header fields, latched with an accepted header
+  always_ff @(posedge clk) begin
+    if (state == IDLE && fifo_valid && !ddc_flush && beat_type == TYPE_PULSE && &replica_valid) begin
+      hdr_pulse <= payload[31:16];
+      hdr_code  <= payload[1];
+      hdr_pol   <= payload[0];
+      hdr_iter  <= iterations;
+      hdr_thr_u <= threshold_u;
+      hdr_thr_d <= threshold_d;
+      hdr_guard <= guard;
+      hdr_error <= error_flag;
+    end
+  end
+
+  // Sample and replica words
+  always_ff @(posedge clk) begin
+    if (fifo_valid && fifo_ready && state != IDLE) begin
+      word_index <= count;
+      word_data  <= payload;
+    end
+  end
+
+  assign smp_index = word_index;
+  assign smp_iq    = word_data;
+  assign rep_addr  = word_index;
+  assign rep_data  = word_data;
+
+endmodule

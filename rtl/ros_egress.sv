@@ -1,0 +1,203 @@
+// -----------------------------------------------------------------------------
+// ros_egress.sv  Trip buffers and result stream output stage
+// -----------------------------------------------------------------------------
+
+module ros_egress (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  output logic        trip_free,
+  input  logic        cp_write,
+  input  logic [8:0]  cp_gate,
+  input  logic [31:0] cp_first,
+  input  logic [31:0] cp_second,
+  input  logic        cp_done,
+  input  logic [63:0] cp_header,
+
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [63:0] res_data,
+  output logic        res_last
+);
+
+  // Beat 0 is the header and beat g + 1 carries range gate g.
+  localparam logic [9:0] LAST_BEAT = 10'd512;
+
+  logic [63:0] header;
+  logic        draining;
+  logic [9:0]  read_beat;
+  logic [9:0]  expect_beat;
+  logic        issue;
+  logic        rewind;
+  logic        push;
+  logic        arrive_match;
+
+  logic        trip_enable;
+  logic        trip_write;
+  logic [8:0]  trip_addr;
+  logic [31:0] first_wdata;
+  logic [31:0] second_wdata;
+  logic [31:0] first_rdata;
+  logic [31:0] second_rdata;
+
+  logic        request_valid;
+  logic [9:0]  request_beat;
+  logic        fetch_valid;
+  logic [9:0]  fetch_beat;
+  logic        arrive_valid;
+  logic [9:0]  arrive_beat;
+  logic [63:0] arrive_data;
+
+  logic [63:0] skid_data [0:1];
+  logic [1:0]  skid_last;
+  logic [1:0]  skid_count;
+  logic        skid_write_ptr;
+  logic        skid_read_ptr;
+  logic        skid_full;
+  logic        skid_valid;
+  logic        output_load;
+  logic        pop;
+
+  // ===========================================================================
+  // Trip buffers
+  // ===========================================================================
+
+  ros_sram_trip u_trip_first (
+    .clk    (clk),
+    .enable (trip_enable),
+    .write  (trip_write),
+    .addr   (trip_addr),
+    .wdata  (first_wdata),
+    .rdata  (first_rdata)
+  );
+
+  ros_sram_trip u_trip_second (
+    .clk    (clk),
+    .enable (trip_enable),
+    .write  (trip_write),
+    .addr   (trip_addr),
+    .wdata  (second_wdata),
+    .rdata  (second_rdata)
+  );
+
+  // ===========================================================================
+  // Drain
+  // ===========================================================================
+
+  // Reads are issued at full rate against the registered skid state alone. A
+  // beat that meets a full skid buffer is dropped, and the reads restart from
+  // it. The trip buffers do not change during a drain, so a repeated read
+  // returns the same word.
+  assign skid_full    = skid_count[1];
+  assign arrive_match = arrive_valid & (arrive_beat == expect_beat);
+  assign push         = arrive_match & ~skid_full;
+  assign rewind       = arrive_match & skid_full;
+  assign issue        = draining & (read_beat <= LAST_BEAT) & ~skid_full & ~rewind;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      draining      <= 1'b0;
+      trip_free     <= 1'b1;
+      read_beat     <= '0;
+      expect_beat   <= '0;
+      trip_enable   <= 1'b0;
+      trip_write    <= 1'b0;
+      request_valid <= 1'b0;
+      fetch_valid   <= 1'b0;
+      arrive_valid  <= 1'b0;
+    end else begin
+      if (cp_done) begin
+        draining    <= 1'b1;
+        trip_free   <= 1'b0;
+        read_beat   <= '0;
+        expect_beat <= '0;
+      end else begin
+        if (rewind) begin
+          read_beat <= expect_beat;
+        end else if (issue) begin
+          read_beat <= read_beat + 10'd1;
+        end
+        if (push) begin
+          expect_beat <= expect_beat + 10'd1;
+        end
+        // The last read is final once its beat is in the skid buffer.
+        if (push && arrive_beat == LAST_BEAT) begin
+          draining  <= 1'b0;
+          trip_free <= 1'b1;
+        end
+      end
+
+      // Single port request, copy-out writes or drain reads
+      trip_enable   <= cp_write | (issue & (read_beat != '0));
+      trip_write    <= cp_write;
+      request_valid <= issue;
+      fetch_valid   <= request_valid;
+      arrive_valid  <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cp_done) begin
+      header <= cp_header;
+    end
+    if (cp_write) begin
+      first_wdata  <= cp_first;
+      second_wdata <= cp_second;
+    end
+    trip_addr    <= cp_write ? cp_gate : read_beat[8:0] - 9'd1;
+    request_beat <= read_beat;
+    fetch_beat   <= request_beat;
+    arrive_beat  <= fetch_beat;
+  end
+
+  assign arrive_data = (arrive_beat == '0) ? header : {first_rdata, second_rdata};
+
+  // ===========================================================================
+  // Skid buffer
+  // ===========================================================================
+
+  assign skid_valid  = skid_count != '0;
+  assign output_load = res_ready | ~res_valid;
+  assign pop         = output_load & skid_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_count     <= '0;
+      skid_write_ptr <= 1'b0;
+      skid_read_ptr  <= 1'b0;
+    end else begin
+      skid_count <= skid_count + {1'b0, push} - {1'b0, pop};
+      if (push) begin
+        skid_write_ptr <= ~skid_write_ptr;
+      end
+      if (pop) begin
+        skid_read_ptr <= ~skid_read_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      skid_data[skid_write_ptr] <= arrive_data;
+      skid_last[skid_write_ptr] <= arrive_beat == LAST_BEAT;
+    end
+  end
+
+  // ===========================================================================
+  // Output register
+  // ===========================================================================
+
+  // An empty register loads whatever the state of res_ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+      res_data  <= '0;
+      res_last  <= 1'b0;
+    end else if (output_load) begin
+      res_valid <= skid_valid;
+      res_data  <= skid_valid ? skid_data[skid_read_ptr] : '0;
+      res_last  <= skid_valid & skid_last[skid_read_ptr];
+    end
+  end
+
+endmodule

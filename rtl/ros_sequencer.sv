@@ -1,0 +1,693 @@
+// -----------------------------------------------------------------------------
+// ros_sequencer.sv  Pass schedule, bank addresses, twiddle fill, copy-out
+// -----------------------------------------------------------------------------
+module ros_sequencer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        hdr_valid,
+  output logic        hdr_ready,
+  input  logic [15:0] hdr_pulse,
+  input  logic        hdr_pol,
+  input  logic        hdr_code,
+  input  logic [1:0]  hdr_iter,
+  input  logic [15:0] hdr_thr_u,
+  input  logic [15:0] hdr_thr_d,
+  input  logic [8:0]  hdr_guard,
+  input  logic        hdr_error,
+  input  logic        smp_write,
+  input  logic [8:0]  smp_index,
+  input  logic [31:0] smp_iq,
+  input  logic        load_abort,
+  output logic        rep_free,
+  output logic        rep_read,
+  output logic [8:0]  rep_read_addr,
+  input  logic [63:0] rep_rdata,
+  output logic        tw_enable,
+  output logic        tw_write,
+  output logic [7:0]  tw_addr,
+  output logic [31:0] tw_wdata,
+  input  logic [31:0] tw_rdata,
+  output logic [1:0]  a_read,
+  output logic [8:0]  a_addr0,
+  output logic [8:0]  a_addr1,
+  output logic [1:0]  b_read,
+  output logic [1:0]  b_write,
+  output logic [8:0]  b_addr0,
+  output logic [8:0]  b_addr1,
+  output logic [1:0]  write_source,
+  output logic [31:0] load_data,
+  output logic        bf_enable,
+  output logic        bf_valid,
+  output logic        bf_b_bank,
+  output logic        bf_a_zero,
+  output logic        bf_a_out_bank,
+  output logic        bf_bypass,
+  output logic        bf_estimate,
+  output logic        bf_shift16,
+  output logic [31:0] coef_u,
+  output logic [31:0] coef_d,
+  input  logic        u_saturated,
+  input  logic        d_saturated,
+  output logic        est_enable,
+  output logic [7:0]  est_pair,
+  output logic [15:0] thr_u,
+  output logic [15:0] thr_d,
+  output logic [8:0]  guard,
+  output logic        cn_enable,
+  output logic        cn_valid,
+  output logic        cn_bank,
+  input  logic        cn_saturated,
+  input  logic [31:0] u_rdata0,
+  input  logic [31:0] u_rdata1,
+  input  logic [31:0] d_rdata0,
+  input  logic [31:0] d_rdata1,
+  input  logic        trip_free,
+  output logic        cp_write,
+  output logic [8:0]  cp_gate,
+  output logic [31:0] cp_first,
+  output logic [31:0] cp_second,
+  output logic        cp_done,
+  output logic [63:0] cp_header
+);
+
+  // ---------------------------------------------------------------------------
+  // Codes
+  // ---------------------------------------------------------------------------
+  localparam logic [2:0] PASS_FORWARD0 = 3'd0;
+  localparam logic [2:0] PASS_REPLICA  = 3'd1;
+  localparam logic [2:0] PASS_INVERSE0 = 3'd2;
+  localparam logic [2:0] PASS_FORWARD  = 3'd3;
+  localparam logic [2:0] PASS_CANCEL   = 3'd4;
+  localparam logic [2:0] PASS_INVERSE  = 3'd5;
+
+  localparam logic [2:0] STATE_FILL  = 3'd0;
+  localparam logic [2:0] STATE_IDLE  = 3'd1;
+  localparam logic [2:0] STATE_LOAD  = 3'd2;
+  localparam logic [2:0] STATE_WAIT  = 3'd3;
+  localparam logic [2:0] STATE_RUN   = 3'd4;
+  localparam logic [2:0] STATE_FLUSH = 3'd5;
+
+  localparam logic [1:0] SOURCE_BUTTERFLY = 2'd0;
+  localparam logic [1:0] SOURCE_CANCEL    = 2'd1;
+  localparam logic [1:0] SOURCE_LOAD      = 2'd2;
+
+  // Item taps: tap d holds the item d - 5 cycles before its bank read is at
+  // the macro pins. Each output is registered one tap earlier than it is used.
+  localparam int TAP_TWIDDLE         = 2;
+  localparam int TAP_BANK_READ       = 3;
+  localparam int TAP_CONTROL         = 5;
+  localparam int TAP_BUTTERFLY_WRITE = 9;
+  localparam int TAP_CANCEL_WRITE    = 12;
+  localparam int DEPTH               = 12;
+
+  // ---------------------------------------------------------------------------
+  // Address functions
+  // ---------------------------------------------------------------------------
+  function automatic logic is_transform(input logic [2:0] pass);
+    is_transform = (pass == PASS_FORWARD0) || (pass == PASS_INVERSE0) || (pass == PASS_FORWARD) || (pass == PASS_INVERSE);
+  endfunction
+
+  function automatic logic is_inverse(input logic [2:0] pass);
+    is_inverse = (pass == PASS_INVERSE0) || (pass == PASS_INVERSE);
+  endfunction
+
+  function automatic logic [7:0] reverse8(input logic [7:0] value);
+    for (int i = 0; i < 8; i++)
+      reverse8[i] = value[7 - i];
+  endfunction
+
+  // Bank rows of one item: {enable[1:0], row1[7:0], row0[7:0]}
+  function automatic logic [17:0] item_rows(input logic [2:0] pass, input logic [11:0] count);
+    logic [3:0] span_log;
+    logic [8:0] low_mask;
+    logic [8:0] first;
+    logic [7:0] span_row;
+    logic [7:0] second_row;
+    logic [8:0] index;
+    span_log   = is_inverse(pass) ? (4'd8 - count[11:8]) : count[11:8];
+    low_mask   = (9'd1 << span_log) - 9'd1;
+    first      = (({1'b0, count[7:0]} & ~low_mask) << 1) | ({1'b0, count[7:0]} & low_mask);
+    span_row   = 8'((9'd1 << span_log) >> 1);
+    second_row = first[8:1] | span_row;
+    index      = count[8:0];
+    if (is_transform(pass)) begin
+      if (^first)
+        item_rows = {2'b11, first[8:1], second_row};
+      else
+        item_rows = {2'b11, second_row, first[8:1]};
+    end else if (pass == PASS_REPLICA) begin
+      if (^index)
+        item_rows = {2'b10, index[8:1], 8'd0};
+      else
+        item_rows = {2'b01, 8'd0, index[8:1]};
+    end else begin
+      if (index[0])
+        item_rows = {2'b10, index[8:1], 8'd0};
+      else
+        item_rows = {2'b01, 8'd0, index[8:1]};
+    end
+  endfunction
+
+  function automatic logic [7:0] twiddle_exponent(input logic [2:0] pass, input logic [11:0] count);
+    logic [3:0] stage;
+    logic [7:0] low_mask;
+    stage    = count[11:8];
+    low_mask = (8'd1 << stage) - 8'd1;
+    if (is_inverse(pass))
+      twiddle_exponent = reverse8(count[7:0] >> (4'd8 - stage));
+    else
+      twiddle_exponent = (count[7:0] & low_mask) << (4'd8 - stage);
+  endfunction
+
+  function automatic logic read_slot(input logic [2:0] pass, input logic [3:0] stage);
+    read_slot = (pass == PASS_FORWARD) || (pass == PASS_INVERSE) || ((pass == PASS_INVERSE0) && (stage != 4'd0));
+  endfunction
+
+  function automatic logic write_slot(input logic [2:0] pass);
+    write_slot = (pass != PASS_FORWARD0) && (pass != PASS_REPLICA);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Twiddle fill after reset
+  // ---------------------------------------------------------------------------
+  logic        fill_active;
+  logic        fill_clk;
+  logic [7:0]  fill_index;
+  logic [7:0]  re_index;
+  logic [7:0]  im_index;
+  logic [14:0] re_cosine;
+  logic [14:0] im_cosine;
+  logic        lower_half;
+  logic [15:0] fill_re;
+  logic [15:0] fill_im;
+
+  ros_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_active),
+    .test_enable (test_mode),
+    .gclk        (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
+    if (!rst_n)
+      fill_index <= 8'd0;
+    else
+      fill_index <= fill_index + 8'd1;
+  end
+
+  assign lower_half = (fill_index <= 8'd128);
+  assign re_index   = lower_half ? fill_index : (8'd0 - fill_index);
+  assign im_index   = lower_half ? (8'd128 - fill_index) : (fill_index - 8'd128);
+
+  ros_twiddle_table u_table_re (
+    .index  (re_index),
+    .cosine (re_cosine)
+  );
+
+  ros_twiddle_table u_table_im (
+    .index  (im_index),
+    .cosine (im_cosine)
+  );
+
+  assign fill_re = lower_half ? {1'b0, re_cosine} : (16'd0 - {1'b0, re_cosine});
+  assign fill_im = 16'd0 - {1'b0, im_cosine};
+
+  always_ff @(posedge fill_clk) begin
+    tw_wdata <= {fill_re, fill_im};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fill_active <= 1'b1;
+    else if (fill_index == 8'd255)
+      fill_active <= 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pulse state and pass runner
+  // ---------------------------------------------------------------------------
+  logic [2:0]  state;
+  logic [15:0] pulse_number;
+  logic        pulse_pol;
+  logic        pulse_code;
+  logic [1:0]  pulse_iter;
+  logic        pulse_error;
+  logic        pulse_saturated;
+  logic        run_issue;
+  logic [2:0]  run_pass;
+  logic [11:0] run_count;
+  logic [3:0]  run_drain;
+  logic [1:0]  iter_left;
+  logic        cp_pending;
+  logic        cp_active;
+  logic        header_taken;
+  logic        load_done;
+  logic        pipe_empty;
+  logic        handoff;
+  logic        pass_last_item;
+  logic        pass_end;
+  logic [DEPTH:1]       pipe_valid;
+  logic [DEPTH:1][2:0]  pipe_pass;
+  logic [DEPTH:1][11:0] pipe_count;
+
+  assign header_taken   = hdr_valid && hdr_ready;
+  assign load_done      = smp_write && (smp_index == 9'd511);
+  assign pipe_empty     = (pipe_valid == '0) && !run_issue && (run_drain == 4'd0);
+  assign handoff        = (state == STATE_FLUSH) && pipe_empty;
+  assign pass_last_item = run_issue && (run_count == (is_transform(run_pass) ? 12'd2303 : 12'd511));
+  assign pass_end       = !run_issue && (run_drain == 4'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= STATE_FILL;
+      hdr_ready       <= 1'b0;
+      rep_free        <= 1'b1;
+      pulse_number    <= 16'd0;
+      pulse_pol       <= 1'b0;
+      pulse_code      <= 1'b0;
+      pulse_iter      <= 2'd0;
+      pulse_error     <= 1'b0;
+      pulse_saturated <= 1'b0;
+      thr_u           <= 16'hffff;
+      thr_d           <= 16'hffff;
+      guard           <= 9'd0;
+      run_issue       <= 1'b0;
+      run_pass        <= PASS_FORWARD0;
+      run_count       <= 12'd0;
+      run_drain       <= 4'd0;
+      iter_left       <= 2'd0;
+    end else begin
+      hdr_ready <= (state == STATE_IDLE) && !header_taken;
+
+      // pulse states
+      case (state)
+        STATE_FILL: begin
+          if (!fill_active)
+            state <= STATE_IDLE;
+        end
+        STATE_IDLE: begin
+          if (header_taken) begin
+            state           <= STATE_LOAD;
+            rep_free        <= 1'b0;
+            pulse_number    <= hdr_pulse;
+            pulse_pol       <= hdr_pol;
+            pulse_code      <= hdr_code;
+            pulse_iter      <= hdr_iter;
+            pulse_error     <= hdr_error;
+            pulse_saturated <= 1'b0;
+            thr_u           <= hdr_thr_u;
+            thr_d           <= hdr_thr_d;
+            guard           <= hdr_guard;
+          end
+        end
+        STATE_LOAD: begin
+          if (load_abort) begin
+            state    <= STATE_IDLE;
+            rep_free <= 1'b1;
+          end else if (load_done) begin
+            state <= STATE_WAIT;
+          end
+        end
+        STATE_WAIT: begin
+          // forward 0 uses port A of slot B's banks, so the copy-out of the
+          // previous pulse must be over
+          if (!cp_pending && !cp_active) begin
+            state     <= STATE_RUN;
+            run_issue <= 1'b1;
+            run_pass  <= PASS_FORWARD0;
+            run_count <= 12'd0;
+            iter_left <= pulse_iter;
+          end
+        end
+        STATE_FLUSH: begin
+          if (pipe_empty)
+            state <= STATE_IDLE;
+        end
+        default: begin
+        end
+      endcase
+
+      if (state == STATE_RUN || state == STATE_FLUSH)
+        pulse_saturated <= pulse_saturated | u_saturated | d_saturated | cn_saturated;
+
+      // item issue and drain
+      if (pass_last_item) begin
+        run_issue <= 1'b0;
+        run_drain <= (run_pass == PASS_CANCEL) ? 4'd9 : 4'd6;
+      end else if (run_issue) begin
+        run_count <= run_count + 12'd1;
+      end else if (run_drain != 4'd0) begin
+        run_drain <= run_drain - 4'd1;
+      end
+
+      // next pass
+      if (pass_end) begin
+        run_count <= 12'd0;
+        case (run_pass)
+          PASS_FORWARD0: begin
+            run_issue <= 1'b1;
+            run_pass  <= PASS_REPLICA;
+          end
+          PASS_REPLICA: begin
+            run_issue <= 1'b1;
+            run_pass  <= PASS_INVERSE0;
+            if (iter_left == 2'd0)
+              rep_free <= 1'b1;
+          end
+          PASS_FORWARD: begin
+            run_issue <= 1'b1;
+            run_pass  <= PASS_CANCEL;
+          end
+          PASS_CANCEL: begin
+            run_issue <= 1'b1;
+            run_pass  <= PASS_INVERSE;
+            iter_left <= iter_left - 2'd1;
+            if (iter_left == 2'd1)
+              rep_free <= 1'b1;
+          end
+          default: begin
+            if (iter_left != 2'd0) begin
+              run_issue <= 1'b1;
+              run_pass  <= PASS_FORWARD;
+            end else begin
+              state <= STATE_FLUSH;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Item pipeline
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pipe_valid <= '0;
+    else
+      pipe_valid <= {pipe_valid[DEPTH-1:1], run_issue};
+  end
+
+  always_ff @(posedge clk) begin
+    pipe_pass  <= {pipe_pass[DEPTH-1:1], run_pass};
+    pipe_count <= {pipe_count[DEPTH-1:1], run_count};
+  end
+
+  // taps
+  logic        read_valid;
+  logic [2:0]  read_pass;
+  logic [11:0] read_count;
+  logic [17:0] read_rows;
+  logic        read_slot_a;
+  logic        write_valid;
+  logic [2:0]  write_pass;
+  logic [11:0] write_count;
+  logic [17:0] write_rows;
+  logic        control_valid;
+  logic [2:0]  control_pass;
+  logic [11:0] control_count;
+  logic        coef_read_valid;
+  logic [2:0]  coef_read_pass;
+  logic [11:0] coef_read_count;
+
+  assign read_valid      = pipe_valid[TAP_BANK_READ];
+  assign read_pass       = pipe_pass[TAP_BANK_READ];
+  assign read_count      = pipe_count[TAP_BANK_READ];
+  assign read_rows       = item_rows(read_pass, read_count);
+  assign read_slot_a     = read_slot(read_pass, read_count[11:8]);
+  assign control_valid   = pipe_valid[TAP_CONTROL];
+  assign control_pass    = pipe_pass[TAP_CONTROL];
+  assign control_count   = pipe_count[TAP_CONTROL];
+  assign coef_read_valid = pipe_valid[TAP_TWIDDLE];
+  assign coef_read_pass  = pipe_pass[TAP_TWIDDLE];
+  assign coef_read_count = pipe_count[TAP_TWIDDLE];
+
+  // butterfly results land 6 cycles after the read, cancel results 9
+  always_comb begin
+    if (pipe_valid[TAP_CANCEL_WRITE] && pipe_pass[TAP_CANCEL_WRITE] == PASS_CANCEL) begin
+      write_valid = 1'b1;
+      write_pass  = pipe_pass[TAP_CANCEL_WRITE];
+      write_count = pipe_count[TAP_CANCEL_WRITE];
+    end else begin
+      write_valid = pipe_valid[TAP_BUTTERFLY_WRITE] && pipe_pass[TAP_BUTTERFLY_WRITE] != PASS_CANCEL;
+      write_pass  = pipe_pass[TAP_BUTTERFLY_WRITE];
+      write_count = pipe_count[TAP_BUTTERFLY_WRITE];
+    end
+  end
+
+  assign write_rows = item_rows(write_pass, write_count);
+
+  // ---------------------------------------------------------------------------
+  // Copy-out
+  // ---------------------------------------------------------------------------
+  logic [8:0]      cp_count;
+  logic [7:0]      cp_row;
+  logic            cp_bank;
+  logic            cp_code;
+  logic [4:1]      cp_valid_pipe;
+  logic [4:1]      cp_bank_pipe;
+  logic [4:1][8:0] cp_gate_pipe;
+  logic [31:0]     cp_u_word;
+  logic [31:0]     cp_d_word;
+
+  // gate g sits at storage address bitrev9(g)
+  assign cp_row  = reverse8(cp_count[7:0]);
+  assign cp_bank = ^cp_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cp_pending <= 1'b0;
+      cp_active  <= 1'b0;
+      cp_count   <= 9'd0;
+      cp_code    <= 1'b0;
+      cp_header  <= 64'd0;
+    end else begin
+      if (handoff) begin
+        cp_pending <= 1'b1;
+        cp_code    <= pulse_code;
+        cp_header  <= {pulse_number, pulse_pol, pulse_code, pulse_iter, pulse_saturated, pulse_error, 10'd512 - {1'b0, guard}, 32'd0};
+      end
+
+      // trip_free is still high in the cycle of cp_done
+      if (cp_pending && trip_free && !cp_active && !cp_done) begin
+        cp_pending <= 1'b0;
+        cp_active  <= 1'b1;
+        cp_count   <= 9'd0;
+      end else if (cp_active) begin
+        cp_count <= cp_count + 9'd1;
+        if (cp_count == 9'd511)
+          cp_active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cp_valid_pipe <= 4'b0000;
+      cp_write      <= 1'b0;
+      cp_done       <= 1'b0;
+    end else begin
+      cp_valid_pipe <= {cp_valid_pipe[3:1], cp_active};
+      cp_write      <= cp_valid_pipe[4];
+      cp_done       <= cp_write && (cp_gate == 9'd511);
+    end
+  end
+
+  assign cp_u_word = cp_bank_pipe[4] ? u_rdata1 : u_rdata0;
+  assign cp_d_word = cp_bank_pipe[4] ? d_rdata1 : d_rdata0;
+
+  // engine U gives the first trip of an up-chirp pulse
+  always_ff @(posedge clk) begin
+    cp_bank_pipe <= {cp_bank_pipe[3:1], cp_bank};
+    cp_gate_pipe <= {cp_gate_pipe[3:1], cp_count};
+    cp_gate      <= cp_gate_pipe[4];
+    cp_first     <= cp_code ? cp_d_word : cp_u_word;
+    cp_second    <= cp_code ? cp_u_word : cp_d_word;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank requests
+  // ---------------------------------------------------------------------------
+  logic [1:0] load_bank;
+  logic [7:0] load_row;
+  logic [1:0] port_b_write;
+  logic [1:0] port_b_read;
+  logic [8:0] write_addr0;
+  logic [8:0] write_addr1;
+  logic [1:0] source_next;
+
+  assign load_row     = reverse8(smp_index[7:0]);
+  assign load_bank    = (^smp_index) ? 2'b10 : 2'b01;
+
+  always_comb begin
+    port_b_write = 2'b00;
+    write_addr0  = {write_slot(write_pass), write_rows[7:0]};
+    write_addr1  = {write_slot(write_pass), write_rows[15:8]};
+    source_next  = SOURCE_BUTTERFLY;
+    if (state == STATE_LOAD && smp_write) begin
+      port_b_write = load_bank;
+      write_addr0  = {1'b0, load_row};
+      write_addr1  = {1'b0, load_row};
+      source_next  = SOURCE_LOAD;
+    end else if (write_valid) begin
+      port_b_write = write_rows[17:16];
+      source_next  = (write_pass == PASS_CANCEL) ? SOURCE_CANCEL : SOURCE_BUTTERFLY;
+    end
+  end
+
+  assign port_b_read = (read_valid && read_pass == PASS_CANCEL) ? read_rows[17:16] : 2'b00;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_read  <= 2'b00;
+      b_read  <= 2'b00;
+      b_write <= 2'b00;
+    end else begin
+      if (cp_active)
+        a_read <= cp_bank ? 2'b10 : 2'b01;
+      else if (read_valid)
+        a_read <= read_rows[17:16];
+      else
+        a_read <= 2'b00;
+      b_write <= port_b_write;
+      b_read  <= port_b_read & ~port_b_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cp_active) begin
+      a_addr0 <= {1'b1, cp_row};
+      a_addr1 <= {1'b1, cp_row};
+    end else begin
+      a_addr0 <= {read_slot_a, read_rows[7:0]};
+      a_addr1 <= {read_slot_a, read_rows[15:8]};
+    end
+    b_addr0      <= port_b_write[0] ? write_addr0 : {1'b1, read_rows[7:0]};
+    b_addr1      <= port_b_write[1] ? write_addr1 : {1'b1, read_rows[15:8]};
+    write_source <= source_next;
+    if (smp_write)
+      load_data <= smp_iq;
+  end
+
+  // the cancel pass alternates banks and has an odd latency
+  always @(posedge clk) begin
+    assert ((port_b_write & port_b_read) == 2'b00);
+    if (cp_active)
+      assert (!read_valid);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Coefficient reads
+  // ---------------------------------------------------------------------------
+  logic        twiddle_read;
+  logic        cancel_replica_read;
+  logic        replica_read;
+  logic [8:0]  cancel_index;
+
+  assign twiddle_read        = coef_read_valid && is_transform(coef_read_pass) && (coef_read_count[11:8] != 4'd0);
+  assign replica_read        = coef_read_valid && (coef_read_pass == PASS_REPLICA);
+  assign cancel_replica_read = run_issue && (run_pass == PASS_CANCEL);
+  assign cancel_index        = {run_count[8:1], run_count[0] ^ (^run_count[8:1])};
+
+  // K needs three cycles more than a twiddle, so cancel reads are issued at
+  // the counter itself
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tw_enable     <= 1'b0;
+      tw_write      <= 1'b0;
+      tw_addr       <= 8'd0;
+      rep_read      <= 1'b0;
+      rep_read_addr <= 9'd0;
+    end else begin
+      tw_enable <= fill_active || twiddle_read;
+      tw_write  <= fill_active;
+      if (fill_active)
+        tw_addr <= fill_index;
+      else if (twiddle_read)
+        tw_addr <= twiddle_exponent(coef_read_pass, coef_read_count);
+      rep_read <= cancel_replica_read || replica_read;
+      if (cancel_replica_read)
+        rep_read_addr <= cancel_index;
+      else if (replica_read)
+        rep_read_addr <= coef_read_count[8:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Butterfly, estimator and canceller control
+  // ---------------------------------------------------------------------------
+  logic       control_parity;
+  logic       control_replica;
+  logic       control_stage0;
+  logic [2:0] gate_busy;
+
+  assign control_parity  = ^control_count[8:0];
+  assign control_replica = (control_pass == PASS_REPLICA);
+  assign control_stage0  = (control_count[11:8] == 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bf_valid <= 1'b0;
+      cn_valid <= 1'b0;
+    end else begin
+      bf_valid <= control_valid && (control_pass != PASS_CANCEL);
+      cn_valid <= control_valid && (control_pass == PASS_CANCEL);
+    end
+  end
+
+  // in a transform a sits in bank parity(j), in the replica pass the point
+  // itself is the multiplied operand
+  always_ff @(posedge clk) begin
+    bf_b_bank     <= control_replica ? control_parity : ~(^control_count[7:0]);
+    bf_a_out_bank <= control_replica ? control_parity : (^control_count[7:0]);
+    bf_a_zero     <= control_replica;
+    bf_bypass     <= !control_replica && control_stage0;
+    bf_estimate   <= (control_pass == PASS_FORWARD) && control_stage0;
+    bf_shift16    <= (control_pass == PASS_FORWARD0) || is_inverse(control_pass);
+    est_pair      <= control_count[7:0];
+    cn_bank       <= control_count[0];
+    if (control_replica) begin
+      coef_u <= rep_rdata[63:32];
+      coef_d <= rep_rdata[31:0];
+    end else if (is_inverse(control_pass)) begin
+      coef_u <= {tw_rdata[31:16], 16'd0 - tw_rdata[15:0]};
+      coef_d <= {tw_rdata[31:16], 16'd0 - tw_rdata[15:0]};
+    end else begin
+      coef_u <= tw_rdata;
+      coef_d <= tw_rdata;
+    end
+  end
+
+  // clock gate enables, open while an item of the group is in flight
+  always_comb begin
+    gate_busy = 3'b000;
+    if (run_issue && run_pass == PASS_CANCEL)
+      gate_busy[2] = 1'b1;
+    else if (run_issue)
+      gate_busy[0] = 1'b1;
+    if (run_issue && run_pass == PASS_FORWARD && run_count[11:8] == 4'd0)
+      gate_busy[1] = 1'b1;
+    for (int d = 1; d <= DEPTH; d++) begin
+      if (pipe_valid[d] && pipe_pass[d] == PASS_CANCEL)
+        gate_busy[2] = 1'b1;
+      else if (pipe_valid[d])
+        gate_busy[0] = 1'b1;
+      if (pipe_valid[d] && pipe_pass[d] == PASS_FORWARD && pipe_count[d][11:8] == 4'd0)
+        gate_busy[1] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bf_enable  <= 1'b0;
+      est_enable <= 1'b0;
+      cn_enable  <= 1'b0;
+    end else begin
+      bf_enable  <= gate_busy[0];
+      est_enable <= gate_busy[1];
+      cn_enable  <= gate_busy[2];
+    end
+  end
+
+endmodule

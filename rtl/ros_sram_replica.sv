@@ -1,0 +1,47 @@
+// -----------------------------------------------------------------------------
+// ros_sram_replica.sv  512x64 replica spectrum memory with read capture
+// -----------------------------------------------------------------------------
+module ros_sram_replica (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [8:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] dout;
+  logic        pending;
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (enable & ~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        (wmask),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // capture beside the pins
+  always_ff @(posedge clk) begin
+    pending <= enable & ~write;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending)
+      rdata <= dout;
+  end
+
+endmodule

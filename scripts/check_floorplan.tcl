@@ -1,0 +1,431 @@
+# -----------------------------------------------------------------------------
+# check_floorplan.tcl  Floorplan, scan and layer targets on a placed design
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+set target(utilization)  52.0
+set target(util_margin)  1.0
+set target(aspect)       [expr {[info exists ::env(ROS_CHECK_ASPECT)] ? $::env(ROS_CHECK_ASPECT) : 1.5}]
+set target(aspect_margin) 0.01
+set target(halo)         40.0
+set target(top_layer)    Metal5
+set target(supply_layer) TopMetal1
+set target(chains)       8
+
+set edges {
+    smp_*     left
+    clk_*     left
+    rst_*     left
+    res_*     right
+    scan_*    bottom
+    test_mode bottom
+}
+
+set macro_plan {
+    u_egress.u_trip_first.u_sram  R0 north
+    u_engine_u.u_bank1.u_sram     R0 north
+    u_engine_u.u_bank0.u_sram     R0 north
+    u_egress.u_trip_second.u_sram MX south
+    u_engine_d.u_bank1.u_sram     MX south
+    u_engine_d.u_bank0.u_sram     MX south
+    u_replica.u_sram              MX west
+    u_twiddle.u_sram              R0 west
+}
+
+set failures 0
+
+proc report {ok name detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+foreach name {ROS_ODB ROS_FLOORPLAN_ODB ROS_SETTINGS} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+        puts "FAIL input: $name is not set or not readable"
+        puts "FLOORPLAN CHECK FAIL"
+        exit 1
+    }
+}
+if {[catch {source $::env(ROS_SETTINGS)} message]} {
+    puts "FAIL input: $::env(ROS_SETTINGS): $message"
+    puts "FLOORPLAN CHECK FAIL"
+    exit 1
+}
+
+# =============================================================================
+# Starting utilization
+# =============================================================================
+
+# Cells and macros over the core, on the floorplan after the scan swap and
+# before any placement buffer
+proc utilization {block} {
+    set core [$block getCoreArea]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+}
+
+set floorplan_db [odb::dbDatabase_create]
+if {[catch {odb::read_db $floorplan_db $::env(ROS_FLOORPLAN_ODB)} message] || [$floorplan_db getChip] eq "NULL"} {
+    puts "FAIL input: $::env(ROS_FLOORPLAN_ODB): $message"
+    puts "FLOORPLAN CHECK FAIL"
+    exit 1
+}
+set start_utilization [utilization [[$floorplan_db getChip] getBlock]]
+report [expr {abs($start_utilization - $target(utilization)) <= $target(util_margin)}] utilization \
+    [format "%.2f%% at floorplan, target %.0f%% within %.1f points" \
+        $start_utilization $target(utilization) $target(util_margin)]
+report [expr {$settings(ROS_CORE_UTILIZATION) == $target(utilization)}] utilization_setting \
+    "flow sizes the core for $settings(ROS_CORE_UTILIZATION)%"
+odb::dbDatabase_destroy $floorplan_db
+
+if {[catch {read_db $::env(ROS_ODB)} message]} {
+    puts "FAIL input: $::env(ROS_ODB): $message"
+    puts "FLOORPLAN CHECK FAIL"
+    exit 1
+}
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+puts [format "info: placed utilization %.2f%%" [utilization $block]]
+
+# =============================================================================
+# Outline
+# =============================================================================
+
+set aspect [expr {double([$die dx]) / [$die dy]}]
+report [expr {abs($aspect - $target(aspect)) <= $target(aspect_margin)}] aspect \
+    [format "die %.2f x %.2f um, %.4f:1, target %.3f:1" [um [$die dx]] [um [$die dy]] $aspect $target(aspect)]
+report [expr {$settings(ROS_ASPECT_RATIO) == $target(aspect)}] aspect_setting \
+    "flow sets $settings(ROS_ASPECT_RATIO):1"
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+set halo [expr {round($target(halo) * [$block getDbUnitsPerMicron])}]
+report [expr {$settings(ROS_MACRO_HALO) == $target(halo) && $settings(MACRO_PLACE_HALO) eq "$target(halo) $target(halo)"}] \
+    halo_setting "flow sets $settings(ROS_MACRO_HALO) um"
+
+foreach {name orientation row} $macro_plan {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        report 0 macro/$name "missing"
+        continue
+    }
+    set box [$inst getBBox]
+    set flush 1
+    switch $row {
+        north { set flush [expr {[$box yMax] == [$core yMax]}] }
+        south { set flush [expr {[$box yMin] == [$core yMin]}] }
+        west  { set flush [expr {[$box xMin] == [$core xMin]}] }
+    }
+    report [expr {[$inst getOrient] eq $orientation && $flush && [$inst getPlacementStatus] in {FIRM LOCKED}}] macro/$name \
+        "[$inst getOrient] [$inst getPlacementStatus] at [um [$box xMin]] [um [$box yMin]], planned $orientation flush $row"
+
+    # Keep-out: no row and no cell within the halo
+    set xl [expr {[$box xMin] - $halo + 1}]
+    set yl [expr {[$box yMin] - $halo + 1}]
+    set xh [expr {[$box xMax] + $halo - 1}]
+    set yh [expr {[$box yMax] + $halo - 1}]
+    set intruders {}
+    foreach row_object [$block getRows] {
+        set row_box [$row_object getBBox]
+        if {[$row_box xMin] < $xh && [$row_box xMax] > $xl && [$row_box yMin] < $yh && [$row_box yMax] > $yl} {
+            lappend intruders [$row_object getName]
+        }
+    }
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock] || ![$other isPlaced]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < $xh && [$other_box xMax] > $xl && [$other_box yMin] < $yh && [$other_box yMax] > $yl} {
+            lappend intruders [$other getName]
+        }
+    }
+    report [expr {![llength $intruders]}] keepout/$name \
+        "[llength $intruders] rows or cells within $target(halo) um [lrange $intruders 0 2]"
+}
+
+set north_east [[$block findInst u_egress.u_trip_first.u_sram] getBBox]
+set south_east [[$block findInst u_egress.u_trip_second.u_sram] getBBox]
+report [expr {[$north_east xMax] == [$core xMax] && [$south_east xMax] == [$core xMax]}] macro_rows \
+    "trip buffers at the east corners"
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+set misplaced {}
+set unexpected {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side ""
+    foreach {pattern edge} $edges {
+        if {[string match $pattern $name]} {
+            set side $edge
+            break
+        }
+    }
+    if {$side eq ""} {
+        lappend unexpected $name
+        continue
+    }
+    incr counted
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    foreach pin $pins {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            set on_edge [switch $side {
+                left   { expr {[$box xMin] == [$die xMin]} }
+                right  { expr {[$box xMax] == [$die xMax]} }
+                bottom { expr {[$box yMin] == [$die yMin]} }
+            }]
+            if {!$on_edge} {
+                lappend misplaced "$name off the $side edge"
+            }
+            if {[$layer getRoutingLevel] > [[$tech findLayer $target(top_layer)] getRoutingLevel]} {
+                lappend misplaced "$name on [$layer getName]"
+            }
+        }
+    }
+}
+report [expr {![llength $misplaced] && ![llength $unexpected]}] pins \
+    "$counted signal pins, [llength $misplaced] misplaced [lrange $misplaced 0 3], unexpected [lrange $unexpected 0 3]"
+
+# =============================================================================
+# Layers
+# =============================================================================
+
+set top_level [[$tech findLayer $target(top_layer)] getRoutingLevel]
+set supply    [$tech findLayer $target(supply_layer)]
+set routing_top [$tech findLayer $settings(MAX_ROUTING_LAYER)]
+report [expr {$routing_top ne "NULL" && [$routing_top getRoutingLevel] <= $top_level}] routing_setting \
+    "signals routed up to $settings(MAX_ROUTING_LAYER)"
+
+# Every shape above TopMetal1 (TopMetal2 and its via) is counted, supply
+# or signal, and every signal shape above Metal5
+set above_supply 0
+set above_signal 0
+set supply_pins  {}
+foreach net [$block getNets] {
+    set is_supply [expr {[$net getSigType] in {POWER GROUND}}]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [expr {[$box isVia] ? "" : [$box getTechLayer]}]
+            if {$layer eq ""} {
+                foreach via_box [$box getViaBoxes] {
+                    if {[[$via_box getTechLayer] getType] eq "ROUTING" &&
+                        [[$via_box getTechLayer] getRoutingLevel] > [$supply getRoutingLevel]} {
+                        incr above_supply
+                    }
+                }
+            } elseif {[$layer getRoutingLevel] > [$supply getRoutingLevel]} {
+                incr above_supply
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && !$is_supply} {
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+                if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
+                    incr above_signal
+                }
+            }
+        }
+    }
+    if {$is_supply} {
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] {
+                    lappend supply_pins [[$box getTechLayer] getName]
+                }
+            }
+        }
+    }
+}
+foreach blockage [$block getObstructions] {
+    set layer [[$blockage getBBox] getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > [$supply getRoutingLevel]} {
+        incr above_supply
+    }
+}
+report [expr {$above_supply == 0}] no_topmetal2 "$above_supply shapes above $target(supply_layer)"
+report [expr {$above_signal == 0}] signal_layers "$above_signal signal wire segments above $target(top_layer)"
+set supply_layers [lsort -unique $supply_pins]
+report [expr {$supply_layers eq $target(supply_layer)}] supply_pins \
+    "[llength $supply_pins] supply pin shapes on [join $supply_layers {, }]"
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Loads of a net, through buffers: scan inputs (SCD) and output ports
+proc scan_loads {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $inst
+            } elseif {[is_buffer $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found $bterm
+            }
+        }
+    }
+    return $found
+}
+
+# The clock port behind a clock pin, through tree buffers, inverters and gates
+proc clock_source {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return none
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return none
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return [[$inst getMaster] getName]
+        }
+    }
+    return loop
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+        incr scan_flops
+    }
+}
+
+set stitched 0
+for {set index 0} {$index < $target(chains)} {incr index} {
+    set expected_clock [expr {$index == 0 ? "clk_ddc" : "clk_core"}]
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set problems {}
+    set clocks {}
+    set length 0
+    set net [$port getNet]
+    set last ""
+    while {1} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} {
+            lappend problems "[llength $loads] scan loads after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match "*dbBTerm*" $load]} {
+            if {[$load getName] ne "scan_out\[$index\]"} {
+                lappend problems "ends on [$load getName]"
+            }
+            break
+        }
+        incr length
+        if {$length > $scan_flops} {
+            lappend problems "loop"
+            break
+        }
+        lappend clocks [clock_source [$load findITerm CLK]]
+        set last $load
+        set net [[$load findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            lappend problems "[$load getName] has no Q net"
+            break
+        }
+    }
+    set clocks [lsort -unique $clocks]
+    if {$clocks ne $expected_clock} {
+        lappend problems "clocks [join $clocks {, }], expected $expected_clock"
+    }
+    if {$last ne "" && [regexp {(^|\.)(u_sync|sync_q)} [$last getName]]} {
+        foreach load [[[$last findITerm Q] getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [regexp {(^|\.)(u_sync|sync_q)} [[$load getInst] getName]]} {
+                lappend problems "ends on synchronizer stage [$last getName]"
+            }
+        }
+    }
+    incr stitched $length
+    report [expr {![llength $problems] && $length > 0}] chain/$index \
+        "$length flip-flops on [join $clocks {, }] [join $problems {; }]"
+}
+report [expr {$stitched == $scan_flops}] chains "$stitched of $scan_flops scan flip-flops stitched"
+
+# =============================================================================
+# Verdict
+# =============================================================================
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL ($failures)"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"
+exit 0
