@@ -153,6 +153,38 @@ def setup_beats(threshold_u, threshold_d, iterations, guard):
 
 
 # -----------------------------------------------------------------------------
+# Thresholds
+# -----------------------------------------------------------------------------
+
+
+def first_levels(windows, guard):
+    """Levels max(|I|, |Q|) of the U and D profiles that forward 1 thresholds, over the valid gates."""
+    levels = {"U": set(), "D": set()}
+    for window, code in windows:
+        result = model.process_window(window, code, 0, 0xFFFF, 0xFFFF, guard, REPLICAS[UP], REPLICAS[DOWN])
+        profiles = {"U": result.first, "D": result.second} if code == UP else {"U": result.second, "D": result.first}
+        for engine, profile in profiles.items():
+            level = np.maximum(np.abs(profile[0]), np.abs(profile[1]))[:model.SIZE - guard]
+            levels[engine].update(int(value) for value in level)
+    return levels
+
+
+def boundary_threshold(levels):
+    """Highest level that has a point one level below it as well.
+
+    A threshold there keeps one point and drops its neighbour, so a threshold
+    bit that is lost, or a comparison that is not inclusive, changes the
+    estimate.
+    """
+    return max(level for level in levels if level - 1 in levels)
+
+
+def boundary_thresholds(windows, guard):
+    levels = first_levels(windows, guard)
+    return boundary_threshold(levels["U"]), boundary_threshold(levels["D"])
+
+
+# -----------------------------------------------------------------------------
 # Figures
 # -----------------------------------------------------------------------------
 
@@ -258,11 +290,13 @@ def config_case():
     case.add_pulse(201, UP, H, window, first_only)
 
     # second beat of each kind wins
-    beat_type, payload = control_beat(3, 40)
-    case.add([threshold_beat(0xFFFF, 0xFFFF), control_beat(1, 20), threshold_beat(100, 50),
-              (beat_type, payload | UNLISTED_CONTROL_BITS)])
-    # unlisted payload bits are ignored
     window, first_only = scene.window(DOWN, 1, V)
+    threshold_u, threshold_d = boundary_thresholds([(window, DOWN)], 40)
+    beat_type, payload = control_beat(3, 40)
+    case.add([threshold_beat(0xFFFF, 0xFFFF), control_beat(1, 20), threshold_beat(threshold_u, threshold_d),
+              (beat_type, payload | UNLISTED_CONTROL_BITS)])
+
+    # unlisted payload bits are ignored
     beats = pulse_beats(202, DOWN, V, window)
     beats[0] = (beats[0][0], beats[0][1] | UNLISTED_HEADER_BITS)
     case.windows[202] = (window, first_only)
@@ -301,8 +335,12 @@ def fullscale_case():
     scene = Scene(53, **WORKLOAD_SCENE)
     case.add(setup_beats(90, 60, 2, 63))
     case.add_pulse(401, UP, H, square_tone(8, 0.1))
-    window, first_only = scene.window(UP, 0, V)
-    case.add_pulse(402, UP, V, window, first_only)
+
+    # A short pulse after the saturated one leaves the flag of the next pulse clear.
+    window, _ = scene.window(UP, 0, V)
+    case.add_pulse(402, UP, V, window, count=200)
+    window, first_only = scene.window(UP, 1, V)
+    case.add_pulse(403, UP, V, window, first_only)
     return case
 
 
@@ -341,22 +379,45 @@ def restart_case():
     separator.core_reset()
     case = Case("restart", separator)
     scene = Scene(83, **MIXED_SCENE)
-    case.add(setup_beats(70, 110, 2, 63))
-    for index, (code, polarization) in enumerate([(UP, H), (UP, V)]):
-        window, first_only = scene.window(code, 0, polarization)
-        case.add_pulse(701 + index, code, polarization, window, first_only)
+
+    # defaults after the reset: no estimate, no guard
+    case.add(replica_beats(0, REPLICAS[UP]) + replica_beats(1, REPLICAS[DOWN]))
+    window, _ = scene.window(UP, 0, H)
+    case.add_pulse(701, UP, H, window)
+
+    case.add([threshold_beat(70, 110), control_beat(2, 63)])
+    window, first_only = scene.window(UP, 0, V)
+    case.add_pulse(702, UP, V, window, first_only)
     return case
 
 
+RESUME_CUT_SAMPLES = 16
+
+
 def resume_case():
+    """Configuration, a pulse cut by rst_ddc_n, a pulse, rst_ddc_n while idle, a pulse."""
     separator = model.Separator()
     separator.run(workload_case().beats)
     separator.ddc_reset()
     case = Case("resume", separator)
     scene = Scene(97, **WORKLOAD_SCENE)
-    for index, (code, polarization) in enumerate([(DOWN, H), (DOWN, V)]):
-        window, first_only = scene.window(code, 3, polarization)
-        case.add_pulse(801 + index, code, polarization, window, first_only)
+    windows = [scene.window(DOWN, 3, polarization) for polarization in (H, V)]
+
+    # The configuration must come through both resets unchanged.
+    threshold_u, threshold_d = boundary_thresholds([(window, DOWN) for window, _ in windows], 63)
+    case.add([threshold_beat(threshold_u, threshold_d), control_beat(1, 63)])
+
+    # The file holds the whole cut pulse. The model sees it only up to the
+    # reset, which the testbench places after one of its first samples.
+    cut = pulse_beats(800, UP, H, scene.window(UP, 2, H)[0])
+    case.beats.extend(cut)
+    for beat_type, payload in cut[:1 + RESUME_CUT_SAMPLES]:
+        case.separator.push(beat_type, payload)
+    case.separator.ddc_reset()
+
+    case.add_pulse(801, DOWN, H, *windows[0])
+    case.separator.ddc_reset()
+    case.add_pulse(802, DOWN, V, *windows[1])
     return case
 
 
@@ -373,11 +434,11 @@ EXPECTED = {
     "mixed": [(101, 0, 0), (102, 0, 0), (103, 0, 0)],
     "config": [(201, 0, 0), (202, 0, 0)],
     "errors": [(302, 1, 0), (303, 1, 0), (305, 1, 0)],
-    "fullscale": [(401, 0, 1), (402, 0, 0)],
+    "fullscale": [(401, 0, 1), (403, 1, 0)],
     "replica": [(501, 0, 0), (503, 1, 0)],
     "guard": [(601, 0, 0)],
     "restart": [(701, 0, 0), (702, 0, 0)],
-    "resume": [(801, 1, 0), (802, 0, 0)],
+    "resume": [(801, 1, 0), (802, 1, 0)],
 }
 
 
@@ -392,6 +453,11 @@ def check_case(case):
         fields = [(packet[0] >> 44 & 3, packet[0] >> 32 & 0x3FF) for packet in case.packets]
         if fields != [(0, 512), (3, 472)]:
             sys.exit("gen_vectors: config headers carry %s" % fields)
+    if case.name == "restart":
+        fields = [(packet[0] >> 44 & 3, packet[0] >> 32 & 0x3FF) for packet in case.packets]
+        points = case.separator.results[-2][1].estimate_points
+        if fields[0] != (2, 512) or any(p["U"] or p["D"] for p in points):
+            sys.exit("gen_vectors: the first restart pulse does not show the reset configuration")
     if case.name == "fullscale" and "forward 0" not in case.separator.results[-2][1].clipped_passes:
         sys.exit("gen_vectors: the full-scale pulse does not clip in forward 0")
 

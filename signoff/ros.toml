@@ -10,10 +10,13 @@ patience = 4
 # Files from the flow
 # =============================================================================
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/ros/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/ros/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/ros/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/ros/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # =============================================================================
 # Modes

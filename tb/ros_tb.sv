@@ -19,6 +19,7 @@ module ros_tb;
   localparam int EXPECT_DEPTH      = 512;
   localparam int PULSE_CYCLE_LIMIT = 17500;
   localparam int STALL_LIMIT       = 40000;
+  localparam int LONG_STALL_CYCLES = 30000;
   localparam int ERROR_LIMIT       = 20;
   localparam int DDC_PERIOD_PS     = 16667;
   localparam int RESET_DDC_PERIODS = 4;
@@ -327,12 +328,13 @@ module ros_tb;
   // Sample source
   // ---------------------------------------------------------------------------
 
-  int      source_bank        = 0;
-  int      source_index       = 0;
-  int      source_end         = 0;
-  int      source_gap_percent = 0;
-  int      source_accepted    = 0;
-  realtime last_accept_time   = 0.0;
+  int      source_bank         = 0;
+  int      source_index        = 0;
+  int      source_end          = 0;
+  int      source_gap_percent  = 0;
+  int      source_accepted     = 0;
+  int      core_reset_accepted = 0;
+  realtime last_accept_time    = 0.0;
 
   // A program changed during a reset takes effect once the source sees both resets released. Its
   // second part, if any, follows the last beat of the first.
@@ -451,29 +453,41 @@ module ros_tb;
   int sink_mode          = SINK_ALWAYS;
   int sink_ready_percent = 100;
   int sink_segment       = 0;
+  int sink_transfers     = 0;
+  int sink_stall_after   = -1;
+  int sink_stall_cycles  = 0;
 
   always @(posedge clk_core) begin : sink
-    case (sink_mode)
-      SINK_RANDOM: begin
-        if (sink_segment == 0) begin
-          case (random_below(sink_random, 8))
-            0:       sink_ready_percent = 0;
-            1:       sink_ready_percent = 25;
-            2:       sink_ready_percent = 50;
-            3, 4:    sink_ready_percent = 90;
-            default: sink_ready_percent = 100;
-          endcase
-          sink_segment = 1 + random_below(sink_random, (sink_ready_percent == 0) ? 64 : 400);
+    if (res_valid && res_ready)
+      sink_transfers = sink_transfers + 1;
+
+    // one long stall after a given number of transfers
+    if (sink_transfers == sink_stall_after && sink_stall_cycles > 0) begin
+      sink_stall_cycles = sink_stall_cycles - 1;
+      res_ready <= 1'b0;
+    end else begin
+      case (sink_mode)
+        SINK_RANDOM: begin
+          if (sink_segment == 0) begin
+            case (random_below(sink_random, 8))
+              0:       sink_ready_percent = 0;
+              1:       sink_ready_percent = 25;
+              2:       sink_ready_percent = 50;
+              3, 4:    sink_ready_percent = 90;
+              default: sink_ready_percent = 100;
+            endcase
+            sink_segment = 1 + random_below(sink_random, (sink_ready_percent == 0) ? 64 : 400);
+          end
+          sink_segment = sink_segment - 1;
+          res_ready <= random_below(sink_random, 100) < sink_ready_percent;
         end
-        sink_segment = sink_segment - 1;
-        res_ready <= random_below(sink_random, 100) < sink_ready_percent;
-      end
 
-      // ready only after valid was seen, dropped after every transfer
-      SINK_LAZY: res_ready <= res_valid && !res_ready;
+        // ready only after valid was seen, dropped after every transfer
+        SINK_LAZY: res_ready <= res_valid && !res_ready;
 
-      default: res_ready <= 1'b1;
-    endcase
+        default: res_ready <= 1'b1;
+      endcase
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -606,8 +620,9 @@ module ros_tb;
   task automatic pulse_core_reset(input real delay_ns);
     #(delay_ns > 0.05 ? delay_ns : 0.05);
     clear_of_clock_edges();
-    rst_core_n  = 1'b0;
-    expect_head = expect_tail;
+    rst_core_n          = 1'b0;
+    expect_head         = expect_tail;
+    core_reset_accepted = source_accepted;
     #(0.1);
     if (res_valid !== 1'b0)
       report_error("res_valid did not fall at once with rst_core_n");
@@ -722,10 +737,30 @@ module ros_tb;
     finish_run(0);
   endtask
 
-  // rst_core_n during the processing of pulse 0, then during the drain of packet 0 of a second pass
+  // The sink stops in the middle of packet 0 until the copy-out of pulse 1 waits behind that drain and
+  // pulse 2 has loaded, so forward 0 of pulse 2 has to wait for the copy-out.
+  task automatic run_lazy_sink();
+    sink_stall_after  = 100;
+    sink_stall_cycles = LONG_STALL_CYCLES;
+    fork
+      begin
+        wait (sink_transfers == sink_stall_after);
+        wait (sink_stall_cycles == 0);
+        if (source_index < source_end)
+          report_error("the last pulse did not load while the sink was stopped");
+      end
+    join_none
+    play_case("mixed", 0, SINK_LAZY, 2000);
+  endtask
+
+  // rst_core_n during the processing of pulse 0, then during the drain of packet 0 of a second pass,
+  // then swept over the FIFO write pointer and the cycles of a crossing during replica loads
   task automatic run_reset_core();
-    realtime transfer_time;
-    int      drain_beat;
+    localparam int SWEEP = 10;
+    realtime       transfer_time;
+    int            drain_beat;
+    int            prefix_end;
+    int            pointer;
 
     load_case(0, "workload");
     load_case(1, "restart");
@@ -756,40 +791,75 @@ module ros_tb;
                  - $realtime, 1'b0, 0.0, 0, header_index[0][1], header_index[0][1] + 513);
     $display("ros_tb: rst_core_n pulsed during a drain, %0d packets received", packets_received);
     expect_packets(1, 0, packet_total[1], 1'b0);
+    wait (source_index >= source_end && !next_program && !then_program);
+    wait (expect_head == expect_tail);
+
+    // Each reset finds the write pointer at another value. No beat written before it may reach the
+    // decoder afterwards, so the first pulse of the configuration case comes out without an error.
+    load_case(1, "config");
+    prefix_end = header_index[1][1];
+    for (int step = 0; step < SWEEP; step++) begin
+      pointer = (5 * step + 1) % 16;
+      start_source(1, 0, prefix_end);
+      wait (source_index >= 300 && (source_accepted - core_reset_accepted) % 16 == pointer);
+      transfer_time = last_accept_time;
+      pulse_resets(1'b1, transfer_time + (step % 5) * core_period + random_fraction_ns(core_period) - $realtime, 1'b0,
+                   0.0, 1, 0, prefix_end);
+      expect_packets(1, 0, 1, 1'b0);
+      wait (source_index >= source_end && !next_program);
+      wait (expect_head == expect_tail);
+      $display("ros_tb: rst_core_n pulsed %0d clk_core cycles after write %0d of the FIFO", step % 5, pointer);
+    end
     finish_run(2000);
   endtask
 
-  // rst_ddc_n swept over the clk_core cycles of a beat's crossing, each time during the load of one pulse
+  // rst_ddc_n swept over the clk_core cycles of a beat's crossing, each time during the load of one
+  // pulse. The step before the last starts the resume case, so the last step cuts its first pulse
+  // after its configuration beats. One more reset follows while the stream is idle.
   task automatic run_reset_ddc();
     localparam int SWEEP = 10;
     realtime       transfer_time;
     int            pulse;
     int            sample;
+    int            cut_bank;
+    int            cut_header;
 
     load_case(0, "workload");
     load_case(1, "resume");
     if (header_total[0] < 2 || packet_total[0] != header_total[0])
       report_error("the workload case needs two or more pulses and one packet for each");
+    if (header_total[1] != 3 || packet_total[1] != 2)
+      report_error("the resume case needs three pulses, of which the first is cut");
     pulse = 1;
     expect_packets(0, 0, pulse, 1'b1);
     initial_reset();
     start_source(0, 0, header_index[0][pulse] + 513);
 
     for (int step = 0; step < SWEEP; step++) begin
-      sample = 16 + random_below(test_random, 240);
+      cut_bank   = (step == SWEEP - 1) ? 1 : 0;
+      cut_header = (step == SWEEP - 1) ? header_index[1][0] : header_index[0][pulse];
+      sample     = 16 + random_below(test_random, 240);
       wait (!next_program);
-      wait (source_index > header_index[0][pulse] + 1 + sample);
+      wait (source_bank == cut_bank && source_index > cut_header + 1 + sample);
       transfer_time = last_accept_time;
-      if (step == SWEEP - 1)
+      if (step == SWEEP - 2)
         pulse_resets(1'b0, 0.0, 1'b1, transfer_time + step * core_period + random_fraction_ns(core_period) - $realtime,
-                     1, 0, beat_total[1]);
+                     1, 0, header_index[1][1]);
+      else if (step == SWEEP - 1)
+        pulse_resets(1'b0, 0.0, 1'b1, transfer_time + step * core_period + random_fraction_ns(core_period) - $realtime,
+                     1, header_index[1][1], header_index[1][2]);
       else
         pulse_resets(1'b0, 0.0, 1'b1, transfer_time + step * core_period + random_fraction_ns(core_period) - $realtime,
                      0, header_index[0][pulse], header_index[0][pulse] + 513);
       $display("ros_tb: rst_ddc_n pulsed %0d clk_core cycles after the transfer of sample %0d", step, sample);
     end
-
     expect_packets(1, 0, packet_total[1], 1'b0);
+
+    // idle stream: the FIFO has emptied into the decoder
+    wait (!next_program && source_index >= source_end);
+    wait_core_cycles(100);
+    pulse_resets(1'b0, 0.0, 1'b1, random_fraction_ns(ddc_period), 1, header_index[1][2], beat_total[1]);
+    $display("ros_tb: rst_ddc_n pulsed while the stream was idle");
     finish_run(2000);
   endtask
 
@@ -854,7 +924,7 @@ module ros_tb;
     case (test_name)
       "workload":     run_workload();
       "backpressure": play_case(stalled_case, 25, SINK_RANDOM, 2000);
-      "lazy_sink":    play_case("mixed", 0, SINK_LAZY, 2000);
+      "lazy_sink":    run_lazy_sink();
       "config":       play_case("config", 0, SINK_ALWAYS, 2000);
       "errors":       play_case("errors", 0, SINK_ALWAYS, 18000);
       "fullscale":    play_case("fullscale", 0, SINK_ALWAYS, 2000);
