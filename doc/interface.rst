@@ -137,7 +137,10 @@ reset of clk_ddc alone                       partial pulse or replica load dropp
 ============================================ ================================================
 
 A dropped pulse header that found a replica invalid is not an error, and
-its samples are not errors either.
+its samples are not errors either. A beat other than a sample among those
+512 samples is a decode error, as in a short pulse. A pulse header that is
+still held for the engines when a clk_ddc reset is seen is dropped, and
+the next accepted header carries the error.
 
 5 Requests that meet
 ====================

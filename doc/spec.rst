@@ -165,7 +165,8 @@ The canceller computes, for k = 0 to 511,
 - K[k] = sat(round_15(R_U[k] conj(R_D[k])))
 - Y[k] = sat(round_15(XR[k] 2^15 - E[k] K'[k]))
 
-with K' = K for engine U and K' = conj(K) for engine D.
+with K' = K for engine U and K' = conj(K) for engine D. The conjugate is
+exact, so its imaginary part can be +32768.
 
 2.5 Guard gates
 ---------------
@@ -222,7 +223,11 @@ Copy-out      read slot B                     none                            51
 ============= =============================== =============================== ========
 
 The load runs at the rate of the sample stream (one beat every clk_ddc
-cycle, two clk_core cycles). The butterfly passes issue one pair per cycle
+cycle, two clk_core cycles). The cancel pass visits cycle c (0 to 511) at bank c[0], row c[8:1], which
+holds spectrum index k = {c[8:1], c[0] XOR parity(c[8:1])}. The replica
+pass runs k = 0 to 511 through the butterfly with a = 0, W = R and s = 15.
+
+The butterfly passes issue one pair per cycle
 and end when the last write has landed (256 x 9 + 6 cycles). The replica
 pass issues one point per cycle and ends after 512 + 6 cycles. The cancel
 pass issues one point per cycle in storage order, alternating banks each
@@ -322,8 +327,8 @@ length 0), both replica valid bits, the pulse in flight and the result in
 flight. It is synchronized into clk_ddc, where it clears the FIFO write
 pointer and holds ``smp_ready`` low. The replica memory keeps its contents
 but is marked invalid, so pulses are dropped until both replicas have been
-loaded again. After release the sequencer fills the twiddle table (256
-cycles) before it accepts a pulse.
+loaded again. After release the sequencer fills the twiddle table (about
+260 cycles) before it accepts a pulse.
 
 ``rst_ddc_n`` is synchronized into clk_ddc for assertion and release, and
 is used only as a synchronous block on ``smp_ready`` and on FIFO writes.
@@ -337,6 +342,11 @@ low until the read side's acknowledgement has been seen to fall, so no new
 beat can be discarded. The decoder drops a partly received pulse or
 replica load and records a decode error. Configuration, completed replica
 loads, the engines and the result stream are not affected.
+
+A clk_ddc reset counts only once the clk_ddc side has run since the last
+core reset. When ``rst_ddc_n`` is still low as ``rst_core_n`` is released,
+nothing is discarded and no decode error is recorded, and ``smp_ready``
+stays low until ``rst_ddc_n`` has been high for two clk_ddc edges.
 
 ``smp_ready`` is low while either domain is in reset, and ``res_valid`` is
 low while clk_core is in reset.

@@ -76,7 +76,9 @@ rep_sel, rep_data[31:0]
 A header transfer happens only when the sequencer is idle. The load is
 complete after sample 511. ``load_abort`` can come only between the header
 transfer and sample 511. ``rep_free`` is low from the header transfer until
-the last cancel pass of that pulse has ended.
+the last pass that reads the replica memory has ended: the replica pass
+when N = 0, the last cancel pass otherwise. It rises again on
+``load_abort``.
 
 The top drives the replica memory from the decoder while ``rep_write`` is
 high and from the sequencer otherwise. The decoder writes only while
@@ -98,9 +100,15 @@ cp_done, cp_header[63:0]            seq   one-cycle pulse after the last gate, w
 =================================== ===== =====================================================
 
 Copy-out starts only while ``trip_free`` is high. ``trip_free`` falls in
-the cycle after ``cp_done`` and rises once the streamer has issued its
-read of gate 511, so copy-out writes and drain reads never meet on the
-single port of a trip buffer.
+the cycle after ``cp_done`` and rises in the cycle after the beat of gate
+511 has entered the skid buffer, so copy-out writes and drain reads never
+meet on the single port of a trip buffer.
+
+The drain reads ahead of the skid buffer. A beat that finds the skid
+buffer full is dropped and read again, which is safe because the trip
+buffers do not change during a drain. The two-entry skid buffer therefore
+keeps the stream at full rate despite the two-cycle read latency of the
+trip buffers.
 
 5 Other internal signals
 ========================

@@ -69,9 +69,10 @@ export LIB_FILES      = $(TYP_LIB_FILES)
 # Approved cells
 # =============================================================================
 
-# The list is derived at build time (flow.mk) and binds every step that adds
-# cells. The platform's own bars on the keeper, the spare clock gate and the
-# double-drive reset flop stay. The RTL clock gate sg13g2_slgcp_1 is kept usable.
+# The list is derived at build time and binds every step that adds cells.
+# The platform's own bars on the keeper, the spare clock gate and the
+# double-drive reset flop stay. The platform also bars sg13g2_slgcp_1, which
+# is the RTL's clock gate, so DONT_USE_CELLS is set here in full.
 ROS_DONT_USE_FILE = $(ROS_WORK)/cells/dont_use.txt
 ifeq ($(wildcard $(ROS_DONT_USE_FILE)),)
   $(error $(ROS_DONT_USE_FILE) is missing: derive the approved list first)
@@ -87,6 +88,7 @@ override export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_2 A X
 # =============================================================================
 
 export ABC_AREA               = 1
+export SYNTH_ARGS             = -booth
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export REMOVE_ABC_BUFFERS     = 1
 
@@ -97,7 +99,6 @@ export REMOVE_ABC_BUFFERS     = 1
 export ROS_CORE_UTILIZATION = 52
 export ROS_ASPECT_RATIO     = 1.5
 export ROS_MACRO_HALO       = 40
-export CORE_MARGIN          = 17.5
 export MACRO_PLACE_HALO     = $(ROS_MACRO_HALO) $(ROS_MACRO_HALO)
 
 export PRE_FLOORPLAN_TCL   = $(ROS_ROOT)/flow/scripts/floorplan.tcl
@@ -118,4 +119,5 @@ export IO_PLACER_V       = Metal2
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROS_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(ROS_ROOT)/flow/scripts/io_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(ROS_ROOT)/flow/scripts/supply_check.tcl
 export PLACE_DENSITY                 = 0.60

@@ -23,6 +23,11 @@ module ros_estimator (
     magnitude = value[15] ? (~value + 16'd1) : value;
   endfunction
 
+  function automatic logic [7:0] reverse8(input logic [7:0] value);
+    for (int i = 0; i < 8; i++)
+      reverse8[i] = value[7 - i];
+  endfunction
+
   function automatic logic passes(input logic [31:0] point, input logic [15:0] threshold);
     passes = (magnitude(point[31:16]) >= threshold) || (magnitude(point[15:0]) >= threshold);
   endfunction
@@ -56,10 +61,7 @@ module ros_estimator (
     pair_q <= pair;
   end
 
-  always_comb begin
-    for (int i = 0; i < 8; i++)
-      gate_low[i] = pair_q[7 - i];
-  end
+  assign gate_low   = reverse8(pair_q);
 
   assign a_bank     = ^pair_q;
   assign gate_limit = 10'd512 - {1'b0, guard};

@@ -92,8 +92,8 @@ module ros_sequencer (
   localparam logic [1:0] SOURCE_CANCEL    = 2'd1;
   localparam logic [1:0] SOURCE_LOAD      = 2'd2;
 
-  // Item taps: tap d holds the item d - 5 cycles before its bank read is at
-  // the macro pins. Each output is registered one tap earlier than it is used.
+  // Tap d is cycle d - 5 of its item, where cycle 0 puts the bank read at the
+  // macro pins. Every output is registered at the tap one cycle before use.
   localparam int TAP_TWIDDLE         = 2;
   localparam int TAP_BANK_READ       = 3;
   localparam int TAP_CONTROL         = 5;
@@ -310,8 +310,8 @@ module ros_sequencer (
           end
         end
         STATE_WAIT: begin
-          // forward 0 uses port A of slot B's banks, so the copy-out of the
-          // previous pulse must be over
+          // Copy-out and forward 0 both read on port A, so forward 0 waits
+          // for the copy-out of the previous pulse.
           if (!cp_pending && !cp_active) begin
             state     <= STATE_RUN;
             run_issue <= 1'b1;
@@ -423,18 +423,15 @@ module ros_sequencer (
   assign coef_read_pass  = pipe_pass[TAP_TWIDDLE];
   assign coef_read_count = pipe_count[TAP_TWIDDLE];
 
-  // butterfly results land 6 cycles after the read, cancel results 9
-  always_comb begin
-    if (pipe_valid[TAP_CANCEL_WRITE] && pipe_pass[TAP_CANCEL_WRITE] == PASS_CANCEL) begin
-      write_valid = 1'b1;
-      write_pass  = pipe_pass[TAP_CANCEL_WRITE];
-      write_count = pipe_count[TAP_CANCEL_WRITE];
-    end else begin
-      write_valid = pipe_valid[TAP_BUTTERFLY_WRITE] && pipe_pass[TAP_BUTTERFLY_WRITE] != PASS_CANCEL;
-      write_pass  = pipe_pass[TAP_BUTTERFLY_WRITE];
-      write_count = pipe_count[TAP_BUTTERFLY_WRITE];
-    end
-  end
+  // write taps
+  logic cancel_write;
+  logic butterfly_write;
+
+  assign cancel_write    = pipe_valid[TAP_CANCEL_WRITE] && (pipe_pass[TAP_CANCEL_WRITE] == PASS_CANCEL);
+  assign butterfly_write = pipe_valid[TAP_BUTTERFLY_WRITE] && (pipe_pass[TAP_BUTTERFLY_WRITE] != PASS_CANCEL);
+  assign write_valid     = cancel_write || butterfly_write;
+  assign write_pass      = cancel_write ? PASS_CANCEL : pipe_pass[TAP_BUTTERFLY_WRITE];
+  assign write_count     = cancel_write ? pipe_count[TAP_CANCEL_WRITE] : pipe_count[TAP_BUTTERFLY_WRITE];
 
   assign write_rows = item_rows(write_pass, write_count);
 
@@ -469,7 +466,8 @@ module ros_sequencer (
         cp_header  <= {pulse_number, pulse_pol, pulse_code, pulse_iter, pulse_saturated, pulse_error, 10'd512 - {1'b0, guard}, 32'd0};
       end
 
-      // trip_free is still high in the cycle of cp_done
+      // The streamer lowers trip_free only in the cycle after cp_done, so a
+      // start is also blocked while cp_done is high.
       if (cp_pending && trip_free && !cp_active && !cp_done) begin
         cp_pending <= 1'b0;
         cp_active  <= 1'b1;
@@ -509,6 +507,7 @@ module ros_sequencer (
   // ---------------------------------------------------------------------------
   // Bank requests
   // ---------------------------------------------------------------------------
+  logic       load_write;
   logic [1:0] load_bank;
   logic [7:0] load_row;
   logic [1:0] port_b_write;
@@ -517,24 +516,14 @@ module ros_sequencer (
   logic [8:0] write_addr1;
   logic [1:0] source_next;
 
+  // samples go to slot A at bitrev9(n)
+  assign load_write   = (state == STATE_LOAD) && smp_write;
   assign load_row     = reverse8(smp_index[7:0]);
   assign load_bank    = (^smp_index) ? 2'b10 : 2'b01;
-
-  always_comb begin
-    port_b_write = 2'b00;
-    write_addr0  = {write_slot(write_pass), write_rows[7:0]};
-    write_addr1  = {write_slot(write_pass), write_rows[15:8]};
-    source_next  = SOURCE_BUTTERFLY;
-    if (state == STATE_LOAD && smp_write) begin
-      port_b_write = load_bank;
-      write_addr0  = {1'b0, load_row};
-      write_addr1  = {1'b0, load_row};
-      source_next  = SOURCE_LOAD;
-    end else if (write_valid) begin
-      port_b_write = write_rows[17:16];
-      source_next  = (write_pass == PASS_CANCEL) ? SOURCE_CANCEL : SOURCE_BUTTERFLY;
-    end
-  end
+  assign port_b_write = load_write ? load_bank : (write_valid ? write_rows[17:16] : 2'b00);
+  assign write_addr0  = load_write ? {1'b0, load_row} : {write_slot(write_pass), write_rows[7:0]};
+  assign write_addr1  = load_write ? {1'b0, load_row} : {write_slot(write_pass), write_rows[15:8]};
+  assign source_next  = load_write ? SOURCE_LOAD : (cancel_write ? SOURCE_CANCEL : SOURCE_BUTTERFLY);
 
   assign port_b_read = (read_valid && read_pass == PASS_CANCEL) ? read_rows[17:16] : 2'b00;
 
@@ -570,9 +559,10 @@ module ros_sequencer (
       load_data <= smp_iq;
   end
 
-  // the cancel pass alternates banks and has an odd latency
+  // one use of port B per bank and cycle
   always @(posedge clk) begin
-    assert ((port_b_write & port_b_read) == 2'b00);
+    if (port_b_read != 2'b00)
+      assert ((port_b_write & port_b_read) == 2'b00);
     if (cp_active)
       assert (!read_valid);
   end
@@ -590,8 +580,8 @@ module ros_sequencer (
   assign cancel_replica_read = run_issue && (run_pass == PASS_CANCEL);
   assign cancel_index        = {run_count[8:1], run_count[0] ^ (^run_count[8:1])};
 
-  // K needs three cycles more than a twiddle, so cancel reads are issued at
-  // the counter itself
+  // The cross spectrum needs two cycles more than a twiddle, so replica reads
+  // of the cancel pass are issued from the counter itself.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tw_enable     <= 1'b0;
@@ -617,10 +607,14 @@ module ros_sequencer (
   // ---------------------------------------------------------------------------
   // Butterfly, estimator and canceller control
   // ---------------------------------------------------------------------------
-  logic       control_parity;
-  logic       control_replica;
-  logic       control_stage0;
-  logic [2:0] gate_busy;
+  logic             control_parity;
+  logic             control_replica;
+  logic             control_stage0;
+  logic [DEPTH:1]   cancel_items;
+  logic [DEPTH:1]   estimate_items;
+  logic             butterfly_busy;
+  logic             estimate_busy;
+  logic             cancel_busy;
 
   assign control_parity  = ^control_count[8:0];
   assign control_replica = (control_pass == PASS_REPLICA);
@@ -636,8 +630,8 @@ module ros_sequencer (
     end
   end
 
-  // in a transform a sits in bank parity(j), in the replica pass the point
-  // itself is the multiplied operand
+  // In a transform a sits in bank parity(j). In the replica pass the point
+  // itself is the multiplied operand and a is zero.
   always_ff @(posedge clk) begin
     bf_b_bank     <= control_replica ? control_parity : ~(^control_count[7:0]);
     bf_a_out_bank <= control_replica ? control_parity : (^control_count[7:0]);
@@ -660,23 +654,16 @@ module ros_sequencer (
   end
 
   // clock gate enables, open while an item of the group is in flight
-  always_comb begin
-    gate_busy = 3'b000;
-    if (run_issue && run_pass == PASS_CANCEL)
-      gate_busy[2] = 1'b1;
-    else if (run_issue)
-      gate_busy[0] = 1'b1;
-    if (run_issue && run_pass == PASS_FORWARD && run_count[11:8] == 4'd0)
-      gate_busy[1] = 1'b1;
-    for (int d = 1; d <= DEPTH; d++) begin
-      if (pipe_valid[d] && pipe_pass[d] == PASS_CANCEL)
-        gate_busy[2] = 1'b1;
-      else if (pipe_valid[d])
-        gate_busy[0] = 1'b1;
-      if (pipe_valid[d] && pipe_pass[d] == PASS_FORWARD && pipe_count[d][11:8] == 4'd0)
-        gate_busy[1] = 1'b1;
+  generate
+    for (genvar d = 1; d <= DEPTH; d++) begin : g_items
+      assign cancel_items[d]   = pipe_valid[d] && (pipe_pass[d] == PASS_CANCEL);
+      assign estimate_items[d] = pipe_valid[d] && (pipe_pass[d] == PASS_FORWARD) && (pipe_count[d][11:8] == 4'd0);
     end
-  end
+  endgenerate
+
+  assign butterfly_busy = (run_issue && run_pass != PASS_CANCEL) || ((pipe_valid & ~cancel_items) != '0);
+  assign estimate_busy  = (run_issue && run_pass == PASS_FORWARD && run_count[11:8] == 4'd0) || (estimate_items != '0);
+  assign cancel_busy    = (run_issue && run_pass == PASS_CANCEL) || (cancel_items != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -684,9 +671,9 @@ module ros_sequencer (
       est_enable <= 1'b0;
       cn_enable  <= 1'b0;
     end else begin
-      bf_enable  <= gate_busy[0];
-      est_enable <= gate_busy[1];
-      cn_enable  <= gate_busy[2];
+      bf_enable  <= butterfly_busy;
+      est_enable <= estimate_busy;
+      cn_enable  <= cancel_busy;
     end
   end
 

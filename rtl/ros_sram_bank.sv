@@ -15,8 +15,6 @@ module ros_sram_bank (
 
   logic [31:0] a_dout;
   logic [31:0] b_dout;
-  logic        a_pending;
-  logic        b_pending;
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_sram (
     .A_CLK       (clk),
@@ -55,17 +53,12 @@ module ros_sram_bank (
     .B_BIST_BM   (32'd0)
   );
 
-  // capture beside the pins
+  // Capture beside the pins
+  // The macro outputs hold between reads of their port, so the registers
+  // load every cycle and need no enable.
   always_ff @(posedge clk) begin
-    a_pending <= a_read;
-    b_pending <= b_read;
-  end
-
-  always_ff @(posedge clk) begin
-    if (a_pending)
-      a_rdata <= a_dout;
-    if (b_pending)
-      b_rdata <= b_dout;
+    a_rdata <= a_dout;
+    b_rdata <= b_dout;
   end
 
   // The macro has no collision logic, so a read of the row being written

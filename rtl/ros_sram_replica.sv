@@ -12,7 +12,6 @@ module ros_sram_replica (
 );
 
   logic [63:0] dout;
-  logic        pending;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
     .A_CLK       (clk),
@@ -34,14 +33,11 @@ module ros_sram_replica (
     .A_BIST_BM   (64'd0)
   );
 
-  // capture beside the pins
+  // Capture beside the pins
+  // The macro output holds between reads, so the register loads every cycle
+  // and needs no enable.
   always_ff @(posedge clk) begin
-    pending <= enable & ~write;
-  end
-
-  always_ff @(posedge clk) begin
-    if (pending)
-      rdata <= dout;
+    rdata <= dout;
   end
 
 endmodule

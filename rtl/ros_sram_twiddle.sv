@@ -11,7 +11,6 @@ module ros_sram_twiddle (
 );
 
   logic [31:0] dout;
-  logic        pending;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
     .A_CLK       (clk),
@@ -33,14 +32,11 @@ module ros_sram_twiddle (
     .A_BIST_BM   (32'd0)
   );
 
-  // capture beside the pins
+  // Capture beside the pins
+  // The macro output holds between reads, so the register loads every cycle
+  // and needs no enable.
   always_ff @(posedge clk) begin
-    pending <= enable & ~write;
-  end
-
-  always_ff @(posedge clk) begin
-    if (pending)
-      rdata <= dout;
+    rdata <= dout;
   end
 
 endmodule
