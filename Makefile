@@ -7,7 +7,7 @@ SIGNOFF  ?= signoff
 PYTHON   ?= python3
 JOBS     ?= 8
 
-.PHONY: all test vectors model-test bench function early ci signoff clean
+.PHONY: all test vectors model-test bench function early ci ci-rest signoff clean
 
 all: place
 
@@ -46,7 +46,9 @@ early: place
 # Continuous integration
 # =============================================================================
 
-ci: test function place check-offlist check-floorplan check-floorplan-selftest early
+ci: test ci-rest
+
+ci-rest: function place check-offlist check-floorplan check-floorplan-selftest early
 
 clean:
 	rm -rf build/flow build/signoff

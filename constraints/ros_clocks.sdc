@@ -41,11 +41,3 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_ddc] -to [get_clocks clk_core]
 # Hold is not defined between the asynchronous clocks, see the bound above.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ddc]
-
-# Asynchronous resets
-# Both resets are asserted asynchronously and released through a reset
-# synchronizer, so their pins carry no input delay. The pin-to-clear delay is
-# bounded to one clk_core period, which keeps the test-mode bypass tree short.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ddc_n}]
-# A reset pin has no clock, so it has no hold check, see the bound above.
-set_false_path -hold -from [get_ports {rst_core_n rst_ddc_n}]

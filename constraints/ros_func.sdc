@@ -5,9 +5,9 @@
 set ros_mode func
 source constraints/ros_clocks.sdc
 
-# Functional mode holds scan shift off and the test bypasses open.
+# Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode holds scan shift off and the test bypasses open.
+# Reset synchronizers and clock gates work from their own logic, not the pins.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ros_ports.sdc

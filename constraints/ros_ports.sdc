@@ -53,3 +53,14 @@ set_input_delay  {*}$ddc -max $ddc_test_budget [get_ports {scan_in[0]}]
 set_input_delay  {*}$ddc -min 0.0              [get_ports {scan_in[0]}]
 set_output_delay {*}$ddc -max $ddc_test_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$ddc -min 0.0              [get_ports {scan_out[0]}]
+
+# Asynchronous resets, west edge
+# Both resets are asserted asynchronously and released through synchronizers.
+# A delay of 0 on each pin's own clock only gives its paths a start. The
+# pin-to-register delay is bounded to one clk_core period, which also keeps
+# the test-mode bypass tree short.
+set_input_delay {*}$core 0.0 [get_ports rst_core_n]
+set_input_delay {*}$ddc  0.0 [get_ports rst_ddc_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ddc_n}]
+# A reset pin's release is synchronized, so it has no hold check.
+set_false_path -hold -from [get_ports {rst_core_n rst_ddc_n}]

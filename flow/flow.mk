@@ -20,7 +20,7 @@ ROS_ORFS = cd $(ROS_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_
            $(if $(ROS_RTL_FILES),ROS_RTL_FILES="$(ROS_RTL_FILES)")
 
 ROS_RTL_DEPS = $(if $(ROS_RTL_FILES),$(ROS_RTL_FILES),$(wildcard $(ROS_ROOT)/design.json $(ROS_ROOT)/rtl/*))
-ROS_SDC_DEPS = $(wildcard $(ROS_ROOT)/constraints/*.sdc)
+ROS_SDC_DEPS = $(addprefix $(ROS_ROOT)/constraints/,ros_flow.sdc ros_clocks.sdc ros_ports.sdc)
 ROS_TCL_DEPS = $(wildcard $(ROS_ROOT)/flow/scripts/*.tcl)
 
 .PHONY: synth place check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
@@ -72,7 +72,7 @@ check-offlist-selftest: $(ROS_CELLS)/approved.txt
 	@grep -q "sg13g2_nand4_1 .* 1 " $(ROS_CELLS)/selftest.log || { echo "selftest: unexpected message"; exit 1; }
 	@echo "selftest: the check failed on the bad netlist, as expected"
 
-ROS_CHECK_FLOORPLAN = cd $(ROS_ROOT) && ROS_ODB=$(ROS_RESULTS)/3_place.odb \
+ROS_CHECK_FLOORPLAN = ROS_ODB=$(ROS_RESULTS)/3_place.odb \
                       ROS_FLOORPLAN_ODB=$(ROS_RESULTS)/2_1_floorplan.odb \
                       ROS_SETTINGS=$(ROS_RESULTS)/ros_settings.tcl \
                       openroad -no_init -no_splash -exit $(ROS_ROOT)/scripts/check_floorplan.tcl

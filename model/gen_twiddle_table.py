@@ -2,8 +2,6 @@
 # -----------------------------------------------------------------------------
 # gen_twiddle_table.py  Writes the quarter-wave cosine table module
 # -----------------------------------------------------------------------------
-"""Write rtl/ros_twiddle_table.sv from c[m] = floor(32767 cos(2 pi m / 512) + 0.5)."""
-
 import math
 import pathlib
 import sys

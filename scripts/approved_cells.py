@@ -139,7 +139,7 @@ def is_mux4(table, count):
     return False
 
 
-def and_or_depth(function):
+def and_or_shape(function):
     # AOI is !(sum of products), OAI is !(product of sums), each with a
     # multi-input term; read from the expression as written in the Liberty
     text = function.replace(" ", "")
@@ -255,7 +255,7 @@ def removal_reason(cell, families):
             return "4-input NOR"
         if is_mux4(table, count):
             return "4:1 mux"
-        shape = and_or_depth(next(iter(cell.outputs.values())))
+        shape = and_or_shape(next(iter(cell.outputs.values())))
         if shape and count > 4:
             return f"{shape.upper()} with {count} inputs"
     if cell.drive == 1 and any(other.drive == 2 for other in families[cell.family()]):
@@ -268,7 +268,7 @@ def removal_reason(cell, families):
 # -----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Derives the approved cell list and its complement.")
     parser.add_argument("--liberty", required=True, help="typical Liberty that decides")
     parser.add_argument("--same-cells", nargs="*", default=[],
                         help="other corners, which must hold the same cells")
@@ -304,10 +304,14 @@ def main():
         else:
             approved.append(cell.name)
 
+    # An unchanged list keeps its time stamp, so make does not resynthesize
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    (out / "approved.txt").write_text("".join(f"{name}\n" for name in approved))
-    (out / "dont_use.txt").write_text("".join(f"{name}\n" for name in removed))
+    for name, cells_out in (("approved.txt", approved), ("dont_use.txt", removed)):
+        text = "".join(f"{cell}\n" for cell in cells_out)
+        path = out / name
+        if not path.is_file() or path.read_text() != text:
+            path.write_text(text)
     print(f"{len(approved)} approved, {len(removed)} removed, from {len(cells)} cells")
 
 

@@ -6,6 +6,7 @@
 # Targets
 # =============================================================================
 
+# ROS_CHECK_ASPECT swaps the expected aspect, so the check can be seen to fail
 set target(utilization)  52.0
 set target(util_margin)  1.0
 set target(aspect)       [expr {[info exists ::env(ROS_CHECK_ASPECT)] ? $::env(ROS_CHECK_ASPECT) : 1.5}]
@@ -124,8 +125,9 @@ report [expr {$settings(ROS_ASPECT_RATIO) == $target(aspect)}] aspect_setting \
 # =============================================================================
 
 set halo [expr {round($target(halo) * [$block getDbUnitsPerMicron])}]
-report [expr {$settings(ROS_MACRO_HALO) == $target(halo) && $settings(MACRO_PLACE_HALO) eq "$target(halo) $target(halo)"}] \
-    halo_setting "flow sets $settings(ROS_MACRO_HALO) um"
+lassign $settings(MACRO_PLACE_HALO) halo_x halo_y
+report [expr {$settings(ROS_MACRO_HALO) == $target(halo) && $halo_x == $target(halo) && $halo_y == $target(halo)}] \
+    halo_setting "flow sets $settings(ROS_MACRO_HALO) um, macro placer $halo_x by $halo_y um"
 
 foreach {name orientation row} $macro_plan {
     set inst [$block findInst $name]
@@ -241,15 +243,14 @@ foreach net [$block getNets] {
     set is_supply [expr {[$net getSigType] in {POWER GROUND}}]
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            set layer [expr {[$box isVia] ? "" : [$box getTechLayer]}]
-            if {$layer eq ""} {
-                foreach via_box [$box getViaBoxes] {
-                    if {[[$via_box getTechLayer] getType] eq "ROUTING" &&
-                        [[$via_box getTechLayer] getRoutingLevel] > [$supply getRoutingLevel]} {
-                        incr above_supply
-                    }
-                }
-            } elseif {[$layer getRoutingLevel] > [$supply getRoutingLevel]} {
+            if {![$box isVia]} {
+                set layer [$box getTechLayer]
+            } elseif {[$box getTechVia] ne "NULL"} {
+                set layer [[$box getTechVia] getTopLayer]
+            } else {
+                set layer [[$box getBlockVia] getTopLayer]
+            }
+            if {[$layer getRoutingLevel] > [$supply getRoutingLevel]} {
                 incr above_supply
             }
         }
@@ -296,7 +297,7 @@ proc is_buffer {inst} {
     return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
 
-# Loads of a net, through buffers: scan inputs (SCD) and output ports
+# Loads of a net, through buffers: scan inputs (SCD) and scan outputs
 proc scan_loads {net} {
     set found {}
     set nets [list $net]
@@ -319,7 +320,7 @@ proc scan_loads {net} {
             }
         }
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
+            if {[string match scan_out* [$bterm getName]]} {
                 lappend found $bterm
             }
         }
@@ -360,6 +361,55 @@ proc clock_source {iterm} {
     return loop
 }
 
+# A synchronizer stage that feeds the next stage: apart from scan, its only
+# load is the D pin of a flip-flop on its own clock, and its D comes from a
+# flip-flop on another clock, a reset pin or a tie cell
+proc synchronizer_stage {inst} {
+    set clock [clock_source [$inst findITerm CLK]]
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach bterm [[$iterm getNet] getBTerms] {
+            if {![string match scan_out* [$bterm getName]]} {
+                return 0
+            }
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} {
+                lappend loads $load
+            }
+        }
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        return 0
+    }
+    set next [[lindex $loads 0] getInst]
+    if {[$next findITerm CLK] eq "NULL" || [clock_source [$next findITerm CLK]] ne $clock} {
+        return 0
+    }
+    set d_net [[$inst findITerm D] getNet]
+    foreach bterm [$d_net getBTerms] {
+        if {[string match rst_* [$bterm getName]]} {
+            return 1
+        }
+    }
+    foreach iterm [$d_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        if {[$driver findITerm CLK] ne "NULL" && [clock_source [$driver findITerm CLK]] ni [list $clock none]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
@@ -373,6 +423,7 @@ for {set index 0} {$index < $target(chains)} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
     set problems {}
     set clocks {}
+    set members {}
     set length 0
     set net [$port getNet]
     set last ""
@@ -395,6 +446,7 @@ for {set index 0} {$index < $target(chains)} {incr index} {
             break
         }
         lappend clocks [clock_source [$load findITerm CLK]]
+        lappend members $load
         set last $load
         set net [[$load findITerm Q] getNet]
         if {$net eq "NULL"} {
@@ -406,11 +458,9 @@ for {set index 0} {$index < $target(chains)} {incr index} {
     if {$clocks ne $expected_clock} {
         lappend problems "clocks [join $clocks {, }], expected $expected_clock"
     }
-    if {$last ne "" && [regexp {(^|\.)(u_sync|sync_q)} [$last getName]]} {
-        foreach load [[[$last findITerm Q] getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "D" && [regexp {(^|\.)(u_sync|sync_q)} [[$load getInst] getName]]} {
-                lappend problems "ends on synchronizer stage [$last getName]"
-            }
+    foreach inst $members {
+        if {[synchronizer_stage $inst]} {
+            lappend problems "synchronizer stage [$inst getName] on the chain"
         }
     }
     incr stitched $length

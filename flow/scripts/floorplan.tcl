@@ -13,18 +13,31 @@ set row_height  3.78
 # Area to place
 # =============================================================================
 
-# ABC buffers are removed later in this stage (REMOVE_ABC_BUFFERS), so they
-# are not counted. Every flip-flop is counted at its scan twin's area,
-# because the scan swap follows in this stage too.
+# The area is counted as it will stand after this stage. ABC buffers are
+# removed (REMOVE_ABC_BUFFERS), so they are left out. Tie fanout repair gives
+# every tied pin its own tie cell, which matters because each flip-flop
+# without a reset has its reset pin tied. Every flip-flop is counted at its
+# scan twin's area, because the scan swap follows too.
 set macro_area 0.0
 set cell_area  0.0
 set buffer_count 0
 set flop_count   0
+set tie_count    0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match sg13g2_tie* [$master getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+                incr tie_count $loads
+                set cell_area [expr {$cell_area + $loads * $area}]
+            }
+        }
         continue
     }
     set lib_cell [get_lib_cells -quiet */[$master getName]]
@@ -77,8 +90,8 @@ set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
     [expr {$margin_x + $width}] [expr {$margin_y + $height}]]
 
-puts [format "floorplan: cells         %10.0f um2 (%d flops at scan area, %d buffers left out)" \
-    $cell_area $flop_count $buffer_count]
+puts [format "floorplan: cells         %10.0f um2 (%d flops at scan area, %d tied pins, %d buffers left out)" \
+    $cell_area $flop_count $tie_count $buffer_count]
 puts [format "floorplan: macros        %10.0f um2" $macro_area]
 puts [format "floorplan: core target   %10.0f um2 at %.0f%%" $core_target [expr {100 * $utilization}]]
 puts [format "floorplan: core          %.2f x %.2f um, %.1f%% utilization" \

@@ -18,25 +18,88 @@ proc scan_twin {inst} {
 # Synchronizer stages
 # =============================================================================
 
+# The clock port behind a clock pin, through buffers, inverters and gates
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} {
+            set iterm [$driver findITerm A]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # A synchronizer stage that feeds the next stage keeps its plain flip-flop.
 # It then drives that stage and nothing else, and no chain can end on it.
-set synchronizers {}
-foreach inst [$block getInsts] {
-    if {[regexp {(^|\.)(u_sync|sync_q)} [$inst getName]] && [scan_twin $inst] ne "NULL"} {
-        lappend synchronizers $inst
-    }
-}
+# Such a stage is found by structure: its only load is the D pin of a
+# flip-flop on the same clock, and its own D comes from a flip-flop on the
+# other clock, a reset pin or a tie cell.
 set kept {}
-foreach inst $synchronizers {
-    set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL"} {
+foreach inst [$block getInsts] {
+    if {[scan_twin $inst] eq "NULL"} {
         continue
     }
-    foreach load [$net getITerms] {
-        if {[[$load getMTerm] getName] eq "D" && [lsearch -exact $synchronizers [$load getInst]] >= 0} {
-            lappend kept $inst
-            break
+    set loads {}
+    set ports 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
         }
+        incr ports [llength [[$iterm getNet] getBTerms]]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend loads $load
+            }
+        }
+    }
+    if {$ports || [llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+        continue
+    }
+    set next [[lindex $loads 0] getInst]
+    set clock [clock_port [$inst findITerm CLK]]
+    if {[$next findITerm CLK] eq "NULL" || [clock_port [$next findITerm CLK]] ne $clock} {
+        continue
+    }
+    set source ""
+    set d_net [[$inst findITerm D] getNet]
+    foreach bterm [$d_net getBTerms] {
+        if {[string match rst_* [$bterm getName]]} {
+            set source "pin [$bterm getName]"
+        }
+    }
+    foreach iterm [$d_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            set source "tie"
+        } elseif {[$driver findITerm CLK] ne "NULL" && [clock_port [$driver findITerm CLK]] ni [list $clock ""]} {
+            set source "[clock_port [$driver findITerm CLK]] flip-flop"
+        }
+    }
+    if {$source ne ""} {
+        lappend kept $inst
+        puts "scan_swap: synchronizer stage [$inst getName] on $clock, from $source"
     }
 }
 
