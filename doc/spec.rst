@@ -361,12 +361,54 @@ from the pins. The eight scan chains never mix clocks: chain 0 holds the
 clk_ddc registers and chains 1 to 7 the clk_core registers. No lockup
 latch is needed.
 
-6 Floorplan
-===========
+6 Size and floorplan
+====================
+
+6.1 Size
+--------
+
+The design is planned at 32,000 logic cells, counted without buffers and
+tie cells. Synthesis with the approved list and Booth-mapped multipliers
+gives the size below (run record R01, figure ``logic_cells`` of the sign-off
+size check).
+
+=================================== =============
+Figure                              Value
+=================================== =============
+Logic cells, buffers and ties aside 42,657
+Registers                           4,491
+Complex multipliers                 5 (2 butterflies, K, 2 canceller lanes)
+=================================== =============
+
+The count lies below the switch point of 48,000 logic cells (1.5 times the
+plan), so the canceller keeps its own lanes and each engine keeps its own
+butterfly. Folding the canceller lanes into the butterflies is the first
+step if the count rises above the switch point.
+
+6.2 Outline
+-----------
 
 The outline is a rectangle of 1.5 to 1 (east-west), sized for 52%
-utilization counting cells and macros over the core. Macros sit in rows
-flush with the core edges, pins facing the centre, with 40 um halos.
+utilization counting cells and macros over the core. The floorplan script
+counts every flip-flop at the area of its scan twin and every tied pin at
+the area of a tie cell, and leaves out the buffers that synthesis inserts.
+The table gives the result for the current netlist.
+
+=================================== ==========================
+Figure                              Value
+=================================== ==========================
+Standard cells (scan area)          765,931 um2
+Macros                              961,631 um2
+Core                                2,244.00 x 1,481.76 um
+Die                                 2,279.52 x 1,519.56 um
+Utilization at floorplan            52.0%
+=================================== ==========================
+
+6.3 Placement
+-------------
+
+Macros sit in rows flush with the core edges, pins facing the centre,
+with 40 um halos.
 
 - North row, orientation R0, packed against the east edge: the first-trip
   buffer at the east corner, then bank U1, then bank U0.

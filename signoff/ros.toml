@@ -12,11 +12,12 @@ patience = 4
 
 [vars]
 results = "build/flow/results/ihp-sg13g2/ros/base"
+final   = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+odb   = "$results/$final.odb"
+gds   = "$results/$final.gds"
 
 # =============================================================================
 # Modes
