@@ -12,6 +12,7 @@ JOBS     ?= 8
 all: place
 
 include $(ROS_ROOT)/flow/flow.mk
+include $(ROS_ROOT)/scripts/checks.mk
 
 # =============================================================================
 # Model and vectors
@@ -27,7 +28,7 @@ model-test:
 # Project tests (the README's test command)
 # =============================================================================
 
-test: model-test check-offlist-selftest
+test: model-test check-offlist-selftest check-fourstate check-fourstate-selftest check-latency check-latency-selftest check-layers-selftest
 
 # =============================================================================
 # Sign-off runs
@@ -48,7 +49,7 @@ early: place
 
 ci: test ci-rest
 
-ci-rest: function place check-offlist check-floorplan check-floorplan-selftest early
+ci-rest: function place check-offlist check-floorplan check-floorplan-selftest check-scan check-scan-selftest early
 
 clean:
 	rm -rf build/flow build/signoff

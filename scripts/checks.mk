@@ -1,0 +1,127 @@
+# -----------------------------------------------------------------------------
+# checks.mk  Project checks that sign-off does not make
+# -----------------------------------------------------------------------------
+
+ROS_ROOT        ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ROS_CHECKS      ?= $(ROS_ROOT)/build/checks
+ROS_CHECK_BASE  ?= $(ROS_ROOT)/build/flow/results/ihp-sg13g2/ros/base
+ROS_SCAN_DESIGN ?= $(ROS_CHECK_BASE)/3_place.odb
+ROS_SCAN_CHAINS ?= $(ROS_CHECK_BASE)/scan_chains.txt
+ROS_LAYER_ODB   ?= $(ROS_CHECK_BASE)/6_final.odb
+ROS_LAYER_GDS   ?= $(ROS_CHECK_BASE)/6_final.gds
+FLOW_HOME       ?= /opt/orfs/flow
+PDK_ROOT        ?= /opt/pdk
+PYTHON_EXE      ?= python3
+
+ROS_CHECK_ENV = ROS_ROOT=$(ROS_ROOT) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
+ROS_RTL_CHECK = $(ROS_CHECK_ENV) sh $(ROS_ROOT)/scripts/rtl_check.sh
+
+.PHONY: check-fourstate check-fourstate-selftest check-latency check-latency-selftest \
+        check-scan check-scan-selftest check-layers check-layers-selftest
+
+# =============================================================================
+# RTL simulations
+# =============================================================================
+
+# Two clk_ddc phases, so that the reset release meets each clock differently
+check-fourstate:
+	$(ROS_RTL_CHECK) FOURSTATE $(ROS_ROOT)/tests/fourstate_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/fourstate/early +ddc_phase=3.1
+	$(ROS_RTL_CHECK) FOURSTATE $(ROS_ROOT)/tests/fourstate_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/fourstate/late +ddc_phase=11.7
+
+check-latency:
+	$(ROS_RTL_CHECK) LATENCY $(ROS_ROOT)/tests/latency_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/latency
+
+# A selftest patches one RTL file of a copy with tests/cases/NAME_selftest.sed
+# and expects the check to fail with the given message.
+# $(call ros_rtl_selftest,NAME,KEY,RTL_FILE,MESSAGE)
+define ros_rtl_selftest
+	@rm -rf $(ROS_CHECKS)/$(1)_selftest
+	@mkdir -p $(ROS_CHECKS)/$(1)_selftest/rtl
+	@cp $(ROS_ROOT)/rtl/*.sv $(ROS_CHECKS)/$(1)_selftest/rtl/
+	sed -f $(ROS_ROOT)/tests/cases/$(1)_selftest.sed $(ROS_ROOT)/rtl/$(3) > $(ROS_CHECKS)/$(1)_selftest/rtl/$(3)
+	@if cmp -s $(ROS_ROOT)/rtl/$(3) $(ROS_CHECKS)/$(1)_selftest/rtl/$(3); then \
+	  echo "selftest: the patch left $(3) unchanged"; exit 1; fi
+	@if $(ROS_RTL_CHECK) $(2) $(ROS_ROOT)/tests/$(1)_tb.sv $(ROS_CHECKS)/$(1)_selftest $(ROS_CHECKS)/$(1)_selftest/run \
+	  > $(ROS_CHECKS)/$(1)_selftest/check.log 2>&1; then \
+	  cat $(ROS_CHECKS)/$(1)_selftest/check.log; echo "selftest: the check passed a bad design"; exit 1; fi
+	@cat $(ROS_CHECKS)/$(1)_selftest/check.log
+	@grep -q "$(4)" $(ROS_CHECKS)/$(1)_selftest/check.log || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on the bad design, as expected"
+endef
+
+check-fourstate-selftest:
+	$(call ros_rtl_selftest,fourstate,FOURSTATE,ros_egress.sv,^fourstate_tb: res_valid is X)
+
+check-latency-selftest:
+	$(call ros_rtl_selftest,latency,LATENCY,ros_sequencer.sv,^LATENCY FAIL read-to-write-back latency 7 cycles)
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+ROS_SCAN_CHECK = $(ROS_CHECK_ENV) sh $(ROS_ROOT)/scripts/scan_check.sh
+
+check-scan:
+	$(ROS_SCAN_CHECK) $(ROS_SCAN_DESIGN) $(ROS_CHECKS)/scan $(wildcard $(ROS_SCAN_CHAINS))
+
+# The cut copy is written from the same database and keeps its chain file.
+check-scan-selftest:
+	@rm -rf $(ROS_CHECKS)/scan_selftest
+	@mkdir -p $(ROS_CHECKS)/scan_selftest
+	case $(ROS_SCAN_DESIGN) in \
+	  *.v) cp $(ROS_SCAN_DESIGN) $(ROS_CHECKS)/scan_selftest/good.v ;; \
+	  *) cp $(ROS_SCAN_DESIGN) $(ROS_CHECKS)/scan_selftest/design.odb && \
+	     echo "read_db $(ROS_CHECKS)/scan_selftest/design.odb; write_verilog $(ROS_CHECKS)/scan_selftest/good.v" \
+	     | openroad -no_init -no_splash -exit > $(ROS_CHECKS)/scan_selftest/write_netlist.log 2>&1 ;; \
+	esac
+	sed -f $(ROS_ROOT)/tests/cases/scan_selftest.sed $(ROS_CHECKS)/scan_selftest/good.v > $(ROS_CHECKS)/scan_selftest/cut.v
+	@if cmp -s $(ROS_CHECKS)/scan_selftest/good.v $(ROS_CHECKS)/scan_selftest/cut.v; then \
+	  echo "selftest: the patch left the netlist unchanged"; exit 1; fi
+	@chains=""; \
+	if [ -f $(ROS_SCAN_CHAINS) ]; then \
+	  cp $(ROS_SCAN_CHAINS) $(ROS_CHECKS)/scan_selftest/scan_chains.txt; chains=$(ROS_CHECKS)/scan_selftest/scan_chains.txt; fi; \
+	if $(ROS_SCAN_CHECK) $(ROS_CHECKS)/scan_selftest/cut.v $(ROS_CHECKS)/scan_selftest/run $$chains \
+	  > $(ROS_CHECKS)/scan_selftest/check.log 2>&1; then \
+	  cat $(ROS_CHECKS)/scan_selftest/check.log; echo "selftest: the check passed a cut chain"; exit 1; fi
+	@cat $(ROS_CHECKS)/scan_selftest/check.log
+	@grep -q "^SCAN FAIL chain 3: " $(ROS_CHECKS)/scan_selftest/check.log || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on the cut chain, as expected"
+
+# =============================================================================
+# Layers
+# =============================================================================
+
+ROS_LAYER_MAP   = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+ROS_TECH_LEF    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ROS_ODB_PYTHON  = openroad -python -no_splash -exit
+ROS_LAYER_CASES = $(ROS_ROOT)/tests/cases/layers_case.py
+
+check-layers:
+	$(ROS_ODB_PYTHON) $(ROS_ROOT)/scripts/check_layers.py $(ROS_LAYER_ODB) Metal5
+	$(PYTHON_EXE) $(ROS_ROOT)/scripts/check_layers.py $(ROS_LAYER_GDS) $(ROS_LAYER_MAP)
+
+# Small inputs are built at run time. A signal wire up to Metal3 with a supply
+# strap on TopMetal1 must pass, and one added shape above Metal5 must fail.
+check-layers-selftest:
+	@rm -rf $(ROS_CHECKS)/layers_selftest
+	@mkdir -p $(ROS_CHECKS)/layers_selftest
+	$(ROS_ODB_PYTHON) $(ROS_LAYER_CASES) $(ROS_TECH_LEF) $(ROS_CHECKS)/layers_selftest/good.odb \
+	  > $(ROS_CHECKS)/layers_selftest/build.log 2>&1
+	$(ROS_ODB_PYTHON) $(ROS_LAYER_CASES) $(ROS_TECH_LEF) $(ROS_CHECKS)/layers_selftest/bad.odb TopMetal1 \
+	  >> $(ROS_CHECKS)/layers_selftest/build.log 2>&1
+	$(PYTHON_EXE) $(ROS_LAYER_CASES) $(ROS_LAYER_MAP) $(ROS_CHECKS)/layers_selftest/good.gds
+	$(PYTHON_EXE) $(ROS_LAYER_CASES) $(ROS_LAYER_MAP) $(ROS_CHECKS)/layers_selftest/bad.gds TopMetal2
+	$(ROS_ODB_PYTHON) $(ROS_ROOT)/scripts/check_layers.py $(ROS_CHECKS)/layers_selftest/good.odb Metal5
+	$(PYTHON_EXE) $(ROS_ROOT)/scripts/check_layers.py $(ROS_CHECKS)/layers_selftest/good.gds $(ROS_LAYER_MAP)
+	@if $(ROS_ODB_PYTHON) $(ROS_ROOT)/scripts/check_layers.py $(ROS_CHECKS)/layers_selftest/bad.odb Metal5 \
+	  > $(ROS_CHECKS)/layers_selftest/bad_odb.log 2>&1; then \
+	  cat $(ROS_CHECKS)/layers_selftest/bad_odb.log; echo "selftest: the check passed a signal on TopMetal1"; exit 1; fi
+	@if $(PYTHON_EXE) $(ROS_ROOT)/scripts/check_layers.py $(ROS_CHECKS)/layers_selftest/bad.gds $(ROS_LAYER_MAP) \
+	  > $(ROS_CHECKS)/layers_selftest/bad_gds.log 2>&1; then \
+	  cat $(ROS_CHECKS)/layers_selftest/bad_gds.log; echo "selftest: the check passed a TopMetal2 shape"; exit 1; fi
+	@cat $(ROS_CHECKS)/layers_selftest/bad_odb.log $(ROS_CHECKS)/layers_selftest/bad_gds.log
+	@grep -q "^LAYERS FAIL 1 signal or clock nets wired above Metal5" $(ROS_CHECKS)/layers_selftest/bad_odb.log \
+	  || { echo "selftest: unexpected message"; exit 1; }
+	@grep -q "^LAYERS FAIL 1 shapes on TopMetal2" $(ROS_CHECKS)/layers_selftest/bad_gds.log \
+	  || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on both bad inputs, as expected"
