@@ -7,7 +7,7 @@ SIGNOFF  ?= signoff
 PYTHON   ?= python3
 JOBS     ?= 8
 
-.PHONY: all test vectors model-test bench function early ci ci-rest signoff clean
+.PHONY: all test vectors model-test bench function early ci ci-rest signoff clean power-sources
 
 all: place
 
@@ -53,3 +53,13 @@ ci-rest: function place check-offlist check-floorplan check-floorplan-selftest c
 
 clean:
 	rm -rf build/flow build/signoff
+
+# =============================================================================
+# Chip feed points for IR drop
+# =============================================================================
+
+ROS_POWER_ODB ?= $(ROS_RESULTS)/6_final.odb
+
+power-sources:
+	ROS_POWER_ODB=$(ROS_POWER_ODB) ROS_POWER_TOML=signoff/ros_power.toml \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
