@@ -121,3 +121,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROS_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(ROS_ROOT)/flow/scripts/io_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(ROS_ROOT)/flow/scripts/supply_check.tcl
 export PLACE_DENSITY                 = 0.60
+
+# Clock tree, routing and finish settings live apart, so that a change there
+# leaves synthesis and placement as they are.
+include $(ROS_ROOT)/flow/config_route.mk

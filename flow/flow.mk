@@ -1,12 +1,12 @@
 # -----------------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan and placement targets for ros
+# flow.mk  Flow targets for ros, synthesis to GDS
 # -----------------------------------------------------------------------------
 
 ROS_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ROS_WORK  ?= $(ROS_ROOT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
-NUM_CORES  = 6
+NUM_CORES  = 8
 
 ROS_CONFIG  = $(ROS_ROOT)/flow/config.mk
 ROS_RESULTS = $(ROS_WORK)/results/ihp-sg13g2/ros/base
@@ -21,15 +21,19 @@ ROS_ORFS = cd $(ROS_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_
 
 ROS_RTL_DEPS = $(if $(ROS_RTL_FILES),$(ROS_RTL_FILES),$(wildcard $(ROS_ROOT)/design.json $(ROS_ROOT)/rtl/*))
 ROS_SDC_DEPS = $(addprefix $(ROS_ROOT)/constraints/,ros_flow.sdc ros_clocks.sdc ros_ports.sdc)
-ROS_TCL_DEPS = $(wildcard $(ROS_ROOT)/flow/scripts/*.tcl)
+ROS_SCRIPTS  = $(ROS_ROOT)/flow/scripts
+ROS_TCL_DEPS = $(addprefix $(ROS_SCRIPTS)/,floorplan.tcl io_place.tcl macro_place.tcl make_tracks.tcl pdn.tcl \
+                 scan_stitch.tcl scan_swap.tcl supply_check.tcl tapcell.tcl)
+ROS_LATE_CONFIG = $(ROS_ROOT)/flow/config_route.mk
 
-.PHONY: synth place check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
+.PHONY: synth place cts grt route final pictures check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
 
 # =============================================================================
 # Approved cells
 # =============================================================================
 
 $(ROS_CELLS)/approved.txt $(ROS_CELLS)/dont_use.txt &: $(ROS_ROOT)/scripts/approved_cells.py
+	mkdir -p $(ROS_CELLS)
 	python3 $< --liberty $(ROS_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  --same-cells $(ROS_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	               $(ROS_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -52,6 +56,73 @@ $(ROS_RESULTS)/3_place.odb: $(ROS_RESULTS)/1_synth.odb $(ROS_TCL_DEPS) $(ROS_SDC
 synth: $(ROS_RESULTS)/1_synth.odb
 
 place: $(ROS_RESULTS)/3_place.odb
+
+# =============================================================================
+# Clock tree, routing and finish
+# =============================================================================
+
+# Each stage starts from the saved database of the one before and ends with
+# its figures, worst paths and (from the tree on) macro read paths.
+ROS_STAGES  = place cts grt route final
+ROS_REPORTS = $(ROS_WORK)/reports/ihp-sg13g2/ros/base
+ROS_FIGURES = $(ROS_ORFS) run RUN_SCRIPT=$(ROS_SCRIPTS)/stage_report.tcl RUN_LOG_NAME_STEM=ros_$(1) ROS_STAGE=$(1) && \
+              { printf '%-6s %8s %10s %8s %8s %8s %8s %6s %6s %10s %7s\n' stage wns_slow tns_slow wns_fast \
+                  hold_slow hold_fast overflow drc util cell_um2 cells; \
+                for stage in $(ROS_STAGES); do file=$(ROS_REPORTS)/ros_$${stage}_figures.txt; [ ! -f $$file ] || cat $$file; done; \
+              } > $(ROS_WORK)/stage_figures.txt
+
+$(ROS_RESULTS)/4_cts.odb: $(ROS_RESULTS)/3_place.odb $(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/cts_post.tcl \
+                          $(ROS_SDC_DEPS) $(ROS_LATE_CONFIG)
+	$(ROS_ORFS) clean_cts
+	$(ROS_ORFS) do-cts
+	$(call ROS_FIGURES,cts)
+
+$(ROS_RESULTS)/5_1_grt.odb: $(ROS_RESULTS)/4_cts.odb $(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_LATE_CONFIG)
+	rm -f $(ROS_RESULTS)/5_*
+	$(ROS_ORFS) do-5_1_grt
+	$(call ROS_FIGURES,grt)
+
+$(ROS_RESULTS)/5_2_route.odb: $(ROS_RESULTS)/5_1_grt.odb $(ROS_SCRIPTS)/route_pre.tcl $(ROS_SCRIPTS)/route_post.tcl
+	rm -f $(ROS_RESULTS)/5_2_route.odb $(ROS_RESULTS)/5_3_fillcell.odb $(ROS_RESULTS)/5_route.*
+	$(ROS_ORFS) do-5_2_route
+
+$(ROS_RESULTS)/5_route.odb: $(ROS_RESULTS)/5_2_route.odb $(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl
+	rm -f $(ROS_RESULTS)/5_3_fillcell.odb $(ROS_RESULTS)/5_route.*
+	$(ROS_ORFS) run RUN_SCRIPT=$(ROS_SCRIPTS)/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract
+	$(ROS_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call ROS_FIGURES,route)
+
+$(ROS_RESULTS)/6_final.gds: $(ROS_RESULTS)/5_route.odb
+	rm -f $(ROS_RESULTS)/6_*
+	$(ROS_ORFS) do-finish
+	$(ROS_ORFS) do-gds
+	$(call ROS_FIGURES,final)
+
+# Figures of a saved stage again, e.g. figures-place
+figures-%:
+	$(call ROS_FIGURES,$*)
+
+cts: $(ROS_RESULTS)/4_cts.odb
+
+grt: $(ROS_RESULTS)/5_1_grt.odb
+
+route: $(ROS_RESULTS)/5_route.odb
+
+final: $(ROS_RESULTS)/6_final.gds
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+ROS_PICTURES = $(ROS_WORK)/pictures
+ROS_PICTURE  = $(ROS_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(ROS_SCRIPTS)/pictures.tcl RUN_LOG_NAME_STEM=ros_picture_$(1) \
+               ROS_PICTURE=$(1) ROS_PICTURE_DB=$(ROS_RESULTS)/$(2) ROS_PICTURE_OUT=$(ROS_PICTURES)/$(1).png
+
+pictures:
+	mkdir -p $(ROS_PICTURES)
+	$(call ROS_PICTURE,placed,3_place.odb)
+	$(call ROS_PICTURE,congestion,5_1_grt.odb)
+	$(call ROS_PICTURE,routed,6_final.odb)
 
 # =============================================================================
 # Checks

@@ -1,0 +1,25 @@
+# -----------------------------------------------------------------------------
+# grt_post.tcl  Timing repair on the final global routes
+# -----------------------------------------------------------------------------
+
+# The stage repairs timing ahead of its last incremental routes and the
+# antenna diodes, which cost the estimator's cross-die paths 0.15 ns. One
+# more round runs on the final routes, with 50 ps of setup margin to cover
+# the change to detailed routes.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_timing_helper -setup_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# route_eco.tcl  Hold and antenna round on the routed design
+# -----------------------------------------------------------------------------
+
+# Extracted wires are lighter than the global-route estimate, so the SRAM
+# data and address inputs lose about 0.2 ns of hold after routing. The
+# round repairs hold on extracted parasitics and routes the changed nets.
+set block [ord::get_db_block]
+
+# Parasitics from route_extract.tcl
+set_propagated_clock [all_clocks]
+read_spef $::env(OBJECTS_DIR)/5_2_route.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# Places before the round
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+
+# Hold repair and legalization
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+check_placement -verbose
+
+# Nets of new or moved cells, and nets that still break an antenna rule, are
+# routed again from scratch.
+set nets {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set report [open $::env(REPORTS_DIR)/eco_antennas.log]
+foreach line [split [read $report] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+        dict set nets $name [$block findNet $name]
+    }
+}
+close $report
+puts "route_eco: [dict size $nets] nets routed again"
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+# Antenna rounds as after the first routing
+set round 0
+while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+    incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+global_connect
