@@ -7,7 +7,7 @@ SIGNOFF  ?= signoff
 PYTHON   ?= python3
 JOBS     ?= 8
 
-.PHONY: all test vectors model-test bench function early ci ci-rest signoff clean power-sources
+.PHONY: all test vectors model-test bench function early ci ci-rest signoff measure-base measure-eco clean power-sources
 
 all: place
 
@@ -50,6 +50,33 @@ early: place
 ci: test ci-rest
 
 ci-rest: function place check-offlist check-floorplan check-floorplan-selftest check-scan check-scan-selftest early
+
+# =============================================================================
+# Whole sign-off from a clean checkout
+# =============================================================================
+
+# The ECO rounds repair on the parasitics that sign-off extracts, so each
+# round is preceded by a timing run of the command. Those runs are
+# measurements for the next round and may fail; the ECO fails when their
+# parasitics are missing.
+ROS_FINAL   = $(ROS_WORK)/results/ihp-sg13g2/ros/eco2
+ROS_MEASURE = $(SIGNOFF) run signoff/ros.toml -j $(JOBS) --only slack,electrical
+
+measure-base: final
+	-$(ROS_MEASURE) -D results=$(ROS_RESULTS) --out build/signoff/full1
+	test -f build/signoff/full1/parasitics/slow_1p08V_125C.spef
+
+measure-eco: measure-base eco
+	-$(ROS_MEASURE) -D results=$(ROS_WORK)/results/ihp-sg13g2/ros/eco --out build/signoff/eco_timing
+	test -f build/signoff/eco_timing/parasitics/slow_1p08V_125C.spef
+
+signoff: measure-eco eco2
+	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --out build/signoff/ros
+	$(MAKE) check-offlist ROS_RESULTS=$(ROS_FINAL)
+	$(MAKE) check-layers ROS_LAYER_ODB=$(ROS_FINAL)/6_final.odb ROS_LAYER_GDS=$(ROS_FINAL)/6_final.gds
+	$(MAKE) check-scan ROS_SCAN_DESIGN=$(ROS_FINAL)/6_final.odb
+	$(MAKE) check-fourstate check-latency
+	$(MAKE) views
 
 clean:
 	rm -rf build/flow build/signoff

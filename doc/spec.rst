@@ -312,6 +312,12 @@ Clock gates are placed per register group that is idle between passes:
 each engine's butterfly pipeline, the canceller lanes, the estimator and
 the twiddle fill logic.
 
+Every SRAM read path ends at a capture register beside the macro pins and
+has little margin, so the macros are clocked early but never late. Each
+macro clock pin is fed through a buffer of its own from the register-tree
+net nearest its capture registers, 0.2 ns ahead of them. The macros' write
+side allows a lead of up to 0.4 ns.
+
 5.2 Resets
 ----------
 

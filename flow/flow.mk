@@ -26,7 +26,7 @@ ROS_TCL_DEPS = $(addprefix $(ROS_SCRIPTS)/,floorplan.tcl io_place.tcl macro_plac
                  scan_stitch.tcl scan_swap.tcl supply_check.tcl tapcell.tcl)
 ROS_LATE_CONFIG = $(ROS_ROOT)/flow/config_route.mk
 
-.PHONY: synth place cts grt route final eco eco2 pictures check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
+.PHONY: synth place cts grt route final eco eco2 views pictures check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
 
 # =============================================================================
 # Approved cells
@@ -200,3 +200,23 @@ check-floorplan-selftest:
 	@grep "FAIL" $(ROS_WORK)/check_floorplan_selftest.log
 	@grep -q "FAIL aspect" $(ROS_WORK)/check_floorplan_selftest.log || { echo "selftest: unexpected message"; exit 1; }
 	@echo "selftest: the check failed on the swapped aspect, as expected"
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+ROS_VIEW_SOURCE ?= $(ROS_WORK)/results/ihp-sg13g2/ros/eco2
+ROS_VIEWS        = $(ROS_ROOT)/build/views
+ROS_VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+views: $(ROS_VIEW_SOURCE)/6_final.odb $(ROS_SCRIPTS)/views.tcl
+	mkdir -p $(ROS_VIEWS)
+	for corner in $(ROS_VIEW_CORNERS); do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ROS_ROOT=$(ROS_ROOT) ROS_VIEWS=$(ROS_VIEWS) \
+	  ROS_VIEW_ODB=$(ROS_VIEW_SOURCE)/6_final.odb ROS_VIEW_CORNER=$$corner \
+	  openroad -no_init -no_splash -exit $(ROS_SCRIPTS)/views.tcl > $(ROS_VIEWS)/$$corner.log 2>&1 \
+	  || { tail -20 $(ROS_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	cp $(ROS_VIEW_SOURCE)/6_final.gds $(ROS_VIEWS)/ros.gds
+	cp $(ROS_ROOT)/constraints/ros_*.sdc $(ROS_VIEWS)/
+	ls -l $(ROS_VIEWS)
