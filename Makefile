@@ -7,7 +7,7 @@ SIGNOFF  ?= signoff
 PYTHON   ?= python3
 JOBS     ?= 8
 
-.PHONY: all test vectors model-test bench function early ci ci-rest signoff measure-base measure-eco clean power-sources
+.PHONY: all test vectors model-test bench function early ci ci-rest signoff measure-base measure-eco measure-eco2 clean power-sources
 
 all: place
 
@@ -59,7 +59,7 @@ ci-rest: function place check-offlist check-floorplan check-floorplan-selftest c
 # round is preceded by a timing run of the command. Those runs are
 # measurements for the next round and may fail; the ECO fails when their
 # parasitics are missing.
-ROS_FINAL   = $(ROS_WORK)/results/ihp-sg13g2/ros/eco2
+ROS_FINAL   = $(ROS_WORK)/results/ihp-sg13g2/ros/eco3
 ROS_MEASURE = $(SIGNOFF) run signoff/ros.toml -j $(JOBS) --only slack,electrical
 
 measure-base: final
@@ -70,7 +70,11 @@ measure-eco: measure-base eco
 	-$(ROS_MEASURE) -D results=$(ROS_WORK)/results/ihp-sg13g2/ros/eco --out build/signoff/eco_timing
 	test -f build/signoff/eco_timing/parasitics/slow_1p08V_125C.spef
 
-signoff: measure-eco eco2
+measure-eco2: measure-eco eco2
+	-$(ROS_MEASURE) -D results=$(ROS_WORK)/results/ihp-sg13g2/ros/eco2 --out build/signoff/eco2_timing
+	test -f build/signoff/eco2_timing/parasitics/slow_1p08V_125C.spef
+
+signoff: measure-eco2 eco3
 	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --out build/signoff/ros
 	$(MAKE) check-offlist ROS_RESULTS=$(ROS_FINAL)
 	$(MAKE) check-layers ROS_LAYER_ODB=$(ROS_FINAL)/6_final.odb ROS_LAYER_GDS=$(ROS_FINAL)/6_final.gds

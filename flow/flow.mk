@@ -26,7 +26,7 @@ ROS_TCL_DEPS = $(addprefix $(ROS_SCRIPTS)/,floorplan.tcl io_place.tcl macro_plac
                  scan_stitch.tcl scan_swap.tcl supply_check.tcl tapcell.tcl)
 ROS_LATE_CONFIG = $(ROS_ROOT)/flow/config_route.mk
 
-.PHONY: synth place cts grt route final eco eco2 views pictures check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
+.PHONY: synth place cts grt route final eco eco2 eco3 views pictures check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
 
 # =============================================================================
 # Approved cells
@@ -114,44 +114,30 @@ final: $(ROS_RESULTS)/6_final.gds
 # ECO on the routed design
 # =============================================================================
 
-# Repair on sign-off's own parasitics, written as a flow variant of its own,
-# so that 6_final of the base variant stays as the flow left it.
-ROS_ECO_RESULTS    = $(ROS_WORK)/results/ihp-sg13g2/ros/eco
-ROS_ECO_PARASITICS ?= $(ROS_ROOT)/build/signoff/full1/parasitics
-ROS_ECO_SPEF        = $(ROS_ECO_PARASITICS)/slow_1p08V_125C.spef $(ROS_ECO_PARASITICS)/fast_1p32V_m40C.spef
-ROS_ECO             = $(ROS_ORFS) FLOW_VARIANT=eco
+# Each round repairs on sign-off's own parasitics of the database before it
+# and is written as a flow variant of its own, so that the database before
+# stays as it was. A later round starts from the earlier round's result with
+# the parasitics extracted from it, because the nets that a round reroutes
+# carry none while it repairs.
+ROS_VARIANTS = $(ROS_WORK)/results/ihp-sg13g2/ros
 
-$(ROS_ECO_RESULTS)/6_final.gds: $(ROS_RESULTS)/6_final.odb $(ROS_SCRIPTS)/eco.tcl
-	rm -rf $(ROS_ECO_RESULTS)
-	mkdir -p $(ROS_ECO_RESULTS)
-	cp $(ROS_RESULTS)/1_2_yosys.v $(ROS_ECO_RESULTS)/
-	$(ROS_ECO) run RUN_SCRIPT=$(ROS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ROS_ECO_SOURCE=$(ROS_RESULTS) ROS_ECO_SPEF="$(ROS_ECO_SPEF)"
-	cp $(ROS_ECO_RESULTS)/6_1_fill.sdc $(ROS_ECO_RESULTS)/6_final.sdc
-	$(ROS_ECO) do-6_report
-	$(ROS_ECO) do-gds
+define ROS_ECO_ROUND
+$$(ROS_VARIANTS)/$(1)/6_final.gds: $(2)/6_final.odb $$(ROS_SCRIPTS)/eco.tcl
+	rm -rf $$(ROS_VARIANTS)/$(1)
+	mkdir -p $$(ROS_VARIANTS)/$(1)
+	cp $$(ROS_RESULTS)/1_2_yosys.v $$(ROS_VARIANTS)/$(1)/
+	$$(ROS_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(ROS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ROS_ECO_SOURCE=$(2) ROS_ECO_SPEF="$(3)/slow_1p08V_125C.spef $(3)/fast_1p32V_m40C.spef"
+	cp $$(ROS_VARIANTS)/$(1)/6_1_fill.sdc $$(ROS_VARIANTS)/$(1)/6_final.sdc
+	$$(ROS_ORFS) FLOW_VARIANT=$(1) do-6_report
+	$$(ROS_ORFS) FLOW_VARIANT=$(1) do-gds
 
-eco: $(ROS_ECO_RESULTS)/6_final.gds
+$(1): $$(ROS_VARIANTS)/$(1)/6_final.gds
+endef
 
-# A second round starts from the first round's database with the
-# parasitics that sign-off extracted from it, because the nets that the
-# first round rerouted had none while it repaired hold.
-ROS_ECO2_RESULTS    = $(ROS_WORK)/results/ihp-sg13g2/ros/eco2
-ROS_ECO2_PARASITICS ?= $(ROS_ROOT)/build/signoff/eco_timing/parasitics
-ROS_ECO2_SPEF        = $(ROS_ECO2_PARASITICS)/slow_1p08V_125C.spef $(ROS_ECO2_PARASITICS)/fast_1p32V_m40C.spef
-ROS_ECO2             = $(ROS_ORFS) FLOW_VARIANT=eco2
-
-$(ROS_ECO2_RESULTS)/6_final.gds: $(ROS_ECO_RESULTS)/6_final.gds $(ROS_SCRIPTS)/eco.tcl
-	rm -rf $(ROS_ECO2_RESULTS)
-	mkdir -p $(ROS_ECO2_RESULTS)
-	cp $(ROS_RESULTS)/1_2_yosys.v $(ROS_ECO2_RESULTS)/
-	$(ROS_ECO2) run RUN_SCRIPT=$(ROS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ROS_ECO_SOURCE=$(ROS_ECO_RESULTS) ROS_ECO_SPEF="$(ROS_ECO2_SPEF)"
-	cp $(ROS_ECO2_RESULTS)/6_1_fill.sdc $(ROS_ECO2_RESULTS)/6_final.sdc
-	$(ROS_ECO2) do-6_report
-	$(ROS_ECO2) do-gds
-
-eco2: $(ROS_ECO2_RESULTS)/6_final.gds
+$(eval $(call ROS_ECO_ROUND,eco,$(ROS_RESULTS),$(ROS_ROOT)/build/signoff/full1/parasitics))
+$(eval $(call ROS_ECO_ROUND,eco2,$(ROS_VARIANTS)/eco,$(ROS_ROOT)/build/signoff/eco_timing/parasitics))
+$(eval $(call ROS_ECO_ROUND,eco3,$(ROS_VARIANTS)/eco2,$(ROS_ROOT)/build/signoff/eco2_timing/parasitics))
 
 # =============================================================================
 # Pictures
@@ -205,7 +191,7 @@ check-floorplan-selftest:
 # Hand-off views
 # =============================================================================
 
-ROS_VIEW_SOURCE ?= $(ROS_WORK)/results/ihp-sg13g2/ros/eco2
+ROS_VIEW_SOURCE ?= $(ROS_WORK)/results/ihp-sg13g2/ros/eco3
 ROS_VIEWS        = $(ROS_ROOT)/build/views
 ROS_VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
