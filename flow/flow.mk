@@ -127,7 +127,8 @@ $$(ROS_VARIANTS)/$(1)/6_final.gds: $(2)/6_final.odb $$(ROS_SCRIPTS)/eco.tcl
 	mkdir -p $$(ROS_VARIANTS)/$(1)
 	cp $$(ROS_RESULTS)/1_2_yosys.v $$(ROS_VARIANTS)/$(1)/
 	$$(ROS_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(ROS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ROS_ECO_SOURCE=$(2) ROS_ECO_SPEF="$(3)/slow_1p08V_125C.spef $(3)/fast_1p32V_m40C.spef"
+	  ROS_ECO_SOURCE=$(2) ROS_ECO_SPEF="$(3)/parasitics/slow_1p08V_125C.spef $(3)/parasitics/fast_1p32V_m40C.spef" \
+	  ROS_ECO_REPORTS=$(3)/timing
 	cp $$(ROS_VARIANTS)/$(1)/6_1_fill.sdc $$(ROS_VARIANTS)/$(1)/6_final.sdc
 	$$(ROS_ORFS) FLOW_VARIANT=$(1) do-6_report
 	$$(ROS_ORFS) FLOW_VARIANT=$(1) do-gds
@@ -135,9 +136,9 @@ $$(ROS_VARIANTS)/$(1)/6_final.gds: $(2)/6_final.odb $$(ROS_SCRIPTS)/eco.tcl
 $(1): $$(ROS_VARIANTS)/$(1)/6_final.gds
 endef
 
-$(eval $(call ROS_ECO_ROUND,eco,$(ROS_RESULTS),$(ROS_ROOT)/build/signoff/full1/parasitics))
-$(eval $(call ROS_ECO_ROUND,eco2,$(ROS_VARIANTS)/eco,$(ROS_ROOT)/build/signoff/eco_timing/parasitics))
-$(eval $(call ROS_ECO_ROUND,eco3,$(ROS_VARIANTS)/eco2,$(ROS_ROOT)/build/signoff/eco2_timing/parasitics))
+$(eval $(call ROS_ECO_ROUND,eco,$(ROS_RESULTS),$(ROS_ROOT)/build/signoff/full1))
+$(eval $(call ROS_ECO_ROUND,eco2,$(ROS_VARIANTS)/eco,$(ROS_ROOT)/build/signoff/eco_timing))
+$(eval $(call ROS_ECO_ROUND,eco3,$(ROS_VARIANTS)/eco2,$(ROS_ROOT)/build/signoff/eco2_timing))
 
 # =============================================================================
 # Pictures

@@ -80,6 +80,14 @@ set approved  [split [string trim [exec cat $::env(ROS_WORK)/cells/approved.txt]
 set violators $::env(RESULTS_DIR)/eco_violators.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators
 
+# Sign-off's own violator lists join this session's, because a macro pin's
+# load limit is read differently here and some of its misses don't show.
+if {[info exists ::env(ROS_ECO_REPORTS)]} {
+    foreach report [glob -nocomplain $::env(ROS_ECO_REPORTS)/*/*/max_slew.rpt $::env(ROS_ECO_REPORTS)/*/*/max_capacitance.rpt] {
+        exec cat $report >> $violators
+    }
+}
+
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set index 0
 set repaired {}
@@ -135,8 +143,8 @@ foreach line [split [exec cat $violators] \n] {
                         [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $step}]]]
         lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
     }
-    set buffer [odb::dbInst_create $block $buffer_master eco_buffer_$index]
-    set output [odb::dbNet_create $block eco_net_$index]
+    set buffer [odb::dbInst_create $block $buffer_master $::env(FLOW_VARIANT)_buffer_$index]
+    set output [odb::dbNet_create $block $::env(FLOW_VARIANT)_net_$index]
     foreach load [$net getITerms] {
         if {$load ne $driver} {
             $load disconnect
@@ -147,7 +155,7 @@ foreach line [split [exec cat $violators] \n] {
     [$buffer findITerm X] connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "eco: $pin_name buffered by eco_buffer_$index at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+    puts "eco: $pin_name buffered by $::env(FLOW_VARIANT)_buffer_$index at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
     incr index
 }
 puts "eco: [dict size $repaired] nets mended on extracted wires"
