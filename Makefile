@@ -38,7 +38,7 @@ bench:
 	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench
 
 function:
-	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: place
 	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --early $(ROS_RESULTS)/3_place.odb --out build/signoff/early

@@ -26,7 +26,7 @@ STATUS
 |---|---|
 | `make test` | the test command: model checks, off-list, four-state, latency and layer checks with their self-tests |
 | `make bench` | `signoff` on the testbench: lock, design, bench |
-| `make function` | the same with mutants |
+| `make function` | the same with coverage and mutants |
 | `make synth`, `make place` | the flow to synthesis and to detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route, fill and GDS |
 | `make early` | `signoff run --early` on the placed database |
