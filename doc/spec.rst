@@ -152,7 +152,7 @@ The replica pass computes XR[k] = sat(round_15(X[k] R[k])) for k = 0 to 511.
 The estimator replaces point y[g] of the opposite engine's profile by 0
 unless both conditions hold:
 
-- max(|Re y[g]|, |Im y[g]|) >= T, with T the 16-bit unsigned threshold of
+- max(abs(Re y[g]), abs(Im y[g])) >= T, with T the 16-bit unsigned threshold of
   the opposite engine (T_D for engine U's estimate, T_U for engine D's)
 - g < 512 - G, with G the guard length (section 2.5)
 
