@@ -66,6 +66,9 @@ commit 2dea5a1; record R05). Each figure below names the run that made it.
 | `make function` | the same with coverage and mutants |
 | `make synth`, `make place` | the flow to synthesis and to detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route, fill and GDS |
+| `make eco`, `make eco2`, `make eco3` | the ECO rounds on the routed database, each on sign-off's parasitics of the one before |
+| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF at each corner, SDC by mode |
+| `make signoff` | everything from a clean checkout to the signed-off database, the whole `signoff` run and the own checks (hours) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-offlist`, `check-floorplan`, `check-scan`, `check-layers` | the project's own checks on the flow's databases |
 | `make ci` | everything CI runs (`.ci/run`) |
