@@ -7,7 +7,7 @@ SIGNOFF  ?= signoff
 PYTHON   ?= python3
 JOBS     ?= 8
 
-.PHONY: all test vectors model-test bench function early ci ci-rest signoff measure-base measure-eco measure-eco2 clean power-sources
+.PHONY: all test vectors model-test bench function early ci ci-rest signoff clean power-sources
 
 all: place
 
@@ -28,7 +28,7 @@ model-test:
 # Project tests (the README's test command)
 # =============================================================================
 
-test: model-test check-offlist-selftest check-fourstate check-fourstate-selftest check-latency check-latency-selftest check-layers-selftest
+test: model-test check-offlist-selftest check-fourstate check-fourstate-selftest check-latency check-latency-selftest check-layers-selftest check-eco-left-selftest
 
 # =============================================================================
 # Sign-off runs
@@ -55,32 +55,19 @@ ci-rest: function place check-offlist check-floorplan check-floorplan-selftest c
 # Whole sign-off from a clean checkout
 # =============================================================================
 
-# The ECO rounds repair on the parasitics that sign-off extracts, so each
-# round is preceded by a timing run of the command. Those runs are
-# measurements for the next round and may fail; the ECO fails when their
-# parasitics are missing.
-ROS_FINAL   = $(ROS_WORK)/results/ihp-sg13g2/ros/eco3
-ROS_MEASURE = $(SIGNOFF) run signoff/ros.toml -j $(JOBS) --only slack,electrical
+# The flow runs to GDS, the ECO stage repairs what sign-off's timing groups
+# still report, and the signed database then faces the whole command and the
+# project's own checks. ROS_SIGNOFF_ARGS can add --record.
+ROS_FINAL = $(ROS_SIGNED)
 
-measure-base: final
-	-$(ROS_MEASURE) -D results=$(ROS_RESULTS) --out build/signoff/full1
-	test -f build/signoff/full1/parasitics/slow_1p08V_125C.spef
-
-measure-eco: measure-base eco
-	-$(ROS_MEASURE) -D results=$(ROS_WORK)/results/ihp-sg13g2/ros/eco --out build/signoff/eco_timing
-	test -f build/signoff/eco_timing/parasitics/slow_1p08V_125C.spef
-
-measure-eco2: measure-eco eco2
-	-$(ROS_MEASURE) -D results=$(ROS_WORK)/results/ihp-sg13g2/ros/eco2 --out build/signoff/eco2_timing
-	test -f build/signoff/eco2_timing/parasitics/slow_1p08V_125C.spef
-
-signoff: measure-eco2 eco3
-	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --out build/signoff/ros
-	$(MAKE) check-offlist ROS_RESULTS=$(ROS_FINAL)
+signoff: eco
+	$(MAKE) check-offlist-all
 	$(MAKE) check-layers ROS_LAYER_ODB=$(ROS_FINAL)/6_final.odb ROS_LAYER_GDS=$(ROS_FINAL)/6_final.gds
 	$(MAKE) check-scan ROS_SCAN_DESIGN=$(ROS_FINAL)/6_final.odb
 	$(MAKE) check-fourstate check-latency
+	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --out build/signoff/ros $(ROS_SIGNOFF_ARGS)
 	$(MAKE) views
+	$(MAKE) views-check views-check-selftest
 
 clean:
 	rm -rf build/flow build/signoff

@@ -65,6 +65,9 @@ export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                         $(ADDITIONAL_LIBS)
 export LIB_FILES      = $(TYP_LIB_FILES)
 
+# Wire estimates at each corner carry sign-off's RC scaling
+export LAYER_PARASITICS_FILE = $(ROS_ROOT)/flow/scripts/rc_corners.tcl
+
 # =============================================================================
 # Approved cells
 # =============================================================================

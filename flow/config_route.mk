@@ -39,5 +39,8 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Finish
 # =============================================================================
 
-# Plain fill only: the kit's decap cells break M1.b.
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Decap cells take every gap of four sites or more, and plain fill the rest.
+# The fill goes in ahead of detailed routing, so the router keeps its Via1
+# pads clear of the decap Metal1. Refills after routing were measured clean
+# of M1.b on this block (run record R06).
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

@@ -23,10 +23,10 @@ ROS_RTL_DEPS = $(if $(ROS_RTL_FILES),$(ROS_RTL_FILES),$(wildcard $(ROS_ROOT)/des
 ROS_SDC_DEPS = $(addprefix $(ROS_ROOT)/constraints/,ros_flow.sdc ros_clocks.sdc ros_ports.sdc)
 ROS_SCRIPTS  = $(ROS_ROOT)/flow/scripts
 ROS_TCL_DEPS = $(addprefix $(ROS_SCRIPTS)/,floorplan.tcl io_place.tcl macro_place.tcl make_tracks.tcl pdn.tcl \
-                 scan_stitch.tcl scan_swap.tcl supply_check.tcl tapcell.tcl)
+                 rc_corners.tcl scan_stitch.tcl scan_swap.tcl supply_check.tcl tapcell.tcl)
 ROS_LATE_CONFIG = $(ROS_ROOT)/flow/config_route.mk
 
-.PHONY: synth place cts grt route final eco eco2 eco3 views pictures check-offlist check-offlist-selftest check-floorplan check-floorplan-selftest
+.PHONY: synth place cts grt route final eco eco-round views pictures check-offlist check-offlist-all check-offlist-selftest check-floorplan check-floorplan-selftest
 
 # =============================================================================
 # Approved cells
@@ -41,14 +41,44 @@ $(ROS_CELLS)/approved.txt $(ROS_CELLS)/dont_use.txt &: $(ROS_ROOT)/scripts/appro
 	tail -n 1 $(ROS_CELLS).log
 
 # =============================================================================
+# Stage inputs
+# =============================================================================
+
+# Each stage depends on a digest of its own input files, which is rewritten
+# only when their content changes. A checkout or copy that only touches the
+# files' dates therefore reruns nothing.
+ROS_STAMPS = $(ROS_WORK)/stamps
+
+define ROS_STAMP_RULE
+$(ROS_STAMPS)/$(1).md5: ros-force
+	@mkdir -p $(ROS_STAMPS)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+ROS_LATE_DEPS = $(ROS_LATE_CONFIG) $(ROS_SCRIPTS)/rc_corners.tcl
+
+$(eval $(call ROS_STAMP_RULE,synth,$(ROS_CELLS)/dont_use.txt $(ROS_RTL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)))
+$(ROS_STAMPS)/synth.md5: | $(ROS_CELLS)/dont_use.txt
+$(eval $(call ROS_STAMP_RULE,place,$(ROS_TCL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)))
+$(eval $(call ROS_STAMP_RULE,cts,$(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/cts_post.tcl $(ROS_SDC_DEPS) $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,grt,$(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,route,$(ROS_SCRIPTS)/route_pre.tcl $(ROS_SCRIPTS)/route_post.tcl $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,fill,$(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,final,$(ROS_LATE_DEPS)))
+
+.PHONY: ros-force
+ros-force:
+
+# =============================================================================
 # ORFS stages
 # =============================================================================
 
-$(ROS_RESULTS)/1_synth.odb: $(ROS_CELLS)/dont_use.txt $(ROS_RTL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)
+$(ROS_RESULTS)/1_synth.odb: $(ROS_STAMPS)/synth.md5
 	$(ROS_ORFS) clean_synth
 	$(ROS_ORFS) synth
 
-$(ROS_RESULTS)/3_place.odb: $(ROS_RESULTS)/1_synth.odb $(ROS_TCL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)
+$(ROS_RESULTS)/3_place.odb: $(ROS_RESULTS)/1_synth.odb $(ROS_STAMPS)/place.md5
 	$(ROS_ORFS) clean_floorplan clean_place
 	$(ROS_ORFS) do-floorplan
 	$(ROS_ORFS) do-place
@@ -71,28 +101,27 @@ ROS_FIGURES = $(ROS_ORFS) run RUN_SCRIPT=$(ROS_SCRIPTS)/stage_report.tcl RUN_LOG
                 for stage in $(ROS_STAGES); do file=$(ROS_REPORTS)/ros_$${stage}_figures.txt; [ ! -f $$file ] || cat $$file; done; \
               } > $(ROS_WORK)/stage_figures.txt
 
-$(ROS_RESULTS)/4_cts.odb: $(ROS_RESULTS)/3_place.odb $(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/cts_post.tcl \
-                          $(ROS_SDC_DEPS) $(ROS_LATE_CONFIG)
+$(ROS_RESULTS)/4_cts.odb: $(ROS_RESULTS)/3_place.odb $(ROS_STAMPS)/cts.md5
 	$(ROS_ORFS) clean_cts
 	$(ROS_ORFS) do-cts
 	$(call ROS_FIGURES,cts)
 
-$(ROS_RESULTS)/5_1_grt.odb: $(ROS_RESULTS)/4_cts.odb $(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_LATE_CONFIG)
+$(ROS_RESULTS)/5_1_grt.odb: $(ROS_RESULTS)/4_cts.odb $(ROS_STAMPS)/grt.md5
 	rm -f $(ROS_RESULTS)/5_*
 	$(ROS_ORFS) do-5_1_grt
 	$(call ROS_FIGURES,grt)
 
-$(ROS_RESULTS)/5_2_route.odb: $(ROS_RESULTS)/5_1_grt.odb $(ROS_SCRIPTS)/route_pre.tcl $(ROS_SCRIPTS)/route_post.tcl
+$(ROS_RESULTS)/5_2_route.odb: $(ROS_RESULTS)/5_1_grt.odb $(ROS_STAMPS)/route.md5
 	rm -f $(ROS_RESULTS)/5_2_route.odb $(ROS_RESULTS)/5_3_fillcell.odb $(ROS_RESULTS)/5_route.*
 	$(ROS_ORFS) do-5_2_route
 
-$(ROS_RESULTS)/5_route.odb: $(ROS_RESULTS)/5_2_route.odb $(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl
+$(ROS_RESULTS)/5_route.odb: $(ROS_RESULTS)/5_2_route.odb $(ROS_STAMPS)/fill.md5
 	rm -f $(ROS_RESULTS)/5_3_fillcell.odb $(ROS_RESULTS)/5_route.*
 	$(ROS_ORFS) run RUN_SCRIPT=$(ROS_SCRIPTS)/route_extract.tcl RUN_LOG_NAME_STEM=5_3_route_extract
 	$(ROS_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call ROS_FIGURES,route)
 
-$(ROS_RESULTS)/6_final.gds: $(ROS_RESULTS)/5_route.odb
+$(ROS_RESULTS)/6_final.gds: $(ROS_RESULTS)/5_route.odb $(ROS_STAMPS)/final.md5
 	rm -f $(ROS_RESULTS)/6_*
 	$(ROS_ORFS) do-finish
 	$(ROS_ORFS) do-gds
@@ -114,31 +143,38 @@ final: $(ROS_RESULTS)/6_final.gds
 # ECO on the routed design
 # =============================================================================
 
-# Each round repairs on sign-off's own parasitics of the database before it
-# and is written as a flow variant of its own, so that the database before
-# stays as it was. A later round starts from the earlier round's result with
-# the parasitics extracted from it, because the nets that a round reroutes
-# carry none while it repairs.
-ROS_VARIANTS = $(ROS_WORK)/results/ihp-sg13g2/ros
+# Sign-off's timing groups measure the routed database. While they report
+# misses, a round repairs them on sign-off's own parasitics and violator
+# reports and is written as a flow variant of its own (eco_1, eco_2 and so
+# on), so that the database before it stays as it was. The variant that
+# measures clean is linked as "signed"; misses left after the last round
+# stop the stage.
+ROS_VARIANTS   = $(ROS_WORK)/results/ihp-sg13g2/ros
+ROS_SIGNED     = $(ROS_VARIANTS)/signed
+ROS_ECO_ROUNDS = 3
 
-define ROS_ECO_ROUND
-$$(ROS_VARIANTS)/$(1)/6_final.gds: $(2)/6_final.odb $$(ROS_SCRIPTS)/eco.tcl
-	rm -rf $$(ROS_VARIANTS)/$(1)
-	mkdir -p $$(ROS_VARIANTS)/$(1)
-	cp $$(ROS_RESULTS)/1_2_yosys.v $$(ROS_VARIANTS)/$(1)/
-	$$(ROS_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$$(ROS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ROS_ECO_SOURCE=$(2) ROS_ECO_SPEF="$(3)/parasitics/slow_1p08V_125C.spef $(3)/parasitics/fast_1p32V_m40C.spef" \
-	  ROS_ECO_REPORTS=$(3)/timing
-	cp $$(ROS_VARIANTS)/$(1)/6_1_fill.sdc $$(ROS_VARIANTS)/$(1)/6_final.sdc
-	$$(ROS_ORFS) FLOW_VARIANT=$(1) do-6_report
-	$$(ROS_ORFS) FLOW_VARIANT=$(1) do-gds
+$(eval $(call ROS_STAMP_RULE,eco,$(ROS_SCRIPTS)/eco.tcl $(ROS_ROOT)/flow/eco_rounds.sh $(ROS_ROOT)/scripts/eco_left.py \
+  $(ROS_LATE_DEPS) $(ROS_ROOT)/signoff/ros.toml $(ROS_ROOT)/signoff/ros.limits.toml $(ROS_SDC_DEPS)))
 
-$(1): $$(ROS_VARIANTS)/$(1)/6_final.gds
-endef
+$(ROS_SIGNED)/6_final.odb: $(ROS_RESULTS)/6_final.gds $(ROS_STAMPS)/eco.md5
+	rm -rf $(ROS_VARIANTS)/eco_[0-9]* $(ROS_SIGNED)
+	ROS_ROOT=$(ROS_ROOT) ROS_VARIANTS=$(ROS_VARIANTS) ROS_RESULTS=$(ROS_RESULTS) SIGNOFF=$(SIGNOFF) \
+	  JOBS=$(JOBS) ROS_ECO_ROUNDS=$(ROS_ECO_ROUNDS) $(ROS_ROOT)/flow/eco_rounds.sh
 
-$(eval $(call ROS_ECO_ROUND,eco,$(ROS_RESULTS),$(ROS_ROOT)/build/signoff/full1))
-$(eval $(call ROS_ECO_ROUND,eco2,$(ROS_VARIANTS)/eco,$(ROS_ROOT)/build/signoff/eco_timing))
-$(eval $(call ROS_ECO_ROUND,eco3,$(ROS_VARIANTS)/eco2,$(ROS_ROOT)/build/signoff/eco2_timing))
+eco: $(ROS_SIGNED)/6_final.odb
+
+# One round: ROS_ECO_NAME, from the database in ROS_ECO_FROM, with the
+# sign-off measurement in ROS_ECO_MEASURE
+eco-round:
+	rm -rf $(ROS_VARIANTS)/$(ROS_ECO_NAME)
+	mkdir -p $(ROS_VARIANTS)/$(ROS_ECO_NAME)
+	cp $(ROS_RESULTS)/1_2_yosys.v $(ROS_VARIANTS)/$(ROS_ECO_NAME)/
+	$(ROS_ORFS) FLOW_VARIANT=$(ROS_ECO_NAME) run RUN_SCRIPT=$(ROS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ROS_ECO_SOURCE=$(ROS_ECO_FROM) ROS_ECO_REPORTS=$(ROS_ECO_MEASURE)/timing \
+	  ROS_ECO_SPEF="$(ROS_ECO_MEASURE)/parasitics/slow_1p08V_125C.spef $(ROS_ECO_MEASURE)/parasitics/fast_1p32V_m40C.spef"
+	cp $(ROS_VARIANTS)/$(ROS_ECO_NAME)/6_1_fill.sdc $(ROS_VARIANTS)/$(ROS_ECO_NAME)/6_final.sdc
+	$(ROS_ORFS) FLOW_VARIANT=$(ROS_ECO_NAME) do-6_report
+	$(ROS_ORFS) FLOW_VARIANT=$(ROS_ECO_NAME) do-gds
 
 # =============================================================================
 # Pictures
@@ -146,13 +182,13 @@ $(eval $(call ROS_ECO_ROUND,eco3,$(ROS_VARIANTS)/eco2,$(ROS_ROOT)/build/signoff/
 
 ROS_PICTURES = $(ROS_WORK)/pictures
 ROS_PICTURE  = $(ROS_ORFS) run OR_ARGS=-gui RUN_SCRIPT=$(ROS_SCRIPTS)/pictures.tcl RUN_LOG_NAME_STEM=ros_picture_$(1) \
-               ROS_PICTURE=$(1) ROS_PICTURE_DB=$(ROS_RESULTS)/$(2) ROS_PICTURE_OUT=$(ROS_PICTURES)/$(1).png
+               ROS_PICTURE=$(1) ROS_PICTURE_DB=$(2) ROS_PICTURE_OUT=$(ROS_PICTURES)/$(1).png
 
 pictures:
 	mkdir -p $(ROS_PICTURES)
-	$(call ROS_PICTURE,placed,3_place.odb)
-	$(call ROS_PICTURE,congestion,5_1_grt.odb)
-	$(call ROS_PICTURE,routed,6_final.odb)
+	$(call ROS_PICTURE,placed,$(ROS_RESULTS)/3_place.odb)
+	$(call ROS_PICTURE,congestion,$(ROS_SIGNED)/6_final.odb)
+	$(call ROS_PICTURE,routed,$(ROS_SIGNED)/6_final.odb)
 
 # =============================================================================
 # Checks
@@ -165,6 +201,27 @@ check-offlist: $(ROS_CELLS)/approved.txt
 	@netlists="$$(ls $(ROS_RESULTS)/*.v $(ROS_RESULTS)/*.odb $(ROS_RESULTS)/*.def 2>/dev/null)"; \
 	if [ -z "$$netlists" ]; then echo "OFFLIST ERROR no netlist in $(ROS_RESULTS)"; exit 1; fi; \
 	$(ROS_OFFLIST) $$netlists
+
+# Every netlist and database that the flow writes, from synthesis to the
+# last ECO round
+ROS_OFFLIST_STAGES = 1_2_yosys.v 2_1_floorplan.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_route.odb \
+                     5_3_fillcell.odb 5_route.odb 6_1_fill.odb 6_final.odb 6_final.v
+ROS_OFFLIST_ECO    = 6_1_fill.odb 6_final.odb 6_final.v
+
+check-offlist-all: $(ROS_CELLS)/approved.txt
+	@files=""; \
+	for stage in $(ROS_OFFLIST_STAGES); do \
+	  test -f $(ROS_RESULTS)/$$stage || { echo "OFFLIST ERROR $(ROS_RESULTS)/$$stage is missing"; exit 1; }; \
+	  files="$$files $(ROS_RESULTS)/$$stage"; \
+	done; \
+	for round in $$(ls -d $(ROS_VARIANTS)/eco_[0-9]* 2>/dev/null | sort -V); do \
+	  for stage in $(ROS_OFFLIST_ECO); do \
+	    test -f $$round/$$stage || { echo "OFFLIST ERROR $$round/$$stage is missing"; exit 1; }; \
+	    files="$$files $$round/$$stage"; \
+	  done; \
+	done; \
+	status=0; $(ROS_OFFLIST) $$files > $(ROS_WORK)/offlist_all.log || status=$$?; \
+	cat $(ROS_WORK)/offlist_all.log; exit $$status
 
 check-offlist-selftest: $(ROS_CELLS)/approved.txt
 	@if $(ROS_OFFLIST) $(ROS_ROOT)/tests/cases/offlist_bad.v > $(ROS_CELLS)/selftest.log; then \
@@ -188,22 +245,4 @@ check-floorplan-selftest:
 	@grep -q "FAIL aspect" $(ROS_WORK)/check_floorplan_selftest.log || { echo "selftest: unexpected message"; exit 1; }
 	@echo "selftest: the check failed on the swapped aspect, as expected"
 
-# =============================================================================
-# Hand-off views
-# =============================================================================
-
-ROS_VIEW_SOURCE ?= $(ROS_WORK)/results/ihp-sg13g2/ros/eco3
-ROS_VIEWS        = $(ROS_ROOT)/build/views
-ROS_VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-
-views: $(ROS_VIEW_SOURCE)/6_final.odb $(ROS_SCRIPTS)/views.tcl
-	mkdir -p $(ROS_VIEWS)
-	for corner in $(ROS_VIEW_CORNERS); do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ROS_ROOT=$(ROS_ROOT) ROS_VIEWS=$(ROS_VIEWS) \
-	  ROS_VIEW_ODB=$(ROS_VIEW_SOURCE)/6_final.odb ROS_VIEW_CORNER=$$corner \
-	  openroad -no_init -no_splash -exit $(ROS_SCRIPTS)/views.tcl > $(ROS_VIEWS)/$$corner.log 2>&1 \
-	  || { tail -20 $(ROS_VIEWS)/$$corner.log; exit 1; }; \
-	done
-	cp $(ROS_VIEW_SOURCE)/6_final.gds $(ROS_VIEWS)/ros.gds
-	cp $(ROS_ROOT)/constraints/ros_*.sdc $(ROS_VIEWS)/
-	ls -l $(ROS_VIEWS)
+include $(ROS_ROOT)/flow/views.mk

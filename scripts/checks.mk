@@ -17,7 +17,7 @@ ROS_CHECK_ENV = ROS_ROOT=$(ROS_ROOT) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 ROS_RTL_CHECK = $(ROS_CHECK_ENV) sh $(ROS_ROOT)/scripts/rtl_check.sh
 
 .PHONY: check-fourstate check-fourstate-selftest check-latency check-latency-selftest \
-        check-scan check-scan-selftest check-layers check-layers-selftest
+        check-scan check-scan-selftest check-layers check-layers-selftest check-eco-left-selftest
 
 # =============================================================================
 # RTL simulations
@@ -125,3 +125,20 @@ check-layers-selftest:
 	@grep -q "^LAYERS FAIL 1 shapes on TopMetal2" $(ROS_CHECKS)/layers_selftest/bad_gds.log \
 	  || { echo "selftest: unexpected message"; exit 1; }
 	@echo "selftest: the check failed on both bad inputs, as expected"
+
+# =============================================================================
+# ECO measurement reader
+# =============================================================================
+
+check-eco-left-selftest:
+	@mkdir -p $(ROS_CHECKS)
+	@status=0; python3 $(ROS_ROOT)/scripts/eco_left.py $(ROS_ROOT)/tests/cases/eco_left_miss.json \
+	  > $(ROS_CHECKS)/eco_left_selftest.log || status=$$?; \
+	cat $(ROS_CHECKS)/eco_left_selftest.log; \
+	if [ $$status -ne 1 ]; then echo "selftest: the reader passed a measurement with a hold miss"; exit 1; fi; \
+	grep -q "^ECO LEFT .* 1 items in hold" $(ROS_CHECKS)/eco_left_selftest.log || { echo "selftest: unexpected message"; exit 1; }
+	@status=0; python3 $(ROS_ROOT)/scripts/eco_left.py $(ROS_CHECKS)/no_such_report.json \
+	  > $(ROS_CHECKS)/eco_left_selftest.log || status=$$?; \
+	cat $(ROS_CHECKS)/eco_left_selftest.log; \
+	if [ $$status -ne 2 ]; then echo "selftest: the reader did not fail on a missing report"; exit 1; fi
+	@echo "selftest: the reader failed on the miss and on the missing report, as expected"

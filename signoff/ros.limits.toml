@@ -64,3 +64,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pulse_cycles"
 max = 17500
+
+# outline of the frozen netlist: 1.5:1 at 52% starting utilization, 2,279.52 x 1,519.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 3464000

@@ -11,7 +11,7 @@ patience = 4
 # =============================================================================
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/ros/eco3"
+results = "build/flow/results/ihp-sg13g2/ros/signed"
 final   = "6_final"
 
 [files]

@@ -83,7 +83,7 @@ report_check_types -max_slew -max_capacitance -violators > $violators
 # Sign-off's own violator lists join this session's, because a macro pin's
 # load limit is read differently here and some of its misses don't show.
 if {[info exists ::env(ROS_ECO_REPORTS)]} {
-    foreach report [glob -nocomplain $::env(ROS_ECO_REPORTS)/*/*/max_slew.rpt $::env(ROS_ECO_REPORTS)/*/*/max_capacitance.rpt] {
+    foreach report [lsort [glob -nocomplain $::env(ROS_ECO_REPORTS)/*/*/max_slew.rpt $::env(ROS_ECO_REPORTS)/*/*/max_capacitance.rpt]] {
         exec cat $report >> $violators
     }
 }

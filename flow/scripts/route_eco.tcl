@@ -1,37 +1,40 @@
 # -----------------------------------------------------------------------------
-# route_eco.tcl  Hold and antenna round on the routed design
+# route_eco.tcl  Repair and antenna round on the routed design
 # -----------------------------------------------------------------------------
 
 # Extracted wires are lighter than the global-route estimate, so the SRAM
 # data and address inputs lose about 0.2 ns of hold after routing. The
-# round repairs hold on extracted parasitics and routes the changed nets.
+# round repairs slew, load, setup and hold on the extracted parasitics at
+# each corner's sign-off RC and routes the changed nets.
 set block [ord::get_db_block]
 
 # Parasitics from route_extract.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(OBJECTS_DIR)/5_2_route.spef
+ros_read_corner_spef $::env(OBJECTS_DIR)/5_2_route.spef
 report_worst_slack -max
 report_worst_slack -min
 
 # Places before the round
 set before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Hold repair and legalization
+# Repair and legalization
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement -verbose
 
-# Nets of new or moved cells, and nets that still break an antenna rule, are
+# Nets of new, resized or moved cells, and nets that still break an antenna rule, are
 # routed again from scratch.
 set nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {

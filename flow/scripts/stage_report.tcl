@@ -27,7 +27,7 @@ switch $stage {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $::env(RCX_RULES)
         write_spef $::env(OBJECTS_DIR)/ros_$stage.spef
-        read_spef $::env(OBJECTS_DIR)/ros_$stage.spef
+        ros_read_corner_spef $::env(OBJECTS_DIR)/ros_$stage.spef
     }
 }
 

@@ -1,0 +1,58 @@
+#!/bin/bash
+# -----------------------------------------------------------------------------
+# eco_rounds.sh  Sign-off-driven ECO rounds on the routed database
+# -----------------------------------------------------------------------------
+
+set -euo pipefail
+
+: "${ROS_ROOT:?}" "${ROS_VARIANTS:?}" "${ROS_RESULTS:?}" "${SIGNOFF:?}" "${JOBS:?}"
+rounds=${ROS_ECO_ROUNDS:-3}
+measures=$ROS_ROOT/build/signoff/eco
+mkdir -p "$measures"
+
+# Measurement of one database
+# The timing groups of sign-off extract the database and write the slack and
+# violator reports that the next round repairs from. Their verdict is only a
+# measurement, so it may fail; a missing report stops the stage.
+measure() {
+    local name=$1 results=$2
+    local out=$measures/$name
+    echo "eco: measuring $results in $out"
+    "$SIGNOFF" run signoff/ros.toml -j "$JOBS" --only slack,electrical,antenna \
+        -D results="$results" --out "$out" > "$out.log" 2>&1 || true
+    grep -E '^(PASS|FAIL|OPEN|ERROR)  (slack|electrical|antenna) |^SIGNOFF' "$out.log" || true
+    for spef in slow_1p08V_125C fast_1p32V_m40C; do
+        if [ ! -s "$out/parasitics/$spef.spef" ]; then
+            echo "eco: ERROR sign-off wrote no $spef parasitics for $results (see $out.log)"
+            exit 1
+        fi
+    done
+}
+
+cd "$ROS_ROOT"
+source=$ROS_RESULTS
+round=0
+while :; do
+    measure "round$round" "$source"
+    status=0
+    python3 scripts/eco_left.py "$measures/round$round/report.json" || status=$?
+    if [ "$status" -eq 0 ]; then
+        break
+    fi
+    if [ "$status" -ne 1 ]; then
+        echo "eco: ERROR the measurement of $source could not be read"
+        exit 1
+    fi
+    if [ "$round" -ge "$rounds" ]; then
+        echo "eco: FAIL misses are left after $rounds rounds on $source (listed above)"
+        exit 1
+    fi
+
+    round=$((round + 1))
+    make --no-print-directory eco-round ROS_ECO_NAME="eco_$round" ROS_ECO_FROM="$source" \
+        ROS_ECO_MEASURE="$measures/round$((round - 1))"
+    source=$ROS_VARIANTS/eco_$round
+done
+
+ln -sfn "$(basename "$source")" "$ROS_VARIANTS/signed"
+echo "eco: $round rounds; the signed database is $source"
