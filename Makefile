@@ -13,6 +13,7 @@ all: place
 
 include $(ROS_ROOT)/flow/flow.mk
 include $(ROS_ROOT)/scripts/checks.mk
+include $(ROS_ROOT)/scripts/ir.mk
 
 # =============================================================================
 # Model and vectors
