@@ -46,12 +46,38 @@ with the latencies given in the run record of the final sign-off run.
 ==========
 
 The supply pins are the upright TopMetal1 straps of VDD and VSS, 75.6 um
-apart, and the vertical sides of the TopMetal1 ring. The chip must feed
-them from TopMetal2 straps that cross the block east-west. The static IR
-drop was signed off with feed points where such straps cross the block's
-straps, at 151.2 um for each net and VDD and VSS alternating 75.6 um
-apart (``signoff/ros_power.toml``). A coarser chip grid raises the drop,
-and the chip must then share the specification's 3% between the levels.
+apart, and the west and east sides of the TopMetal1 ring (5 um wide, VDD
+outside VSS). The ring has no TopMetal1 side along the north and south
+edges. The chip must feed the pins from TopMetal2 straps that cross the
+block east-west.
+
+The static IR drop was signed off with chip straps at 151.2 um for each
+net, VDD and VSS alternating 75.6 um apart, and a feed point wherever
+such a strap crosses a block strap or ring side (320 points for each
+net). The same analysis was repeated for coarser feeds on the same
+database and workload power (74.0 mW). The table gives the worst drop of
+each rail at 1.2 V.
+
+============================================ ====== =============== ===============
+Chip feed                                    Points VDD drop        VSS drop
+============================================ ====== =============== ===============
+Straps at 151.2 um for each net (signed off) 320    0.09% (1.11 mV) 0.08% (0.93 mV)
+Every second strap, 302.4 um                 160    0.10% (1.20 mV) 0.10% (1.17 mV)
+Every fourth strap, 604.8 um                 96     0.14% (1.72 mV) 0.14% (1.63 mV)
+Every eighth strap, 1,209.6 um               64     0.34% (4.10 mV) 0.30% (3.63 mV)
+One strap for each net, across the middle    32     0.44% (5.32 mV) 0.51% (6.12 mV)
+Ring sides alone, at 151.2 um for each net   20     2.29% (27.4 mV) 2.19% (26.2 mV)
+============================================ ====== =============== ===============
+
+Points are counted for each net. Every strap feed in the table keeps the
+block within 1.5%, down to a single chip strap for each net across the
+middle of the block (VDD at y = 793.8 um, VSS at 869.4 um). A feed on
+the ring sides alone keeps it within 3% but not within 1.5%, because the
+middle of the block then lies about 1,100 um from the nearest feed
+point. The 1.5% figure is the block's share if the chip takes the other
+half of the specification's 3%. The drops of chip and block add, so the
+chip must hold its own drop to 3% less the block's figure at the feed it
+chooses. The signed-off configuration stays the 151.2 um feed.
 
 4 Clocks, resets and test
 =========================

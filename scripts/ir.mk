@@ -4,7 +4,7 @@
 
 ROS_ROOT       ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIGNOFF        ?= signoff
-ROS_IR_RESULTS ?= build/flow/results/ihp-sg13g2/ros/eco3
+ROS_IR_RESULTS ?= build/flow/results/ihp-sg13g2/ros/signed
 ROS_IR_ODB     ?= $(ROS_IR_RESULTS)/6_final.odb
 ROS_IR_DIR     ?= build/ir_feeds
 ROS_IR_JOBS    ?= 2
