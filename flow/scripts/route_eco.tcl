@@ -7,6 +7,7 @@
 # round repairs slew, load, setup and hold on the extracted parasitics at
 # each corner's sign-off RC and routes the changed nets.
 set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Parasitics from route_extract.tcl
 set_propagated_clock [all_clocks]
