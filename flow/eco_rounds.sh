@@ -7,6 +7,7 @@ set -euo pipefail
 
 : "${ROS_ROOT:?}" "${ROS_VARIANTS:?}" "${ROS_RESULTS:?}" "${SIGNOFF:?}" "${JOBS:?}"
 rounds=${ROS_ECO_ROUNDS:-3}
+ROS_ECO_MARGINS=${ROS_ECO_MARGINS:-}
 measures=$ROS_ROOT/build/signoff/eco
 mkdir -p "$measures"
 
@@ -35,7 +36,7 @@ round=0
 while :; do
     measure "round$round" "$source"
     status=0
-    python3 scripts/eco_left.py "$measures/round$round/report.json" || status=$?
+    python3 scripts/eco_left.py "$measures/round$round/report.json" --margin $ROS_ECO_MARGINS || status=$?
     if [ "$status" -eq 0 ]; then
         break
     fi

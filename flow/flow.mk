@@ -64,7 +64,7 @@ $(eval $(call ROS_STAMP_RULE,place,$(ROS_TCL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)
 $(eval $(call ROS_STAMP_RULE,cts,$(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/cts_post.tcl $(ROS_SDC_DEPS) $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,grt,$(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,route,$(ROS_SCRIPTS)/route_pre.tcl $(ROS_SCRIPTS)/route_post.tcl $(ROS_LATE_DEPS)))
-$(eval $(call ROS_STAMP_RULE,fill,$(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,fill,$(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,final,$(ROS_LATE_DEPS)))
 
 .PHONY: ros-force
@@ -82,6 +82,7 @@ $(ROS_RESULTS)/3_place.odb: $(ROS_RESULTS)/1_synth.odb $(ROS_STAMPS)/place.md5
 	$(ROS_ORFS) clean_floorplan clean_place
 	$(ROS_ORFS) do-floorplan
 	$(ROS_ORFS) do-place
+	$(call ROS_FIGURES,place)
 
 synth: $(ROS_RESULTS)/1_synth.odb
 
@@ -153,13 +154,18 @@ ROS_VARIANTS   = $(ROS_WORK)/results/ihp-sg13g2/ros
 ROS_SIGNED     = $(ROS_VARIANTS)/signed
 ROS_ECO_ROUNDS = 3
 
-$(eval $(call ROS_STAMP_RULE,eco,$(ROS_SCRIPTS)/eco.tcl $(ROS_ROOT)/flow/eco_rounds.sh $(ROS_ROOT)/scripts/eco_left.py \
+# The stage also keeps the margins of the first signed-off database (R05),
+# setup at the slow corner and hold at the fast one.
+ROS_ECO_MARGINS = setup_slack_ns=0.113 hold_slack_ns=0.031
+
+$(eval $(call ROS_STAMP_RULE,eco,$(ROS_SCRIPTS)/eco.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_ROOT)/flow/eco_rounds.sh $(ROS_ROOT)/scripts/eco_left.py \
   $(ROS_LATE_DEPS) $(ROS_ROOT)/signoff/ros.toml $(ROS_ROOT)/signoff/ros.limits.toml $(ROS_SDC_DEPS)))
 
 $(ROS_SIGNED)/6_final.odb: $(ROS_RESULTS)/6_final.gds $(ROS_STAMPS)/eco.md5
 	rm -rf $(ROS_VARIANTS)/eco_[0-9]* $(ROS_SIGNED)
 	ROS_ROOT=$(ROS_ROOT) ROS_VARIANTS=$(ROS_VARIANTS) ROS_RESULTS=$(ROS_RESULTS) SIGNOFF=$(SIGNOFF) \
-	  JOBS=$(JOBS) ROS_ECO_ROUNDS=$(ROS_ECO_ROUNDS) $(ROS_ROOT)/flow/eco_rounds.sh
+	  JOBS=$(JOBS) ROS_ECO_ROUNDS=$(ROS_ECO_ROUNDS) ROS_ECO_MARGINS="$(ROS_ECO_MARGINS)" \
+	  $(ROS_ROOT)/flow/eco_rounds.sh
 
 eco: $(ROS_SIGNED)/6_final.odb
 

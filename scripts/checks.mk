@@ -141,4 +141,9 @@ check-eco-left-selftest:
 	  > $(ROS_CHECKS)/eco_left_selftest.log || status=$$?; \
 	cat $(ROS_CHECKS)/eco_left_selftest.log; \
 	if [ $$status -ne 2 ]; then echo "selftest: the reader did not fail on a missing report"; exit 1; fi
-	@echo "selftest: the reader failed on the miss and on the missing report, as expected"
+	@status=0; python3 $(ROS_ROOT)/scripts/eco_left.py $(ROS_ROOT)/tests/cases/eco_left_margin.json \
+	  --margin setup_slack_ns=0.113 hold_slack_ns=0.031 > $(ROS_CHECKS)/eco_left_selftest.log || status=$$?; \
+	cat $(ROS_CHECKS)/eco_left_selftest.log; \
+	if [ $$status -ne 1 ]; then echo "selftest: the reader passed a hold slack under its margin"; exit 1; fi; \
+	grep -q "^ECO LEFT .* 1 items in margin hold_slack_ns" $(ROS_CHECKS)/eco_left_selftest.log || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the reader failed on the miss, the lost margin and the missing report, as expected"

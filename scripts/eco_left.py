@@ -2,8 +2,9 @@
 # -----------------------------------------------------------------------------
 # eco_left.py  Misses left in a sign-off timing measurement
 # -----------------------------------------------------------------------------
-"""Exit 0 when every item of the measured checks passes, 1 when some miss,
-2 when the report can't be read or a measured check did not run."""
+"""Exit 0 when every item of the measured checks passes and every figure
+named by --margin keeps its margin, 1 when some miss, 2 when the report
+can't be read, a measured check did not run or a named figure is absent."""
 
 import argparse
 import json
@@ -16,6 +17,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--checks", nargs="+", default=list(MEASURED))
+    parser.add_argument("--margin", nargs="*", default=[], metavar="FIGURE=LEAST",
+                        help="a report figure that must be at least LEAST")
     args = parser.parse_args()
 
     try:
@@ -41,10 +44,23 @@ def main():
                 return 2
             misses.append((name, item["name"], item.get("text", "")))
 
+    figures = report.get("figures", {})
+    for margin in args.margin:
+        name, _, least = margin.partition("=")
+        try:
+            least = float(least)
+            value = float(figures[name])
+        except (KeyError, TypeError, ValueError):
+            print(f"ECO ERROR {args.report}: no figure for margin '{margin}'")
+            return 2
+        if value < least:
+            misses.append(("margin", name, f"{value:.4f} (at least {least})"))
+
     if not misses:
-        print(f"ECO CLEAN {args.report}: {', '.join(args.checks)} pass")
+        print(f"ECO CLEAN {args.report}: {', '.join(args.checks)} pass, margins kept")
         return 0
-    classes = sorted({item.split("/")[0] for _, item, _ in misses})
+    classes = sorted({item.split("/")[0] if name != "margin" else f"margin {item}"
+                      for name, item, _ in misses})
     print(f"ECO LEFT {args.report}: {len(misses)} items in {', '.join(classes)}")
     for name, item, text in misses:
         print(f"  {name} {item}: {text}")

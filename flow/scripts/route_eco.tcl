@@ -24,6 +24,12 @@ foreach inst [$block getInsts] {
 # Repair and legalization
 remove_fillers
 global_route -start_incremental
+
+set violators $::env(RESULTS_DIR)/route_violators.rpt
+report_check_types -max_slew -max_capacitance -violators > $violators
+source $::env(ROS_ROOT)/flow/scripts/mend.tcl
+ros_mend $violators route_mend
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
