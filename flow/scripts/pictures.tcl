@@ -31,12 +31,14 @@ switch $::env(ROS_PICTURE) {
         gui::set_display_controls "Shape Types/Routing/*" visible false
         gui::set_display_controls "Instances/StdCells/*" visible false
         gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-        gui::set_heatmap Routing ShowLegend 1
+        gui::set_heatmap Routing ShowLegend 0
+        gui::set_heatmap Routing Alpha 110
     }
     routed {
         gui::set_display_controls "Instances/Physical/*" visible false
     }
 }
 
-save_image -area $area -width 1600 $::env(ROS_PICTURE_OUT)
+# Wide enough that every macro name fits inside its outline
+save_image -area $area -width 2000 $::env(ROS_PICTURE_OUT)
 exit
