@@ -10,39 +10,117 @@ Crosby-ROS Integration Notes
 1 Block
 =======
 
-The block ``ros`` is a flat hard macro with eight SRAM macros inside. Its
-outline is 2,279.52 x 1,519.56 um. Signals use Metal1 to Metal5, and the
-supply grid ends on TopMetal1. TopMetal2 is left free for the chip.
+The block ``ros`` is a flat hard macro with eight SRAM macros inside.
+Signals use Metal2 to Metal5 (Metal1 only inside cells), and the supply
+grid ends on TopMetal1. TopMetal2 is left free for the chip. The figures
+below come from the release run R08 (commit 43f8b32).
 
-2 Views
-=======
+=================================== ==========================
+Figure                              Value
+=================================== ==========================
+Die                                 2,279.52 x 1,519.56 um
+Die area                            3,463,867 um2
+Core                                2,244.00 x 1,481.76 um
+Utilization, cells and macros       55.3%
+Placed standard cells               57,157
+Power, workload at 1.2 V            73.3 mW
+=================================== ==========================
 
-``make views`` writes the hand-off views of the final database into
-``build/views``. The table lists them.
+2 Pins
+======
 
-===================================== ===================================================
-File                                  Contents
-===================================== ===================================================
-``ros.gds``                           layout, with the kit's SRAM layouts inside
-``ros.lef``                           abstract with pins and obstructions
-``ros.v``                             final netlist, scan chains stitched
-``ros_<corner>.lib``                  timing model in functional mode, one corner each
-``ros_<corner>.spef``                 parasitics at the kit's nominal extraction rules
-``ros_func.sdc``, ``ros_shift.sdc``   constraints by mode, with the files they source
-===================================== ===================================================
+Every signal pin sits on the die edge. The table lists them by edge. The
+supply pins are described in section 6.
 
-The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Each
-timing model is written in a session with only its own corner loaded.
-Sign-off times the slow corner with maximum RC and the fast corner with
-minimum RC (1.12 and 0.88 times the nominal capacitance). Those
-parasitics are in the sign-off run's ``parasitics`` folder.
+====== ======= ============================================================ =====
+Edge   Layer   Pins                                                         Count
+====== ======= ============================================================ =====
+West   Metal3  ``clk_core``, ``clk_ddc``, ``rst_core_n``, ``rst_ddc_n``       41
+               (y 1,012.6 to 1,015.1 um), ``smp_valid``, ``smp_ready``,
+               ``smp_data[35:0]`` (y 855.5 to 996.7 um)
+East   Metal3  ``res_valid``, ``res_ready``, ``res_last``,                     67
+               ``res_data[63:0]`` (y 659.8 to 859.7 um)
+South  Metal2  ``scan_en``, ``test_mode``, ``scan_in[7:0]``,                   18
+               ``scan_out[7:0]`` (x 84.0 to 274.1 um)
+====== ======= ============================================================ =====
 
-The constraints take the port budgets from the mean clock arrival at the
-port registers through ``sdc.tcl`` of the sign-off installation
-(``at_mean_arrival``). A chip flow without it must replace those calls
-with the latencies given in the run record of the final sign-off run.
+The port list, beat formats and ordering rules are given in the interface
+specification. Each output that switches is driven by a buffer next to
+its pin, and each input enters a buffer there.
 
-3 Supplies
+3 Clocks
+========
+
+Both clocks enter on the west edge. The mean clock arrival at the port
+registers, which is the reference of every port budget, is given below
+(figures ``clock_arrival_<clock>_func_<corner>_ns`` of R08).
+
+========== ========== ========== ========== ==========================
+Clock      Slow       Typical    Fast       Port register spread, slow
+========== ========== ========== ========== ==========================
+clk_core   2.414 ns   1.507 ns   1.009 ns   0.114 ns
+clk_ddc    0.809 ns   0.500 ns   0.329 ns   0.018 ns
+========== ========== ========== ========== ==========================
+
+The slow corner is 1.08 V and 125 C, the typical corner 1.2 V and 25 C
+and the fast corner 1.32 V and -40 C. The clocks are asynchronous to each
+other, and the only data crossing is the sample FIFO inside the block.
+
+4 Port budgets
+==============
+
+The budgets count from the mean clock arrival of section 3. In ``func``
+the sample stream and the result stream follow the specification's
+targets. In ``shift`` every stream and test pin has 40% of the shift
+period.
+
+===================================== ========== =============== ================
+Ports                                 Clock      func            shift (25 MHz)
+===================================== ========== =============== ================
+``smp_valid``, ``smp_data``           clk_ddc    7.5 ns input    16.0 ns input
+``smp_ready``                         clk_ddc    7.5 ns output   16.0 ns output
+``res_ready``                         clk_core   5.4 ns input    16.0 ns input
+``res_valid``, ``res_data``,          clk_core   5.4 ns output   16.0 ns output
+``res_last``
+``scan_en``, ``test_mode``            both       3.3 and 6.7 ns  16.0 ns input
+``scan_in[0]``, ``scan_out[0]``       clk_ddc    6.7 ns          16.0 ns
+``scan_in[7:1]``, ``scan_out[7:1]``   clk_core   3.3 ns          16.0 ns
+===================================== ========== =============== ================
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs see 10 fF in the
+constraints. Every minimum delay is 0. The resets are bounded to one
+clk_core period from the pin to their first register and have no hold
+check.
+
+5 Resets and test
+=================
+
+Each domain has its own active-low reset, asserted asynchronously and
+released through a synchronizer. Both resets must be held low for at
+least 4 periods of clk_ddc (66.7 ns, 8 periods of clk_core) with both
+clocks running. What each reset clears is given in the specification,
+section 5.2.
+
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. In
+shift mode ``test_mode`` is held at 1, ``scan_en`` selects shift, both
+clocks run at 25 MHz and the reset synchronizers and clock gates are
+bypassed. The chains never mix clocks, so they carry no lockup latch.
+
+====== ========= ============ ========================================
+Chain  Clock     Flip-flops   Ports
+====== ========= ============ ========================================
+0      clk_ddc   306          ``scan_in[0]``, ``scan_out[0]``
+1 to 6 clk_core  595 each     ``scan_in[1:6]``, ``scan_out[1:6]``
+7      clk_core  596          ``scan_in[7]``, ``scan_out[7]``
+====== ========= ============ ========================================
+
+The 13 first stages of the clock-domain synchronizers are not scanned,
+because a chain that starts or ends on a synchronizer's first stage would
+put a scan path on the crossing. Their second stages are scanned. The
+chains were flushed in simulation of the final netlist (``make
+check-scan``).
+
+6 Supplies
 ==========
 
 The supply pins are the upright TopMetal1 straps of VDD and VSS, 75.6 um
@@ -54,9 +132,10 @@ block east-west.
 The static IR drop was signed off with chip straps at 151.2 um for each
 net, VDD and VSS alternating 75.6 um apart, and a feed point wherever
 such a strap crosses a block strap or ring side (320 points for each
-net). The same analysis was repeated for coarser feeds on the same
-database and workload power (74.0 mW). The table gives the worst drop of
-each rail at 1.2 V.
+net). The same analysis was repeated for coarser feeds with the same
+workload (run record R10, on the R05 database, whose grid and power are
+those of the release). The table gives the worst drop of each rail at
+1.2 V.
 
 ============================================ ====== =============== ===============
 Chip feed                                    Points VDD drop        VSS drop
@@ -74,18 +153,67 @@ block within 1.5%, down to a single chip strap for each net across the
 middle of the block (VDD at y = 793.8 um, VSS at 869.4 um). A feed on
 the ring sides alone keeps it within 3% but not within 1.5%, because the
 middle of the block then lies about 1,100 um from the nearest feed
-point. The 1.5% figure is the block's share if the chip takes the other
-half of the specification's 3%. The drops of chip and block add, so the
-chip must hold its own drop to 3% less the block's figure at the feed it
-chooses. The signed-off configuration stays the 151.2 um feed.
+point. With the ring alone the TopVia1 arrays on the first strap inside
+the ring carry about 1.7 times the technology LEF's current figure, so a
+ring-only feed is not recommended. The 1.5% figure is the block's share
+if the chip takes the other half of the specification's 3%. The drops of
+chip and block add, so the chip must hold its own drop to 3% less the
+block's figure at the feed it chooses. The signed-off configuration stays
+the 151.2 um feed.
 
-4 Clocks, resets and test
-=========================
+7 Left to the chip
+==================
 
-Both clocks and both resets enter on the west edge. The resets must be
-held low for at least 4 clk_ddc periods (66.7 ns) with both clocks
-running. The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``
-on the south edge: chain 0 holds the 306 clk_ddc flip-flops and chains 1
-to 7 about 595 clk_core flip-flops each. In shift mode ``test_mode`` is
-held at 1 and both clocks run at 25 MHz. The 13 first stages of the
-synchronizers are not scanned.
+- TopMetal2 and the feed straps of section 6.
+- Metal fill and the density rules. The block carries no metal fill, and
+  the density rules of the kit's DRC were not run on it.
+- Decoupling beyond the block's own decap cells. The fill places
+  ``sg13g2_decap_8`` and ``sg13g2_decap_4`` in every gap of four sites
+  or more (74,474 sg13g2_decap_8 and 12,066 sg13g2_decap_4, about 2.86 nF at 1.2 V by the capacitance of run record R06).
+- The inside of the SRAM macros, which are black boxes in the block's DRC
+  and LVS (the kit's layouts are in the GDS).
+
+8 Views
+=======
+
+``make views`` writes the hand-off views of the signed-off database into
+``build/views``, and ``make views-check`` reads them back in a fresh
+session (run record R09). The table lists them.
+
+================================= ===========================================================
+File                              Contents
+================================= ===========================================================
+``ros.gds``                       layout, with the kit's SRAM layouts inside
+``ros.lef``                       abstract: pins as in section 2, obstructions on Metal1 to
+                                  Metal5 and TopMetal1, VDD and VSS on the TopMetal1 straps
+``ros.v``                         final netlist, scan chains stitched
+``ros_<corner>.spef``             parasitics with sign-off's RC at that corner
+``ros_<mode>_<corner>.sdc``       stand-alone constraints of one mode at one corner
+``ros_<corner>.lib``              timing model in functional mode
+================================= ===========================================================
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C.
+The parasitics are one extraction with the kit's rules, with the
+capacitance scaled by 1.12 at the slow corner (maximum RC), 1 at typical
+and 0.88 at the fast corner (minimum RC). Each timing model is written in
+a session with only its corner loaded, on that corner's parasitics.
+
+The constraints are written from the final database after the mode's
+constraints have been read with the clock tree built. Each port delay
+refers to the register whose clock arrival is the mean of section 3
+(``-reference_pin``), so the file sources nothing and keeps the 5% derate
+on that arrival, which a bare number would lose. That register differs
+by corner, so there is one file for each mode and corner.
+
+The timing models leave out the following:
+
+- The shift mode. Scan timing is in ``ros_shift_<corner>.sdc`` with the
+  netlist and parasitics.
+- The asynchronous crossing between clk_core and clk_ddc and the reset
+  paths, which are bounded inside the block.
+- The 5% on-chip variation derates of sign-off. The chip must derate the
+  ``ros`` instance itself.
+- The load inside the block on ``smp_ready``. Its output buffer drives
+  about 99 fF of wire inside the block, which the model counts as port
+  load, so at 10 fF outside its clock-to-output reads 0.23 ns early
+  at the slow corner. Time the west port flat where its margin is small.

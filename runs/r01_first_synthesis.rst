@@ -3,9 +3,9 @@
    r01_first_synthesis.rst  First synthesis of the full design
    ----------------------------------------------------------------------------
 
-=====================================
+======================================
 R01 First synthesis of the full design
-=====================================
+======================================
 
 1 Run
 =====

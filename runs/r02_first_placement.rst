@@ -3,9 +3,9 @@
    r02_first_placement.rst  First placement on the planned floorplan
    ----------------------------------------------------------------------------
 
-=========================================
+============================================
 R02 First placement on the planned floorplan
-=========================================
+============================================
 
 1 Run
 =====

@@ -3,9 +3,9 @@
    r05_signoff_pass.rst  Whole sign-off of the third ECO round
    ----------------------------------------------------------------------------
 
-=======================================
+=========================================
 R05 Whole sign-off of the third ECO round
-=======================================
+=========================================
 
 1 Run
 =====

@@ -3,9 +3,9 @@
    r07_corner_rc.rst  Flow repair at sign-off's corner RC
    ----------------------------------------------------------------------------
 
-======================================
+=======================================
 R07 Flow repair at sign-off's corner RC
-======================================
+=======================================
 
 1 Cause
 =======

@@ -10,7 +10,9 @@ Crosby-ROS Runs
 Each run of the flow that decided something has a row below and a record
 of its own. Slack is at the slow corner in mode func and hold at the fast
 corner, from the flow's own reports up to R02 and from the sign-off
-command from R03 on. Area is the design area (cells and
+command from R03 on. From R07 on, overflow is the global router's and
+DRC counts the detailed router's markers (R07a, R07b) or sign-off's DRC
+markers (R07c, R08). Area is the design area (cells and
 macros) that OpenROAD reports at the last stage reached. A dash means the
 stage did not produce the figure.
 
@@ -22,6 +24,13 @@ R02   8ad9d83  placement    -0.01     -0.01     -0.53     -         -     1,786,
 R03   5d2f8c3  route        -0.109    -0.139    +0.031    0         0     1,824,694 (54.9%)
 R04   fd85dc0  ECO round 1  +0.119    0         -0.031    -         -     -
 R05   649bbdf  ECO round 3  +0.113    0         +0.031    -         0     1,825,861 (54.9%)
+R06   c9fcbf1  decap refill -         -         -         -         0     -
+R07a  e7d2721  route        +0.286    0         +0.014    0         0     1,837,651 (55.3%)
+R07b  e7d2721  ECO round 1  +0.289    0         +0.050    -         0     -
+R07c  43f8b32  route        +0.311    0         +0.050    0         0     1,838,061 (55.3%)
+R08   43f8b32  final        +0.311    0         +0.050    0         0     1,838,061 (55.3%)
+R09   43f8b32  views        +0.311    0         +0.050    -         -     -
+R10   43f8b32  IR feeds     -         -         -         -         -     -
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -33,3 +42,20 @@ are left to hold repair after the clock tree. R03 routed the design and
 ran the whole sign-off, which missed only setup (-0.109 ns) and slew and
 load limits at the slow corner with maximum RC. R04 and R05 repaired them
 by ECO rounds on sign-off's parasitics, and R05 gave SIGNOFF PASS.
+
+R06 placed decap cells after routing in a copy of the R05 database and
+found no M1.b marker, so the fill now takes decap cells. R07 moved every
+repair of the flow onto sign-off's RC at each corner: its first run
+(R07a) left 45 slew pins for one ECO round (R07b), and its second run
+(R07c) reached sign-off clean before any ECO round. The R07b database was
+removed by the next ECO stage before its area was read. R08 is the
+``make signoff`` run from a clean clone of commit 43f8b32, which gave
+SIGNOFF PASS and serves as the release run of 1.0. R09 reads the views
+of R08 back, and R10 gives the IR drop of R08's database for coarser chip
+feeds.
+
+The pictures ``layout.png``, ``congestion.png`` and ``placed.png`` were
+drawn by ``make pictures`` from the R08 database (the congestion map from
+a global route of the final database) and reduced with ImageMagick
+(``convert -resize 1400x -colors 64``).
+

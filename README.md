@@ -9,73 +9,122 @@ cell list.
 
 ![layout](runs/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit 43f8b32 (RTL frozen at commit 2dea5a1). One
+`make signoff` run from a clean clone of that commit, with an empty build
+folder and 8 threads, gave **SIGNOFF PASS** and passed every own check of
+the project (run record R08). `signoff/pending` is empty. The release note
+is in `doc/release.rst`.
+
 ## Targets and results
 
-The whole `signoff` run on the routed and ECO-repaired database gave
-**SIGNOFF PASS** (run `ros`, flow and scripts of commit 649bbdf, RTL of
-commit 2dea5a1; record R05). Each figure below names the run that made it.
+Every figure below comes from the release run R08 (commit 43f8b32) unless
+its row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core, setup at slow corner, 5% OCV, 3% uncertainty | 8.333 ns, slack >= 0 | +0.113 ns (func), +17.66 ns (shift) | sign-off `ros`, R05 |
-| clk_ddc | 16.667 ns | included in the line above | sign-off `ros`, R05 |
-| Hold, 50 ps uncertainty, slow, typical and fast | slack >= 0 | +0.031 ns (fast), +0.074 ns (slow) | sign-off `ros`, R05 |
-| Port budgets (west 7.5 ns, east 65%, test 40%) | as specified | sdc and constrained checks pass in both modes | sign-off `ros`, R05 |
-| Pulse time, two iterations | <= 17,500 cycles | 16,447 cycles | bench `test=workload`, commit 2dea5a1 |
-| Butterfly read-to-write-back latency | <= 6 cycles | 6 cycles (56,320 write-backs) | `make check-latency`, commit 5c3633d |
-| Size (logic cells, buffers and ties aside) | planned 32,000, switch point 48,000 | 42,470 | sign-off `ros` size, R01 |
-| Off-list instances | 0 in every netlist | 0 from synthesis to the final ECO round | `make check-offlist`, R05 |
-| Outline | 1.5:1, 52% starting utilization | 2,279.52 x 1,519.56 um (1.5001:1), 52.0% at floorplan, 54.9% final | flow floorplan, R02; sign-off `ros` |
-| Routing layers | signals Metal1 to Metal5, no TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | sign-off `ros` routing; `make check-layers`, R05 |
-| Static IR drop | <= 3% per rail | 0.09% (1.1 mV), chip feed points assumed | sign-off `ros` ir, R05 |
-| DRC and LVS (kit decks, no waiver) | clean | 0 markers, LVS pass | sign-off `ros`, R05 |
-| Clock slew at typical | <= 150 ps | 114 ps | sign-off `ros` clocks, R05 |
-| Coverage | 90% lines and branches | 98.9% and 98.7% | sign-off `ros`, R05 |
-| Mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) | sign-off `ros`, R05 |
-| Power, workload | none | 74.0 mW | sign-off `ros`, R05 |
+| clk_core, setup at slow corner, 5% OCV, 3% uncertainty | 8.333 ns, slack >= 0 | +0.311 ns (func), +16.67 ns (shift) | R08 |
+| clk_ddc | 16.667 ns | included in the line above | R08 |
+| Hold, 50 ps uncertainty, slow, typical and fast | slack >= 0 | +0.050 ns (fast), +0.069 ns (slow) | R08 |
+| Port budgets (west 7.5 ns, east 65%, test 40%) | as specified | sdc and constrained checks pass in both modes | R08 |
+| Pulse time, two iterations | <= 17,500 cycles | 16,447 cycles | R08 bench `test=workload` |
+| Butterfly read-to-write-back latency | <= 6 cycles | 6 cycles | R08 `make check-latency` |
+| Size (logic cells, buffers and ties aside) | planned 32,000, switch point 48,000 | 42,470 | R08 size |
+| Off-list instances | 0 in every netlist | 0 in each of the 11 netlists and databases from synthesis to final | R08 `make check-offlist-all` |
+| Outline | 1.5:1, 52% starting utilization, die at most 3,464,000 um2 | 2,279.52 x 1,519.56 um = 3,463,867 um2, 52.0% at floorplan, 55.3% final | R08 goals |
+| Routing layers | signals Metal1 to Metal5, no TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | R08 routing, `make check-layers` |
+| Static IR drop | <= 3% per rail | 0.13% (1.6 mV), chip feed points assumed | R08 ir |
+| DRC and LVS (kit decks, no waiver) | clean | 0 markers, LVS pass | R08 |
+| Clock slew at typical | <= 150 ps | 111 ps | R08 clocks |
+| Coverage | 90% lines and branches | 98.9% and 98.7% | R08 |
+| Mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) | R08 |
+| Power, workload | none | 73.3 mW | R08 |
+
+The instance and off-list counts of each netlist and database of the run
+are listed below (`make check-offlist-all`).
+
+| Netlist or database | Instances | Off-list |
+|---|---|---|
+| `1_2_yosys.v` (synthesis) | 87,867 | 0 |
+| `2_1_floorplan.odb` (floorplan after the scan swap) | 48,056 | 0 |
+| `3_place.odb` (placement) | 54,961 | 0 |
+| `4_cts.odb` (clock tree) | 56,598 | 0 |
+| `5_1_grt.odb` (global route) | 57,060 | 0 |
+| `5_2_route.odb` (detailed route) | 175,980 | 0 |
+| `5_3_fillcell.odb` (routed repair round and fill) | 175,985 | 0 |
+| `5_route.odb` (route) | 175,985 | 0 |
+| `6_1_fill.odb` (fill) | 175,985 | 0 |
+| `6_final.odb` (final) | 175,985 | 0 |
+| `6_final.v` (final netlist) | 57,012 | 0 |
 
 ## Status
 
-- RTL freeze: commit 2dea5a1. Later commits change only the flow, the
-  checks and the documents.
-- Signed off: the whole `signoff` run on `build/flow/results/ihp-sg13g2/ros/eco3`
-  passes every check (SIGNOFF PASS). `signoff/pending` is empty.
-- The project's own checks on the final database: off-list cells, layers
-  and TopMetal2, scan flush through all 8 chains (record R05), and on the
-  RTL the four-state reset run and the butterfly latency.
+- Signed off: the whole `signoff` run of R08 on
+  `build/flow/results/ihp-sg13g2/ros/signed` (the routed database itself,
+  since the ECO stage found nothing to repair) passes every check.
+- The project's own checks of R08 pass: off-list cells in every netlist,
+  layers and TopMetal2, scan flush through all 8 chains, the four-state
+  reset run, the butterfly latency, the ECO measurement (no round was
+  needed) and the read-back of the hand-off views (R09).
 - The SDC sets no slew limit on clock paths, so no clock-tree slew script
-  is needed; sign-off's clock slew check stands (114 ps against 150 ps).
+  is needed; sign-off's clock slew check stands.
 - The block is flat, so flat timing across a hierarchy does not apply.
+
+Open items and known gaps, none of them a sign-off miss:
+
 - The IR-drop figure rests on assumed chip feed points (TopMetal2 straps at
-  151.2 um for each net); see the integration notes.
-- The layout picture shows the routed database before the ECO rounds,
-  which changed 72 cells in all.
+  151.2 um for each net). The integration notes give the drop for coarser
+  feeds (run record R10).
+- The density rules of the kit's DRC were not run. The block carries no
+  metal fill, which the chip adds.
+- The SRAM macros are black boxes in DRC and LVS.
+- The block has decap cells in every fill gap of four sites or more
+  (74,474 sg13g2_decap_8 and 12,066 sg13g2_decap_4, about 2.86 nF at 1.2 V by the capacitance of run record R06); no other decoupling is provided. Decap cells inserted after
+  routing were held to break rule M1.b; run record R06 found no such
+  marker on this block.
 - The 13 first stages of the synchronizers are not scanned.
-- Known weaknesses: the fixed scaling schedule leaves compressed peaks of
-  about 1/78 of the echo amplitude (specification, section 2); four
-  mutants survive (three judged unobservable at the ports, one reachable
-  only in test mode); 713 of 15,826 RTL compare points rest on random
-  simulation rather than proof (multipliers).
+- The fixed scaling schedule leaves compressed peaks of about 1/78 of the
+  echo amplitude (specification, section 2).
+- 713 of 15,826 RTL compare points rest on random simulation rather than
+  proof (multipliers).
+- The stand-alone SDC views keep each port delay against a reference
+  register pin rather than as a bare number (integration notes, section 8).
+
+### Surviving mutants
+
+Four mutants survive the mutant check. None can be seen by a test at the
+ports, and the testbench does not reach inside the design.
+
+| Mutant | Why no test sees it | Meaning for the logic |
+|---|---|---|
+| 18 (all), `rtl/ros_sequencer.sv:331`, `state == STATE_FLUSH` stuck at 0 in the saturation flag | Only a clip in the last five butterflies of stage 8 of the last inverse pass reaches the flag during flush. The scaled transforms keep those outputs below 0.64 of full scale for every legal input; the model with full-scale tones, codes and replicas at N = 3 gave at most 108 LSB there. | The term is redundant: header bit 43 is the same for every legal input. |
+| 31 (all), `rtl/ros_sequencer.sv:659`, `pipe_valid[4]` inverted in the cancel item count | It only widens two clock-gate enables by cycles in which no valid item is clocked. The gating window is left free by the specification. With `test_mode` at 1 (every gate open) the workload, backpressure, errors and full-scale runs gave the same results in a scratch run. | Only power is affected. |
+| 90 (control), `rtl/ros_sram_trip.sv:20`, `write` stuck at 0 in `A_REN = ~write` | Read and write enables together act as write-through in the kit's model, and that happens only during copy-out writes, which never overlap a drain. Every word that reaches `res_data` comes from a drain read with no write in between. | The mutated enable only saves a macro read that nothing uses. |
+| 107 (control), `rtl/ros_sequencer.sv:315`, `!cp_pending && !cp_active` inverted as the clear condition of `run_count` | `run_count` is cleared at the end of every pass, at the edge that enters flush, and is 0 in the idle, load and wait states, so clearing it there or not makes no difference. Sign-off's proof attempt did not finish in its time. | The clear is redundant in the states it guards. |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model checks, off-list, four-state, latency and layer checks with their self-tests |
+| `make test` | the test command: model checks, off-list, four-state, latency and layer checks and the ECO reader, with their self-tests |
 | `make bench` | `signoff` on the testbench: lock, design, bench |
 | `make function` | the same with coverage and mutants |
 | `make synth`, `make place` | the flow to synthesis and to detailed placement |
-| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route, fill and GDS |
-| `make eco`, `make eco2`, `make eco3` | the ECO rounds on the routed database, each on sign-off's parasitics of the one before |
-| `make views` | hand-off views in `build/views`: GDS, LEF, netlist, Liberty and SPEF at each corner, SDC by mode |
-| `make signoff` | everything from a clean checkout to the signed-off database, the whole `signoff` run and the own checks (hours) |
+| `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with its repair round, fill and GDS |
+| `make eco` | the ECO stage: sign-off's timing groups measure the routed database, and rounds repair what they report (at most three); the clean database is linked as `signed` |
+| `make views`, `make views-check` | hand-off views in `build/views` and their read-back against sign-off |
+| `make signoff` | everything from a clean checkout: flow, ECO stage, own checks, the whole `signoff` run and the views (about 2 hours on 8 threads) |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-offlist`, `check-floorplan`, `check-scan`, `check-layers` | the project's own checks on the flow's databases |
+| `make check-offlist-all`, `check-floorplan`, `check-scan`, `check-layers` | the project's own checks on the flow's databases |
 | `make ci` | everything CI runs (`.ci/run`) |
-| `make power-sources` | regenerates the chip feed points for IR drop from the routed database |
+| `make power-sources`, `make ir-feeds` | the chip feed points for IR drop, and the study of coarser feeds |
+| `make pictures` | layout pictures (set `QT_QPA_PLATFORM=offscreen` without a display) |
 
-Build results go to `build/`, which may be a link to a cache folder. The
-block is flat, so flat timing across a hierarchy does not apply.
+Build results go to `build/`, which may be a link to a cache folder. Each
+flow stage reruns when the content of its own inputs changes, not their
+dates. The flow runs at 8 threads (`NUM_CORES` in `flow/flow.mk`,
+`JOBS` for sign-off).
 
 ## Required tools
 
@@ -89,4 +138,5 @@ block is flat, so flat timing across a hierarchy does not apply.
 
 The specification is in `doc/` (reStructuredText): the specification with
 its floorplan and clocking, the interface specification, the unit
-interfaces and the design review. Run records are in `runs/`.
+interfaces, the design review, the integration notes and the release
+note. Run records are in `runs/`, with the run table in `runs/runs.rst`.
