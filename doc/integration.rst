@@ -132,20 +132,19 @@ block east-west.
 The static IR drop was signed off with chip straps at 151.2 um for each
 net, VDD and VSS alternating 75.6 um apart, and a feed point wherever
 such a strap crosses a block strap or ring side (320 points for each
-net). The same analysis was repeated for coarser feeds with the same
-workload (run record R10, on the R05 database, whose grid and power are
-those of the release). The table gives the worst drop of each rail at
-1.2 V.
+net). The same analysis was repeated for coarser feeds on the release
+database with the same workload power of 73.3 mW (run record R10). The
+table gives the worst drop of each rail at 1.2 V.
 
 ============================================ ====== =============== ===============
 Chip feed                                    Points VDD drop        VSS drop
 ============================================ ====== =============== ===============
-Straps at 151.2 um for each net (signed off) 320    0.09% (1.11 mV) 0.08% (0.93 mV)
-Every second strap, 302.4 um                 160    0.10% (1.20 mV) 0.10% (1.17 mV)
-Every fourth strap, 604.8 um                 96     0.14% (1.72 mV) 0.14% (1.63 mV)
-Every eighth strap, 1,209.6 um               64     0.34% (4.10 mV) 0.30% (3.63 mV)
-One strap for each net, across the middle    32     0.44% (5.32 mV) 0.51% (6.12 mV)
-Ring sides alone, at 151.2 um for each net   20     2.29% (27.4 mV) 2.19% (26.2 mV)
+Straps at 151.2 um for each net (signed off) 320    0.13% (1.61 mV) 0.07% (0.79 mV)
+Every second strap, 302.4 um                 160    0.15% (1.75 mV) 0.09% (1.03 mV)
+Every fourth strap, 604.8 um                 96     0.19% (2.22 mV) 0.14% (1.65 mV)
+Every eighth strap, 1,209.6 um               64     0.39% (4.69 mV) 0.30% (3.59 mV)
+One strap for each net, across the middle    32     0.44% (5.23 mV) 0.50% (5.95 mV)
+Ring sides alone, at 151.2 um for each net   20     1.84% (22.1 mV) 1.35% (16.2 mV)
 ============================================ ====== =============== ===============
 
 Points are counted for each net. Every strap feed in the table keeps the
@@ -153,13 +152,13 @@ block within 1.5%, down to a single chip strap for each net across the
 middle of the block (VDD at y = 793.8 um, VSS at 869.4 um). A feed on
 the ring sides alone keeps it within 3% but not within 1.5%, because the
 middle of the block then lies about 1,100 um from the nearest feed
-point. With the ring alone the TopVia1 arrays on the first strap inside
-the ring carry about 1.7 times the technology LEF's current figure, so a
-ring-only feed is not recommended. The 1.5% figure is the block's share
-if the chip takes the other half of the specification's 3%. The drops of
-chip and block add, so the chip must hold its own drop to 3% less the
-block's figure at the feed it chooses. The signed-off configuration stays
-the 151.2 um feed.
+point. On the earlier R05 database the ring feed loaded the TopVia1
+arrays of the first strap inside the ring with about 1.7 times the
+technology LEF's current figure, so a ring-only feed is not recommended.
+The 1.5% figure is the block's share if the chip takes the other half of
+the specification's 3%. The drops of chip and block add, so the chip must
+hold its own drop to 3% less the block's figure at the feed it chooses.
+The signed-off configuration stays the 151.2 um feed.
 
 7 Left to the chip
 ==================

@@ -114,12 +114,40 @@ each ring side heavily. The four-cut TopVia1 vias there carry 1.64 mA
 1.7 times the LEF figure. With the strap feeds no TopVia1 via carries
 more than 0.57 mA (58% of the figure).
 
-4 Not checked
+4 Release database
+==================
+
+The study was repeated on the database of the release run R08 with
+``make -j 3 ir-feeds ROS_IR_RESULTS=<R08 signed database>
+ROS_IR_DIR=build/ir_feeds_r08``. Its workload power is 73.3 mW, and its
+base feed reproduces the release figure of sign-off::
+
+    pass drop/VDD 0.13458 % (at most 3), 1.61 mV at ANTENNA_11 (843.12, 703.08)
+    pass drop/VSS 0.066083 % (at most 3), 0.793 mV at clkbuf_4_5_0_u_engine_d.butterfly_clk (845.717, 669.362)
+
+The table lists the worst drop of each rail on the R08 database.
+
+========= ============ ========= ================= =================
+Feed      Chip pitch   Points    VDD drop          VSS drop
+========= ============ ========= ================= =================
+base      151.2 um     320       0.135% (1.61 mV)  0.066% (0.79 mV)
+step2     302.4 um     160       0.146% (1.75 mV)  0.086% (1.03 mV)
+step4     604.8 um     96        0.185% (2.22 mV)  0.138% (1.65 mV)
+step8     1,209.6 um   64        0.391% (4.69 mV)  0.299% (3.59 mV)
+middle    one strap    32        0.436% (5.23 mV)  0.496% (5.95 mV)
+ring      ring only    20        1.840% (22.1 mV)  1.346% (16.2 mV)
+========= ============ ========= ================= =================
+
+The conclusions of section 2 hold. Every strap feed keeps the block
+within 1.5%, and the ring alone keeps it within 3% but not within 1.5%.
+The currents of section 3 were not read again on this database.
+
+5 Not checked
 =============
 
 The analysis is static and assumes ideal chip supplies at the feed
 points, so the drop in the chip's own TopMetal2 straps and TopVia2 arrays
 is not included. The current figures are read at the typical corner's
-workload power and are not judged against a temperature or lifetime
-target. Only the R05 database was analysed. No other check of sign-off
-ran in these runs.
+workload power on the R05 database only, and are not judged against a
+temperature or lifetime target. No other check of sign-off ran in these
+runs.

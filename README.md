@@ -11,10 +11,12 @@ cell list.
 
 ## Release 1.0
 
-Release 1.0 is commit 43f8b32 (RTL frozen at commit 2dea5a1). One
-`make signoff` run from a clean clone of that commit, with an empty build
-folder and 8 threads, gave **SIGNOFF PASS** and passed every own check of
-the project (run record R08). `signoff/pending` is empty. The release note
+Release 1.0 is commit 43f8b32 for everything that the build reads (RTL
+frozen at commit 2dea5a1); later commits add only documents, run records
+and pictures. One `make signoff` run from a clean clone of that commit,
+with an empty build folder and 8 threads, gave **SIGNOFF PASS** and passed
+every own check of the project (run record R08). The README's figures
+were taken from that run. `signoff/pending` is empty. The release note
 is in `doc/release.rst`.
 
 ## Targets and results
@@ -114,7 +116,7 @@ ports, and the testbench does not reach inside the design.
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with its repair round, fill and GDS |
 | `make eco` | the ECO stage: sign-off's timing groups measure the routed database, and rounds repair what they report (at most three); the clean database is linked as `signed` |
 | `make views`, `make views-check` | hand-off views in `build/views` and their read-back against sign-off |
-| `make signoff` | everything from a clean checkout: flow, ECO stage, own checks, the whole `signoff` run and the views (about 2 hours on 8 threads) |
+| `make signoff` | everything from a clean checkout: flow, ECO stage, own checks, the whole `signoff` run and the views (90 minutes on 8 threads in R08) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-offlist-all`, `check-floorplan`, `check-scan`, `check-layers` | the project's own checks on the flow's databases |
 | `make ci` | everything CI runs (`.ci/run`) |
