@@ -34,7 +34,7 @@ its row names another run.
 | Butterfly read-to-write-back latency | <= 6 cycles | 6 cycles | R08 `make check-latency` |
 | Size (logic cells, buffers and ties aside) | planned 32,000, switch point 48,000 | 42,470 | R08 size |
 | Off-list instances | 0 in every netlist | 0 in each of the 11 netlists and databases from synthesis to final | R08 `make check-offlist-all` |
-| Outline | 1.5:1, 52% starting utilization, die at most 3,464,000 um2 | 2,279.52 x 1,519.56 um = 3,463,867 um2, 52.0% at floorplan, 55.3% final | R08 goals |
+| Outline | 1.5:1, 52% starting utilization, die at most 3,464,000 um2 | 2,279.52 x 1,519.56 um = 3,463,867 um2, 52.0% at floorplan, 55.3% final | R08 goals and floorplan log |
 | Routing layers | signals Metal1 to Metal5, no TopMetal2 | signals on Metal2 to Metal5, 0 TopMetal2 shapes | R08 routing, `make check-layers` |
 | Static IR drop | <= 3% per rail | 0.13% (1.6 mV), chip feed points assumed | R08 ir |
 | DRC and LVS (kit decks, no waiver) | clean | 0 markers, LVS pass | R08 |
@@ -81,10 +81,12 @@ Open items and known gaps, none of them a sign-off miss:
 - The density rules of the kit's DRC were not run. The block carries no
   metal fill, which the chip adds.
 - The SRAM macros are black boxes in DRC and LVS.
-- The block has decap cells in every fill gap of four sites or more
-  (74,474 sg13g2_decap_8 and 12,066 sg13g2_decap_4, about 2.86 nF at 1.2 V by the capacitance of run record R06); no other decoupling is provided. Decap cells inserted after
-  routing were held to break rule M1.b; run record R06 found no such
-  marker on this block.
+- Decoupling is limited to the decap cells of the fill, which takes
+  every gap of four sites or more (74,474 `sg13g2_decap_8` and 12,066
+  `sg13g2_decap_4`, about 2.86 nF at 1.2 V by the capacitance simulated
+  in run record R06). Decap cells inserted after routing were held to
+  break rule M1.b, but run record R06 found no such marker on this block,
+  and the R08 layout with them passes DRC.
 - The 13 first stages of the synchronizers are not scanned.
 - The fixed scaling schedule leaves compressed peaks of about 1/78 of the
   echo amplitude (specification, section 2).
@@ -100,7 +102,7 @@ ports, and the testbench does not reach inside the design.
 
 | Mutant | Why no test sees it | Meaning for the logic |
 |---|---|---|
-| 18 (all), `rtl/ros_sequencer.sv:331`, `state == STATE_FLUSH` stuck at 0 in the saturation flag | Only a clip in the last five butterflies of stage 8 of the last inverse pass reaches the flag during flush. The scaled transforms keep those outputs below 0.64 of full scale for every legal input; the model with full-scale tones, codes and replicas at N = 3 gave at most 108 LSB there. | The term is redundant: header bit 43 is the same for every legal input. |
+| 18 (all), `rtl/ros_sequencer.sv:331`, `state == STATE_FLUSH` stuck at 0 in the saturation flag | Only a clip in the last five butterflies of stage 8 of the last inverse pass reaches the flag during flush. The scaled transforms keep those outputs below 0.64 of full scale for every legal input; a scratch run of the model with full-scale tones, codes and replicas at N = 3, not kept, gave at most 108 LSB there. | The term is redundant: header bit 43 is the same for every legal input. |
 | 31 (all), `rtl/ros_sequencer.sv:659`, `pipe_valid[4]` inverted in the cancel item count | It only widens two clock-gate enables by cycles in which no valid item is clocked. The gating window is left free by the specification. With `test_mode` at 1 (every gate open) the workload, backpressure, errors and full-scale runs gave the same results in a scratch run. | Only power is affected. |
 | 90 (control), `rtl/ros_sram_trip.sv:20`, `write` stuck at 0 in `A_REN = ~write` | Read and write enables together act as write-through in the kit's model, and that happens only during copy-out writes, which never overlap a drain. Every word that reaches `res_data` comes from a drain read with no write in between. | The mutated enable only saves a macro read that nothing uses. |
 | 107 (control), `rtl/ros_sequencer.sv:315`, `!cp_pending && !cp_active` inverted as the clear condition of `run_count` | `run_count` is cleared at the end of every pass, at the edge that enters flush, and is 0 in the idle, load and wait states, so clearing it there or not makes no difference. Sign-off's proof attempt did not finish in its time. | The clear is redundant in the states it guards. |
