@@ -14,6 +14,7 @@ all: place
 include $(ROS_ROOT)/flow/flow.mk
 include $(ROS_ROOT)/scripts/checks.mk
 include $(ROS_ROOT)/scripts/ir.mk
+include $(ROS_ROOT)/eco/gain.mk
 
 # =============================================================================
 # Model and vectors

@@ -7,6 +7,10 @@
 Crosby-ROS Interface Specification
 ==========================================
 
+This interface specification describes release 1.1, which adds the
+profile gain exponent P to the control word and to the result header.
+Everything else is as in release 1.0.
+
 1 Ports
 =======
 
@@ -57,11 +61,16 @@ Type   Name             Payload
 0x3    replica header   0 replica (0 R_U, 1 R_D)
 0x4    replica data     31:16 I, 15:0 Q of R[k], Q1.15, k = 0 to 511 in order
 0x5    threshold pair   31:16 T_U, 15:0 T_D (unsigned)
-0x6    control          1:0 iteration count N, 24:16 guard length G
+0x6    control          1:0 iteration count N, 6:4 profile gain exponent P (release
+                        1.1), 24:16 guard length G
 others unknown          discarded
 ====== ================ ============================================================
 
-Payload bits not listed are ignored. A pulse header is followed by exactly
+Payload bits not listed are ignored. Release 1.0 also ignored bits 6:4 of
+the control word; release 1.1 reads them as the profile gain exponent P
+(specification, section 2.7). A source must send 0 in bits 6:4 unless it
+wants the gain: a source that sets them gets final profiles 2^P times
+larger from release 1.1. A pulse header is followed by exactly
 512 samples. A replica header is followed by exactly 512 replica data
 beats.
 
@@ -83,6 +92,8 @@ Bits     Field
 43       saturation flag
 42       decode-error flag
 41:32    number of valid gates, 512 - G
+30:28    profile gain exponent P used for the pulse (release 1.1; 0 in
+         release 1.0)
 ======== ================================================================
 
 Range beat g carries the first trip in bits 63:32 (I in 63:48, Q in
@@ -101,7 +112,8 @@ packet leave on consecutive cycles.
 The decoder takes beats from the sample FIFO in order and acts as follows.
 
 - A pulse header is accepted when both replica valid bits are set. The
-  current thresholds, iteration count and guard length are latched with it,
+  current thresholds, iteration count, guard length and (release 1.1)
+  profile gain exponent are latched with it,
   together with the decode-error flag, which is then cleared. The decoder
   holds the header until the engines are free to load. The 512 samples
   that follow are then loaded.
@@ -183,11 +195,11 @@ Reset             Port behaviour
 ================= =================================================================================
 ``rst_core_n``    ``res_valid`` low at once and until a new packet is ready. ``smp_ready`` low at
                   once and until the clk_core side is running again.
-                  Configuration returns to thresholds 0xFFFF, N = 2, G = 0, and both replicas are
-                  invalid.
+                  Configuration returns to thresholds 0xFFFF, N = 2, G = 0, P = 0 (release 1.1),
+                  and both replicas are invalid.
 ``rst_ddc_n``     ``smp_ready`` low from the third clk_ddc edge after assertion until the read side
-                  has acknowledged the release. The result stream is not affected. The next packet
-                  has its decode-error flag set.
+                  has acknowledged the release. The result stream and the configuration (P
+                  included) are not affected. The next packet has its decode-error flag set.
 ================= =================================================================================
 
 A transfer is never accepted while the logic behind the port is in reset.

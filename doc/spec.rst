@@ -23,6 +23,11 @@ eight SRAM macros. ``clk_core`` runs at 120 MHz and clocks every unit.
 ``clk_ddc`` runs at 60 MHz and clocks only the write side of the sample
 FIFO.
 
+This specification describes release 1.1. Release 1.1 adds the profile
+gain of section 2.7 and is otherwise release 1.0: with the gain exponent
+P = 0 every result beat equals release 1.0's bit for bit. Text that holds
+for release 1.1 only says so.
+
 The port list, beat formats and ordering rules are given in the interface
 specification (Crosby-ROS Interface Specification). This document gives the
 function, the number formats, the pass schedule, the clocking, the resets
@@ -77,7 +82,10 @@ The passes of one pulse are:
       spectrum E.
    b. Cancel i. Y = XR - E K for engine U and Y = XR - E conj(K) for
       engine D, with K = R_U conj(R_D), written to slot B.
-   c. Inverse i. y = IFFT(Y), scaled by 1/512, in place in slot B.
+   c. Inverse i. y = IFFT(Y), scaled by 1/512, in place in slot B. In
+      release 1.1 the last inverse transform of the pulse (inverse N,
+      which is inverse 0 when N = 0) leaves its last P stages unscaled
+      (section 2.7).
 
 6. Copy-out. The final profiles in slot B are written in range order to the
    trip buffers. The first trip is the profile of the engine whose replica
@@ -115,7 +123,8 @@ A butterfly takes points a and b and twiddle W and gives
 
 applied to the I and Q parts separately. The shift s is 16 in the scaled
 transforms (forward 0 and every inverse) and 15 in the unscaled estimate
-transforms (forward i). In stage 0 of every transform W is exactly 1: the
+transforms (forward i). In release 1.1 the last P stages of the last
+inverse transform of a pulse use s = 15 (section 2.7). In stage 0 of every transform W is exactly 1: the
 multiplier is bypassed and W b is taken as b 2^15.
 
 Each transform has nine stages, s = 0 to 8, of 256 butterflies, issued one
@@ -183,12 +192,72 @@ overlap successive windows by L - 1 samples if those ranges are needed.
 ---------
 
 The saturation flag of a pulse is set when any butterfly or canceller
-output of that pulse was clipped.
+output of that pulse was clipped, in release 1.1 including a clip in the
+unscaled stages of the last inverse transform (section 2.7).
 
 The decode-error flag of a pulse is the OR of every decode error detected
 since the previous accepted pulse header was latched (interface
 specification, section 4). It is latched with the pulse's own header and
 then cleared. A reset of clk_ddc alone counts as a decode error.
+
+2.7 Profile gain (release 1.1)
+------------------------------
+
+Every scaled transform halves its values in each of its nine stages. With
+release 1.0's schedule the compressed peak of a full-scale chirp echo in
+the final profile sits at about 1/78 of full scale (about 420 LSB), so the
+result stream gives away about six of its 16 bits, and an echo 40 dB below
+full scale compresses to about 4 LSB. Release 1.1 adds a profile gain for
+the final profiles.
+
+The control word carries the profile gain exponent P in bits 6:4 (0 to 7,
+reset value 0). Like N and G it updates the pending configuration at once
+and takes effect at the next accepted pulse header, which latches it for
+that pulse (interface specification, section 4.1).
+
+The last inverse transform of the pulse is inverse N, which is inverse 0
+when N = 0. Its stages s = 0 to 8 - P use s = 16 (scaled), as in release
+1.0, and its last P stages, s = 9 - P to 8, use s = 15 (unscaled). With
+P = 0 every stage is scaled. Its output profiles, first and second trip
+alike, are therefore 2^P times those of release 1.0, apart from rounding.
+Every other pass is unchanged: the intermediate profiles of inverse 0 to
+N - 1 stay scaled by 1/512, so the estimate spectrum E stays in the scale
+of XR, the cancellation is unchanged, and T_U and T_D keep their meaning
+(they apply to the intermediate profiles, which the gain does not touch).
+
+The unscaled stages are the last ones because an unscaled butterfly never
+lowers the largest magnitude: its outputs satisfy
+abs(a')^2 + abs(b')^2 = 2 (abs(a)^2 + abs(b)^2) before rounding, so one of
+them is at least as large as the larger input. Every value inside the
+transform therefore stays at or below the largest output magnitude, and
+the transform clips only where an output point's magnitude exceeds full
+scale. With the unscaled stages first, the headroom would be set at stage
+P - 1 by the sum over gates equal modulo 2^P: two in-phase echoes 64 gates
+apart would clip at P = 6 although the output fits.
+
+The price of this order is rounding noise. Each scaled stage rounds once
+and the P unscaled stages amplify that noise by up to 2^P. For an echo
+40 dB below full scale at P = 6 it is about 6 LSB rms, against about
+0.7 LSB with the unscaled stages first and about 27 LSB for a shift of the
+release 1.0 output by P bits.
+
+Saturation: every butterfly output of the unscaled stages is rounded and
+saturated as in section 2.3. A P at which some output point of 2^P times
+the release 1.0 profile exceeds full scale clips there, and the clip sets
+the pulse's saturation flag (section 2.6) as any butterfly clip does. The
+choice of P belongs to the system: P = 6 brings the peak of a full-scale
+chirp echo to about 0.8 of full scale.
+
+The result header carries the P used for the pulse in bits 30:28
+(interface specification, section 3). These bits are 0 in release 1.0, so
+a sink that ignores them still works. Bits 6:4 of the control word were
+ignored in release 1.0. A source that sets them is therefore not
+compatible with release 1.1: it must send 0 in bits 6:4 unless it wants
+the gain.
+
+A reset of clk_core returns the pending and the latched P to 0, with the
+rest of the configuration. A reset of clk_ddc alone leaves P unchanged,
+like N and G (section 5.2).
 
 3 Pass schedule and cycle budget
 ================================
@@ -329,7 +398,8 @@ the other domain and one clock of margin.
 ``rst_core_n`` is asserted asynchronously and released through
 ``ros_reset_sync``. It clears every clk_core register, the FIFO read
 pointer, the configuration (thresholds 0xFFFF, iteration count 2, guard
-length 0), both replica valid bits, the pulse in flight and the result in
+length 0, and in release 1.1 the profile gain exponent 0, pending and
+latched), both replica valid bits, the pulse in flight and the result in
 flight. It is synchronized into clk_ddc, where it clears the FIFO write
 pointer and holds ``smp_ready`` low. The replica memory keeps its contents
 but is marked invalid, so pulses are dropped until both replicas have been
@@ -346,8 +416,9 @@ sees the reset through a synchronizer and discards every entry up to the
 synchronized write pointer for as long as it sees it. ``smp_ready`` stays
 low until the read side's acknowledgement has been seen to fall, so no new
 beat can be discarded. The decoder drops a partly received pulse or
-replica load and records a decode error. Configuration, completed replica
-loads, the engines and the result stream are not affected.
+replica load and records a decode error. Configuration (in release 1.1
+the profile gain exponent P too), completed replica loads, the engines and
+the result stream are not affected.
 
 A clk_ddc reset counts only once the clk_ddc side has run since the last
 core reset. When ``rst_ddc_n`` is still low as ``rst_core_n`` is released,

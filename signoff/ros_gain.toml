@@ -1,0 +1,104 @@
+# -----------------------------------------------------------------------------
+# ros_gain.toml  Sign-off configuration of level ros, variant gain (ECO 1)
+# -----------------------------------------------------------------------------
+
+include = ["signoff/ros.limits.toml", "signoff/ros_power.toml"]
+name    = "ros-$variant"
+design  = "build/gain/src/design.json"
+patience = 4
+
+# =============================================================================
+# Files from the ECO stage
+# =============================================================================
+
+[vars]
+variant = "gain"
+results = "build/flow/results/ihp-sg13g2/ros/gain"
+final   = "6_final"
+
+[files]
+synth = "build/gain/synth/ros_gain.v"
+odb   = "$results/$final.odb"
+gds   = "$results/$final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ros_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ros_shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, so the RTL and the synthesized netlist tie scan_out low and leave scan_en and scan_in unread. Both netlists are compared in functional mode."
+
+# =============================================================================
+# Clock crossings
+# =============================================================================
+
+# Sample FIFO pointers
+# Synthesis merges the top bit of each Gray pointer with the top bit of its
+# binary count, so that bit crosses under the count's name.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.write_gray", "u_ingress.write_count[3]",
+          "u_ingress.read_gray", "u_ingress.read_count[3]"]
+reason = "Gray-coded write and read pointers of the sample FIFO, one bit changing per step, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingress.entry"]
+to     = ["u_ingress.fifo_data"]
+reason = "a FIFO word is loaded only behind the synchronized write pointer, so it was written before its pointer step crossed and holds until the read pointer has passed it"
+
+# Flush handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ingress.flush_request", "u_ingress.flush_ack"]
+reason = "four-phase flush request and acknowledgement, each held until the other side has answered"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the pin clears the registers directly and is driven by the tester like the other test pins"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the reset synchronizer of each clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ddc_n"]
+reason = "sampled by a two-flop synchronizer in clk_ddc and used only as a synchronous block"
+
