@@ -17,7 +17,7 @@ results = "build/flow/results/ihp-sg13g2/ros/gain"
 final   = "6_final"
 
 [files]
-synth = "build/gain/synth/ros_gain.v"
+synth = "build/flow/results/ihp-sg13g2/ros/gain_synth/1_2_yosys.v"
 odb   = "$results/$final.odb"
 gds   = "$results/$final.gds"
 
