@@ -51,7 +51,7 @@ early: place
 
 ci: test ci-rest
 
-ci-rest: function place check-offlist check-floorplan check-floorplan-selftest check-scan check-scan-selftest early
+ci-rest: function function-gain place check-offlist check-floorplan check-floorplan-selftest check-scan check-scan-selftest early
 
 # =============================================================================
 # Whole sign-off from a clean checkout

@@ -154,3 +154,69 @@ Each held for the plan and changed the specification.
        of every estimate and the header gives 512 - G valid gates
        (specification, section 2.5).
      - bench run ``test=guard``; model check against linear correlation
+
+3 ECO 1: profile gain
+=====================
+
+The plan of release 1.1 (the profile gain of the specification, section
+2.7) was read against the requirements by working the cases below through
+it. E1 and E2 are serious and E3 minor. Each changed the plan before the
+patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - P = 6, N = 0, two in-phase up-chirp echoes of 0.66 of full scale at
+       gates 100 and 164. Release 1.0 gives a largest component of
+       263 LSB, so 64 x 263 = 16,832 fits, but with the unscaled stages
+       first, stage 5 of the last inverse holds 33,668 (the sum over gates
+       equal modulo 64) and clips. At P = 7 one echo at 45 degrees clips
+       at stage 6 in the same way.
+     - serious
+     - The last P stages (s = 9 - P to 8) are the unscaled ones. An
+       unscaled butterfly never lowers the largest magnitude, so no inner
+       value exceeds the largest output magnitude (specification, section
+       2.7). Rounding noise for a -40 dB echo at P = 6 rises from about
+       0.7 to about 6 LSB rms, against 27 LSB for a shift of the 1.0
+       output.
+     - bench run ``test=guard +then=gain_scale`` (case ``gain_headroom``:
+       the two echoes at P = 6 peak at 16,811 unclipped, and the generator
+       shows the same pulse clipping at stage 5 with the unscaled stages
+       first; one 45-degree echo at P = 7 of magnitude 32,615 unclipped);
+       model test of the stage order
+   * - E2
+     - The configuration case of release 1.0 sends a control word with
+       every unlisted payload bit set (mask 0xFE00FFFC, bits 6:4
+       included). Under the patched decoder pulse 202 would run at P = 7,
+       its largest component would go from 197 to about 25,000 LSB, and
+       all 513 beats would differ from release 1.0. A release 1.0 source
+       that relies on unlisted bits being ignored gets output 128 times
+       larger.
+     - serious
+     - The case's mask of unlisted control bits leaves out 6:4
+       (0xFE00FF8C), so it keeps P = 0 and its release 1.0 results. A
+       case of its own sets bits 6:4. The interface specification
+       (sections 2 and 3) and the release note state that a source must
+       send 0 in bits 6:4 unless it wants the gain.
+     - bench run ``test=config +then=gain_control`` (the configuration
+       case bit-exact at P = 0 under the patched RTL, then P = 1, 2 and 4
+       from one bit of 6:4 each); the patched copy's vector build holds
+       every other release 1.0 case byte for byte
+   * - E3
+     - The full-scale case clips in forward 0 by design, so its flag is
+       set at any P, and its pulse 403 peaks at 0.39 to 0.44 of full scale
+       at P = 6. The workload's first-trip peaks are 0.38 to 0.48. No
+       existing vector can show peaks between 1/2 and 1 of full scale with
+       the flag clear.
+     - minor
+     - A gain case of its own: one chirp echo of 0.8 to 1.0 of full scale
+       in each pulse, no two echoes on gates equal modulo 64, at P = 6.
+     - bench run ``test=guard +then=gain_scale`` (case ``gain_scale``:
+       first-trip peaks 19,454 to 22,312, flag clear, bit-exact)

@@ -6,7 +6,7 @@ ROS_GAIN     = $(ROS_ROOT)/build/gain
 ROS_GAIN_SRC = $(ROS_GAIN)/src
 ROS_GAIN_PATCHES = $(ROS_ROOT)/eco/gain_rtl.patch $(ROS_ROOT)/eco/gain_bench.patch
 
-.PHONY: gain-src gain-synth gain-plan gain-eco signoff-gain gain-checks
+.PHONY: gain-src gain-synth gain-plan gain-eco signoff-gain gain-checks views-gain function-gain
 
 # =============================================================================
 # Patched copy of the sources
@@ -69,7 +69,9 @@ ROS_GAIN_JSON  = yosys -q -p "$(foreach lib,$(ROS_GAIN_LIBS),read_liberty -lib $
 $(eval $(call ROS_STAMP_RULE,gain_plan,$(ROS_ROOT)/eco/cones.py $(ROS_ROOT)/eco/dump_db.tcl $(ROS_RESULTS)/1_2_yosys.v \
   $(ROS_GAIN_VARIANT)/1_2_yosys.v $(ROS_GAIN_START)))
 
-$(ROS_GAIN_WORK)/plan.tcl: $(ROS_STAMPS)/gain_plan.md5 | $(ROS_SIGNED)/6_final.odb $(ROS_GAIN_VARIANT)/1_2_yosys.v
+$(ROS_STAMPS)/gain_plan.md5: | $(ROS_SIGNED)/6_final.odb $(ROS_GAIN_VARIANT)/1_2_yosys.v
+
+$(ROS_GAIN_WORK)/plan.tcl: $(ROS_STAMPS)/gain_plan.md5
 	rm -rf $(ROS_GAIN_WORK)
 	mkdir -p $(ROS_GAIN_WORK)
 	$(call ROS_GAIN_JSON,$(ROS_RESULTS)/1_2_yosys.v,$(ROS_GAIN_WORK)/release.json)
@@ -150,3 +152,11 @@ signoff-gain: gain-eco
 views-gain:
 	$(MAKE) views views-check views-check-selftest ROS_VIEW_SOURCE=$(ROS_GAIN_DB) ROS_VIEWS=$(ROS_ROOT)/build/views_gain \
 	  ROS_VIEW_SIGNOFF=$(ROS_ROOT)/build/signoff/ros_gain/report.json
+
+# =============================================================================
+# Function of the patched copy (also run in CI)
+# =============================================================================
+
+function-gain: gain-src
+	cd $(ROS_GAIN_SRC) && $(PYTHON) -m pytest -q model
+	$(SIGNOFF) run signoff/ros_gain.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function_gain

@@ -74,17 +74,54 @@ foreach net [$::block getNets] {
     }
 }
 
-# Fill is taken out and put back afterwards under the same names, except
-# where a new cell now stands.
-set fill_masters $::env(FILL_CELLS)
-set fillers {}
-foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_masters} {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-                              [$inst getOrient] [$inst getPlacementStatus]]
+# =============================================================================
+# Fill out, release cells locked
+# =============================================================================
+
+# Fill comes out for the change and goes back after detailed routing under
+# its own names, except where a new cell now stands. The router takes fill
+# under existing wires for shorts, as with the release's own post-route
+# fill. Every release cell is locked while cells are legalized, so that
+# only new cells move into free sites. Locks change only outside the
+# router's incremental window, which would otherwise take every locked cell
+# for a moved one and route its nets again.
+proc new_cell_name {name} {
+    return [expr {![dict exists $::before_insts $name]}]
+}
+
+proc fill_out {} {
+    set ::fillers {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] in $::fill_masters} {
+            lappend ::fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+                                    [$inst getOrient] [$inst getPlacementStatus]]
+            odb::dbInst_destroy $inst
+        }
     }
 }
-note "fill cells before: [llength $fillers]"
+
+proc lock_release {} {
+    set ::locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![new_cell_name [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend ::locked $inst
+        }
+    }
+}
+
+proc unlock_release {} {
+    foreach inst $::locked {
+        $inst setPlacementStatus PLACED
+    }
+    set ::locked {}
+}
+
+set ::before_insts $before_insts
+set ::fill_masters $::env(FILL_CELLS)
+fill_out
+lock_release
+note "fill cells taken out: [llength $::fillers]"
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -440,37 +477,17 @@ close $out
 # Legalization
 # =============================================================================
 
-# Every release cell is locked, so that only new cells move into free sites.
-# The fill comes out first and goes back under its own name where it still
-# fits; the gaps left get new fill.
-proc new_cell {inst} {
-    return [expr {![dict exists $::before_insts [$inst getName]]}]
-}
+detailed_placement
+global_connect
 
-proc legalize {label} {
-    set fillers {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] in $::fill_masters} {
-            lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
-                                  [$inst getOrient] [$inst getPlacementStatus]]
-            odb::dbInst_destroy $inst
-        }
-    }
-    set locked {}
-    foreach inst [$::block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![new_cell $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
+# The fill goes back where it fits, and the parts of a removed filler's
+# span that no new cell covers get new fill, decap cells where four sites
+# or more are free. The release cells are then unlocked.
+proc fill_in {} {
+    set fillers $::fillers
     set boxes {}
     foreach inst [$::block getInsts] {
-        if {[new_cell $inst] && [[$inst getMaster] getName] ni $::fill_masters} {
+        if {[new_cell_name [$inst getName]] && [[$inst getMaster] getName] ni $::fill_masters} {
             set box [$inst getBBox]
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
@@ -552,7 +569,7 @@ proc legalize {label} {
                 if {$chosen eq ""} {
                     break
                 }
-                set inst [odb::dbInst_create $::block $chosen ${::prefix}fill${label}_$added]
+                set inst [odb::dbInst_create $::block $chosen ${::prefix}fill_$added]
                 $inst setOrient $orient
                 $inst setLocation $x $y
                 $inst setPlacementStatus $status
@@ -561,18 +578,10 @@ proc legalize {label} {
             }
         }
     }
-    note "legalization $label: $kept fill cells put back, $dropped under new cells, $added new fill cells"
+    note "fill: $kept fill cells put back, $dropped under new cells, $added new fill cells"
     check_placement -verbose
+    global_connect
 }
-
-proc new_cell_name {name} {
-    return [expr {![dict exists $::before_insts $name]}]
-}
-
-set ::before_insts $before_insts
-set ::fill_masters $fill_masters
-legalize 0
-global_connect
 
 # =============================================================================
 # Routing of touched nets
@@ -614,6 +623,12 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_gain.rpt
 
+# Antennas on the global routes get diodes before detailed routing, while
+# the release cells are still locked.
+repair_antennas
+unlock_release
+global_connect
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/gain_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
                      -verbose 1]
 detailed_route {*}$route_args
@@ -621,13 +636,14 @@ detailed_route {*}$route_args
 set round 0
 while {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     incr round
+    lock_release
     repair_antennas
-    legalize $round
+    unlock_release
     global_connect
     detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/gain_antennas.log
-global_connect
+fill_in
 
 # =============================================================================
 # Results

@@ -102,3 +102,21 @@ scheme = "reset"
 from   = ["rst_ddc_n"]
 reason = "sampled by a two-flop synchronizer in clk_ddc and used only as a synchronous block"
 
+
+# =============================================================================
+# ECO against the signed release database
+# =============================================================================
+
+[frozen]
+start  = "build/flow/results/ihp-sg13g2/ros/signed/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = []
+reason = "release 1.1 is a functional ECO on the signed release 1.0 database; the gates that the changed cones no longer use are removed"
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+max    = 400
