@@ -6,7 +6,7 @@ ROS_GAIN     = $(ROS_ROOT)/build/gain
 ROS_GAIN_SRC = $(ROS_GAIN)/src
 ROS_GAIN_PATCHES = $(ROS_ROOT)/eco/gain_rtl.patch $(ROS_ROOT)/eco/gain_bench.patch
 
-.PHONY: gain-src gain-synth gain-plan gain-eco signoff-gain gain-checks views-gain function-gain
+.PHONY: gain-src gain-synth gain-plan gain-eco signoff-gain gain-checks views-gain function-gain gain-picture
 
 # =============================================================================
 # Patched copy of the sources
@@ -96,8 +96,11 @@ gain-plan: $(ROS_GAIN_WORK)/plan.tcl
 ROS_GAIN_ECO = $(ROS_VARIANTS)/gain_eco
 ROS_GAIN_DB  = $(ROS_VARIANTS)/gain
 
+# The sign-off configuration of the variant is not an input: its timing
+# part comes from the limits and the constraints, which are.
 $(eval $(call ROS_STAMP_RULE,gain_eco,$(ROS_ROOT)/eco/gain.tcl $(ROS_GAIN_WORK)/plan.tcl $(ROS_ROOT)/eco/gain_rounds.sh \
-  $(ROS_ROOT)/signoff/ros_gain.toml $(ROS_LATE_DEPS) $(ROS_SCRIPTS)/eco.tcl $(ROS_SCRIPTS)/mend.tcl))
+  $(ROS_ROOT)/signoff/ros.limits.toml $(ROS_ROOT)/signoff/ros_power.toml $(ROS_SDC_DEPS) $(ROS_ROOT)/constraints/ros_func.sdc \
+  $(ROS_ROOT)/constraints/ros_shift.sdc $(ROS_LATE_DEPS) $(ROS_SCRIPTS)/eco.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_ROOT)/scripts/eco_left.py))
 $(ROS_STAMPS)/gain_eco.md5: | $(ROS_GAIN_WORK)/plan.tcl
 
 $(ROS_GAIN_DB)/6_final.odb: $(ROS_STAMPS)/gain_eco.md5
@@ -160,3 +163,13 @@ views-gain:
 function-gain: gain-src
 	cd $(ROS_GAIN_SRC) && $(PYTHON) -m pytest -q model
 	$(SIGNOFF) run signoff/ros_gain.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function_gain
+
+# =============================================================================
+# Picture of the ECO database, new cells highlighted
+# =============================================================================
+
+gain-picture:
+	mkdir -p $(ROS_PICTURES)
+	$(ROS_GAIN_ORFS) FLOW_VARIANT=gain_eco run OR_ARGS=-gui RUN_SCRIPT=$(ROS_ROOT)/eco/picture.tcl \
+	  RUN_LOG_NAME_STEM=ros_picture_gain ROS_PICTURE_DB=$(ROS_GAIN_DB)/6_final.odb \
+	  ROS_PICTURE_CELLS=$(ROS_GAIN_ECO)/gain_added.txt ROS_PICTURE_OUT=$(ROS_PICTURES)/gain.png

@@ -110,8 +110,10 @@ reason = "sampled by a two-flop synchronizer in clk_ddc and used only as a synch
 [frozen]
 start  = "build/flow/results/ihp-sg13g2/ros/signed/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "release 1.1 is a functional ECO on the signed release 1.0 database; the gates that the changed cones no longer use are removed"
+except = ["_152620_",
+          "_154428_", "_154433_", "_154435_", "_154438_", "_154442_", "_154444_", "_154447_", "_154450_", "_154452_",
+          "_155157_", "_155159_", "_155164_", "_155166_", "_155172_", "_155174_"]
+reason = "release 1.1 is a functional ECO on the signed release 1.0 database, and the gates that the changed cones no longer use are removed. _152620_ (a21o) formed the shift select ahead of u_sequencer.bf_shift16, which now takes the select that also reads the pulse's gain exponent. _154428_ to _154452_ and _155157_ to _155174_ formed the input selects of bits 28 to 30 of u_egress.skid_data[0] and [1], which took constant zeros from the header in release 1.0 and now take the header's gain bits."
 
 [[goal]]
 figure = "cells_moved"
