@@ -64,7 +64,8 @@ hdr_pulse[15:0], hdr_pol,     dec   pulse context latched with the header
 hdr_code, hdr_iter[1:0],
 hdr_thr_u[15:0],
 hdr_thr_d[15:0],
-hdr_guard[8:0], hdr_error
+hdr_guard[8:0], hdr_error,
+hdr_gain[2:0] (release 1.1)
 smp_write                     dec   sample n of the loading pulse, at most one per cycle
 smp_index[8:0], smp_iq[31:0]  dec   n and {I, Q}
 load_abort                    dec   one-cycle pulse: the loading pulse is dropped
@@ -85,6 +86,13 @@ high and from the sequencer otherwise. The decoder writes only while
 ``rep_free`` is high, and the sequencer reads only while a pulse is in
 flight, so the two never meet. ``rep_sel`` = 0 writes R_U into bits 63:32
 and ``rep_sel`` = 1 writes R_D into bits 31:0, through the write mask.
+
+In release 1.1 (patch ``eco/gain_rtl.patch``) the decoder also latches the
+pending gain exponent into ``hdr_gain`` with an accepted header. The
+sequencer keeps it with the pulse, clears ``bf_shift16`` for stages
+9 - P to 8 of the pulse's last inverse pass (the control stage sees the
+iteration counter at zero there), and puts P into ``cp_header`` bits
+30:28.
 
 4 Sequencer to result streamer
 ==============================

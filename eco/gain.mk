@@ -6,7 +6,7 @@ ROS_GAIN     = $(ROS_ROOT)/build/gain
 ROS_GAIN_SRC = $(ROS_GAIN)/src
 ROS_GAIN_PATCHES = $(ROS_ROOT)/eco/gain_rtl.patch $(ROS_ROOT)/eco/gain_bench.patch
 
-.PHONY: gain-src gain-synth gain-plan gain-eco signoff-gain gain-checks views-gain function-gain gain-picture
+.PHONY: gain-src gain-release gain-synth gain-plan gain-eco signoff-gain gain-checks views-gain function-gain gain-picture
 
 # =============================================================================
 # Patched copy of the sources
@@ -69,7 +69,12 @@ ROS_GAIN_JSON  = yosys -q -p "$(foreach lib,$(ROS_GAIN_LIBS),read_liberty -lib $
 $(eval $(call ROS_STAMP_RULE,gain_plan,$(ROS_ROOT)/eco/cones.py $(ROS_ROOT)/eco/dump_db.tcl $(ROS_RESULTS)/1_2_yosys.v \
   $(ROS_GAIN_VARIANT)/1_2_yosys.v $(ROS_GAIN_START)))
 
-$(ROS_STAMPS)/gain_plan.md5: | $(ROS_SIGNED)/6_final.odb $(ROS_GAIN_VARIANT)/1_2_yosys.v
+# The signed release database is built only where it is missing. Its own
+# rule would measure it again whenever its GDS is newer than the database.
+gain-release:
+	@test -e $(ROS_SIGNED)/6_final.odb || $(MAKE) --no-print-directory eco
+
+$(ROS_STAMPS)/gain_plan.md5: | gain-release $(ROS_GAIN_VARIANT)/1_2_yosys.v
 
 $(ROS_GAIN_WORK)/plan.tcl: $(ROS_STAMPS)/gain_plan.md5
 	rm -rf $(ROS_GAIN_WORK)
