@@ -216,3 +216,48 @@ The timing models leave out the following:
   about 99 fF of wire inside the block, which the model counts as port
   load, so at 10 fF outside its clock-to-output reads 0.23 ns early
   at the slow corner. Time the west port flat where its margin is small.
+
+9 Release 1.1
+=============
+
+Release 1.1 adds the profile gain of the specification, section 2.7, as
+a functional ECO on the signed release 1.0 database. Ports, pins, pin
+order, outline and the place of every release cell are unchanged, so
+sections 1, 2, 3 and 6 hold as they are. The changes at the ports are
+listed below.
+
+=============== ============ ===============================================================
+Item            Release 1.0  Release 1.1
+=============== ============ ===============================================================
+Control word    bits 6:4     gain exponent P, latched with the next accepted pulse header;
+                ignored      reset value 0, cleared by ``rst_core_n``, kept by ``rst_ddc_n``
+Result header   bits 30:28   P used for the pulse; bit 31 stays 0
+                are 0
+Last inverse    scaled in    stages 9 - P to 8 unscaled, so the final profiles are 2^P
+transform       every stage  times release 1.0's apart from rounding, and a clip there
+                             sets the saturation flag
+=============== ============ ===============================================================
+
+A source must send 0 in control bits 6:4 unless it wants the gain. A
+release 1.0 source that sets them gets final profiles 2^P times larger.
+A sink that ignores header bits 30:28 works unchanged.
+
+The ECO stitched its 15 new flip-flops into the clk_core chains, each
+just ahead of the nearest release flip-flop on the same clock and reset.
+The chain lengths of release 1.1 are given below.
+
+====== ========= ============ ============
+Chain  Clock     Release 1.0  Release 1.1
+====== ========= ============ ============
+0      clk_ddc   306          306
+1      clk_core  595          598
+2      clk_core  595          601
+3      clk_core  595          595
+4      clk_core  595          595
+5      clk_core  595          598
+6      clk_core  595          595
+7      clk_core  596          599
+====== ========= ============ ============
+
+``make views-gain`` writes the views of the release 1.1 database into
+``build/views_gain`` in the same form as section 8, and reads them back.
