@@ -6,7 +6,7 @@ ROS_GAIN     = $(ROS_ROOT)/build/gain
 ROS_GAIN_SRC = $(ROS_GAIN)/src
 ROS_GAIN_PATCHES = $(ROS_ROOT)/eco/gain_rtl.patch $(ROS_ROOT)/eco/gain_bench.patch
 
-.PHONY: gain-src gain-release gain-synth gain-plan gain-eco signoff-gain gain-checks views-gain function-gain gain-picture
+.PHONY: gain-src gain-release gain-synth gain-plan gain-eco signoff-gain gain-checks views-gain function-gain gain-picture gain-noise
 
 # =============================================================================
 # Patched copy of the sources
@@ -178,3 +178,7 @@ gain-picture:
 	$(ROS_GAIN_ORFS) FLOW_VARIANT=gain_eco run OR_ARGS=-gui RUN_SCRIPT=$(ROS_ROOT)/eco/picture.tcl \
 	  RUN_LOG_NAME_STEM=ros_picture_gain ROS_PICTURE_DB=$(ROS_GAIN_DB)/6_final.odb \
 	  ROS_PICTURE_CELLS=$(ROS_GAIN_ECO)/gain_added.txt ROS_PICTURE_OUT=$(ROS_PICTURES)/gain.png
+
+# Rounding noise of the last inverse transform by stage order (release note)
+gain-noise: gain-src
+	$(PYTHON) $(ROS_ROOT)/eco/gain_noise.py --model $(ROS_GAIN_SRC)/model

@@ -242,6 +242,7 @@ proc dead {inst} {
 }
 
 set removed {}
+set ::holes {}
 set pending $::released
 while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -258,6 +259,8 @@ while {[llength $pending]} {
             }
         }
         lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+        set box [$inst getBBox]
+        lappend ::holes [list [$box xMin] [$box xMax] [$box yMin] [$inst getOrient]]
         foreach pin [$inst getITerms] {
             set output [$pin getNet]
             if {[$pin isOutputSignal] && $output ne "NULL"} {
@@ -265,6 +268,8 @@ while {[llength $pending]} {
                 foreach diode [$output getITerms] {
                     set cell [$diode getInst]
                     lappend removed [list [$cell getName] [[$cell getMaster] getName]]
+                    set box [$cell getBBox]
+                    lappend ::holes [list [$box xMin] [$box xMax] [$box yMin] [$cell getOrient]]
                     odb::dbInst_destroy $cell
                 }
                 if {[llength [$output getBTerms]] == 0} {
@@ -521,6 +526,21 @@ proc fill_in {} {
         $inst setLocation $x0 $y0
         $inst setPlacementStatus $status
         incr kept
+    }
+
+    # The places of removed gates are gaps too, or the well would notch
+    # there (NW.b).
+    set status [lindex [lindex $fillers 0] 4]
+    foreach hole $::holes {
+        lassign $hole x0 x1 y0 orient
+        set cuts {}
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 <= $y0} {
+                lappend cuts [list $bx0 $bx1]
+            }
+        }
+        lappend gaps [list $x0 $x1 $y0 $orient $status $cuts]
     }
 
     # The parts of a removed filler's span that no new cell covers get
