@@ -34,14 +34,22 @@ def read_text(path):
 def same_database(views, report_path):
     """The sign-off run must have read the database that the views came from."""
     hashes = {}
-    for line in read_text(f"{views}/source.txt").splitlines()[1:]:
+    lines = read_text(f"{views}/source.txt").splitlines()
+    source = lines[0].strip() if lines else ""
+    for line in lines[1:]:
         digest, path = line.split(maxsplit=1)
         hashes[path.rsplit("/", 1)[-1]] = digest
     try:
         inputs = json.loads(read_text(report_path))["inputs"]
     except (ValueError, KeyError):
         raise CheckError(f"no inputs in {report_path}")
+
+    # An ECO's report also reads its start database, so the views' own
+    # folder picks the database where the report read more than one.
     signed = [digest for path, digest in inputs.items() if path.endswith("/6_final.odb")]
+    if len(signed) > 1:
+        signed = [digest for path, digest in inputs.items()
+                  if path.endswith("/6_final.odb") and f"{source}/6_final.odb".endswith("/" + path)]
     if "6_final.odb" not in hashes or len(signed) != 1:
         raise CheckError(f"no final database in {views}/source.txt or {report_path}")
     if signed[0] != hashes["6_final.odb"]:
