@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   release.rst  Release note of Crosby-ROS 1.0
+   release.rst  Release notes of Crosby-ROS 1.0 and 1.1
    ----------------------------------------------------------------------------
 
 ==============================
@@ -76,3 +76,98 @@ DRC markers, LVS                    0, pass
 - The timing models leave out shift mode, the clock crossing and the
   on-chip variation derates, and count the internal wire of
   ``smp_ready`` as port load (integration notes, section 8).
+
+5 Release 1.1
+=============
+
+5.1 Change
+----------
+
+Release 1.1 adds the profile gain of the specification, section 2.7: the
+control word's bits 6:4 carry a gain exponent P, the last P stages of the
+pulse's last inverse transform are left unscaled, and the result header
+gives P in bits 30:28. With P = 6 the compressed peak of a chirp echo
+near full scale comes out at about 0.8 of full scale instead of 1/78.
+With P = 0 every result beat equals release 1.0's.
+
+The change is a functional ECO on the signed release 1.0 database. The
+released RTL, constraints and flow scripts are unchanged, and ``make
+signoff`` still builds and signs off release 1.0. The ECO consists of the
+items below.
+
+=============================== ============================================================
+Item                            Where
+=============================== ============================================================
+RTL patch                       ``eco/gain_rtl.patch`` (decoder, sequencer, top)
+Model, vectors, testbench       ``eco/gain_bench.patch``, applied with the RTL patch to a
+                                copy in ``build/gain/src`` by ``make gain-src``
+Netlist difference and plan     ``eco/cones.py``, ``eco/dump_db.tcl``
+ECO stage                       ``eco/gain.tcl``, ``eco/gain_rounds.sh``, ``eco/gain.mk``
+Sign-off configuration          ``signoff/ros_gain.toml`` (level ros, variant gain)
+Run records                     R11 (stage trials), R12 (clean-clone run), R13 (release 1.0
+                                signed off again at the release 1.1 commit)
+=============================== ============================================================
+
+A source must send 0 in control bits 6:4 unless it wants the gain. A
+release 1.0 source that sets them, relying on unlisted bits being
+ignored, gets final profiles 2^P times larger.
+
+5.2 Figures
+-----------
+
+The figures of the release 1.1 run (run record R12) are given below.
+
+=================================== ==============================
+Figure                              Value
+=================================== ==============================
+Setup slack, func, slow corner      +0.311 ns
+Hold slack, fast corner             +0.049 ns
+Pulse time, two iterations          16,447 cycles (limit 17,500)
+Logic cells, flip-flops             42,495, 4,500
+Cells added, removed, moved         98, 16, 0 (goals: at most 400, 0)
+Nets routed again                   313
+Power, workload                     73.4 mW
+Static IR drop (assumed feed)       0.13% (1.6 mV)
+DRC markers, LVS                    0, pass
+=================================== ==============================
+
+5.3 Known weaknesses
+--------------------
+
+- Rounding noise of the stage order. The unscaled stages come last so
+  that the transform clips only where an output exceeds full scale, and
+  the rounding of the scaled stages ahead of them is amplified by up to
+  2^P. For a chirp echo 40 dB below full scale at P = 6 (peak about
+  255 LSB), the last inverse transform adds 5.9 LSB rms (complex) of
+  rounding noise, against 0.71 LSB with the unscaled stages first and
+  28.9 LSB for release 1.0's output shifted by P bits (``make
+  gain-noise``, eight echoes, the patched model against exact arithmetic
+  with the same twiddles). Forward 0 and the replica pass add their own
+  rounding in every order.
+- A release 1.0 source that sets control bits 6:4 is not compatible
+  (section 5.1).
+- The choice of P is the system's. A P at which some output of 2^P times
+  the release 1.0 profile exceeds full scale clips there and sets the
+  saturation flag, which then no longer tells a clip in forward 0 from
+  one in the last inverse pass.
+- Three control mutants survive on the patched RTL (90, 107 and 109 of
+  the R12 draw). None can be seen at the ports; the README gives the
+  reason for each. The flush term of the saturation flag, release 1.0's
+  mutant 18, is now caught.
+- The gain cases of the bench run with the sink always ready, apart
+  from one planned stall, and without source gaps; the random
+  backpressure runs still use the release 1.0 cases. In the case that
+  changes P while a pulse is in flight and during the previous pulse's
+  drain, one control word covers both windows.
+- The netlist difference reuses 13 release nets that match the patched
+  netlist in random simulation only. Sign-off's equivalence check of the
+  final database against the patched netlist proves the result, but the
+  plan itself is not a proof.
+- The ECO stage trials (run record R11) did not isolate whether joining
+  the supplies or repairing antennas inside the router's incremental
+  window caused the 19,879 router markers on the release wires. The
+  stage does neither there.
+- The fill that the ECO puts back and adds lies under release wires, as
+  the release's own post-route fill did. DRC of R12 judges it.
+- The weaknesses of release 1.0 (section 4) hold for 1.1, except the
+  fixed scaling, which the gain answers.

@@ -31,6 +31,10 @@ R07c  43f8b32  route        +0.311    0         +0.050    0         0     1,838,
 R08   43f8b32  final        +0.311    0         +0.050    0         0     1,838,061 (55.3%)
 R09   43f8b32  views        +0.311    0         +0.050    -         -     -
 R10   43f8b32  IR feeds     -         -         -         -         -     -
+R11   072ae6e  ECO 1 trials +0.311    0         -         -         0     -
+R12a  644b31b  ECO 1        +0.311    0         +0.049    -         1     1,839,873 (55.3%)
+R12b  61762a0  ECO 1        +0.311    0         +0.049    -         0     1,839,873 (55.3%)
+R13   61762a0  final        +0.311    0         +0.050    -         0     1,838,061 (55.3%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -54,8 +58,19 @@ SIGNOFF PASS and serves as the release run of 1.0. R09 reads the views
 of R08 back, and R10 gives the IR drop of R08's database for coarser chip
 feeds.
 
+R11 to R13 belong to release 1.1, the profile gain made as an ECO on the
+signed release 1.0 database. R11 holds the trials of the ECO stage on
+that database, whose slack and router markers are sign-off's measurement
+and the router's count of the committed stage. R12 is the run from a
+clean clone: its first pass (R12a) failed DRC on one well notch where
+removed gates had left unfilled sites, and its second pass (R12b), with
+those sites filled, gave the figures of release 1.1. R13 ran ``make
+signoff`` of release 1.0 again at the release 1.1 commit, on a copy of
+the release database that R12's clone had rebuilt.
+
 The pictures ``layout.png``, ``congestion.png`` and ``placed.png`` were
 drawn by ``make pictures`` from the R08 database (the congestion map from
 a global route of the final database) and reduced with ImageMagick
-(``convert -resize 1400x -colors 64``).
-
+(``convert -resize 1400x -colors 64``). The picture ``gain.png`` was
+drawn by ``make gain-picture`` from the R12b database, with the 98 cells
+that the ECO added highlighted, and reduced the same way.

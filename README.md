@@ -12,12 +12,41 @@ cell list.
 ## Release 1.0
 
 Release 1.0 is commit 43f8b32 for everything that the build reads (RTL
-frozen at commit 2dea5a1); later commits add only documents, run records
-and pictures. One `make signoff` run from a clean clone of that commit,
-with an empty build folder and 8 threads, gave **SIGNOFF PASS** and passed
-every own check of the project (run record R08). The README's figures
-were taken from that run. `signoff/pending` is empty. The release note
-is in `doc/release.rst`.
+frozen at commit 2dea5a1). One `make signoff` run from a clean clone of
+that commit, with an empty build folder and 8 threads, gave **SIGNOFF
+PASS** and passed every own check of the project (run record R08). The
+release 1.0 figures were taken from that run. `signoff/pending` is empty.
+The release note is in `doc/release.rst`.
+
+Release 1.1 left the release files as they were, except the Makefile,
+which now includes `eco/gain.mk` and runs the gain variant's function in
+CI, and the read-back of the views, which now picks the database of the
+views' own folder from a report that reads two. A clean clone rebuilt the release 1.0 database byte for byte (run
+record R12), and `make signoff` of release 1.0 ran again at the release
+1.1 commit on that database (run record R13).
+
+## Release 1.1
+
+Release 1.1 adds a per-pulse profile gain (specification, section 2.7):
+control bits 6:4 carry a gain exponent P, the last P stages of the pulse's
+last inverse transform are left unscaled, and the result header gives P
+in bits 30:28. With P = 6 a full-scale chirp echo compresses to about
+0.8 of full scale instead of 1/78. With P = 0 every result beat equals
+release 1.0's. A source must send 0 in control bits 6:4 unless it wants
+the gain, since release 1.0 ignored them.
+
+It was made as a functional ECO on the signed release 1.0 database, the
+way a late change reaches a hardened block. The released RTL,
+constraints and flow scripts are unchanged; the ECO is the RTL and bench
+patches in `eco/`, which make applies to a copy in `build/gain/src`, and
+a scripted stage on the signed database that copies the changed register
+cones found from the difference of the two synthesized netlists. Its
+sign-off configuration is `signoff/ros_gain.toml` (level ros, variant
+gain), with the same locked limits and a frozen table whose start is the
+signed release 1.0 database. The run record is R12 and the release note
+is in `doc/release.rst`, section 5.
+
+![release 1.1 layout, new cells highlighted](runs/gain.png)
 
 ## Targets and results
 
@@ -60,6 +89,36 @@ are listed below (`make check-offlist-all`).
 | `6_final.odb` (final) | 175,985 | 0 |
 | `6_final.v` (final netlist) | 57,012 | 0 |
 
+### Release 1.1 beside release 1.0
+
+The release 1.1 column comes from the clean-clone run R12 (commit
+61762a0, views at 1193cda; later commits add only documents, run records
+and pictures), the release 1.0 column from R08 (commit 43f8b32). Both
+measure with the same locked limits.
+
+| Target | Specification | Release 1.0 (R08) | Release 1.1 (R12) |
+|---|---|---|---|
+| Setup, func, slow corner | slack >= 0 | +0.311 ns | +0.311 ns |
+| Setup, func, typical and fast | slack >= 0 | +1.238 ns, +1.769 ns | +1.239 ns, +1.769 ns |
+| Setup, shift, slow corner | slack >= 0 | +16.67 ns | +16.67 ns |
+| Hold, func, slow, typical and fast | slack >= 0 | +0.069, +0.065, +0.050 ns | +0.066, +0.063, +0.049 ns |
+| Pulse time, two iterations | <= 17,500 cycles | 16,447 | 16,447 |
+| Butterfly read-to-write-back latency | <= 6 cycles | 6 | 6 (`make gain-checks`) |
+| Logic cells (buffers and ties aside) | planned 32,000 | 42,470 | 42,495 |
+| Flip-flops | none | 4,485 | 4,500 |
+| Off-list instances | 0 | 0 in 11 files | 0 in the 5 files that the ECO writes |
+| Die | at most 3,464,000 um2 | 3,463,867 um2 | unchanged (frozen outline) |
+| Utilization, cells and macros | none | 55.28% | 55.33% |
+| Static IR drop | <= 3% | 0.13% | 0.13% |
+| DRC and LVS | clean | 0, pass | 0, pass |
+| Clock slew at typical | <= 150 ps | 111 ps | 111 ps |
+| Coverage, lines and branches | 90% | 98.9%, 98.7% | 99.2%, 98.9% |
+| Mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | 30 of 30, 17 of 20 |
+| Power, workload | none | 73.3 mW | 73.4 mW |
+| ECO: cells moved | 0 | - | 0 |
+| ECO: cells added | at most 400 | - | 98 (16 removed, 0 resized, 313 nets rerouted) |
+| Scan chains | 8 | 306, 595 x 6, 596 | 306, 598, 601, 595, 595, 598, 595, 599 |
+
 ## Status
 
 - Signed off: the whole `signoff` run of R08 on
@@ -72,6 +131,16 @@ are listed below (`make check-offlist-all`).
 - The SDC sets no slew limit on clock paths, so no clock-tree slew script
   is needed; sign-off's clock slew check stands.
 - The block is flat, so flat timing across a hierarchy does not apply.
+
+- Release 1.1 signed off: the whole `signoff` run of the gain variant in
+  R12 on `build/flow/results/ihp-sg13g2/ros/gain` passes every check
+  (SIGNOFF PASS, 29 passed; lock, rebuilt, levels, faults and record not
+  applicable in a clone), with the frozen table and the goals
+  cells_moved = 0 and cells_added <= 400. The project's own checks pass
+  on the ECO's results: off-list in the 5 netlists and databases that it
+  writes, layers, scan flush with the new chain file, four-state and
+  latency on the patched RTL, and the read-back of its views.
+- Release 1.0 still signs off at the release 1.1 commit (R13).
 
 Open items and known gaps, none of them a sign-off miss:
 
@@ -88,8 +157,10 @@ Open items and known gaps, none of them a sign-off miss:
   break rule M1.b, but run record R06 found no such marker on this block,
   and the R08 layout with them passes DRC.
 - The 13 first stages of the synchronizers are not scanned.
-- The fixed scaling schedule leaves compressed peaks of about 1/78 of the
-  echo amplitude (specification, section 2).
+- The fixed scaling schedule of release 1.0 leaves compressed peaks of
+  about 1/78 of the echo amplitude. Release 1.1 adds the profile gain for
+  this; its rounding noise and other weaknesses are in the release note,
+  section 5.3.
 - 713 of 15,826 RTL compare points rest on random simulation rather than
   proof (multipliers).
 - The stand-alone SDC views keep each port delay against a reference
@@ -106,6 +177,20 @@ ports, and the testbench does not reach inside the design.
 | 31 (all), `rtl/ros_sequencer.sv:659`, `pipe_valid[4]` inverted in the cancel item count | It only widens two clock-gate enables by cycles in which no valid item is clocked. The gating window is left free by the specification. With `test_mode` at 1 (every gate open) the workload, backpressure, errors and full-scale runs gave the same results in a scratch run. | Only power is affected. |
 | 90 (control), `rtl/ros_sram_trip.sv:20`, `write` stuck at 0 in `A_REN = ~write` | Read and write enables together act as write-through in the kit's model, and that happens only during copy-out writes, which never overlap a drain. Every word that reaches `res_data` comes from a drain read with no write in between. | The mutated enable only saves a macro read that nothing uses. |
 | 107 (control), `rtl/ros_sequencer.sv:315`, `!cp_pending && !cp_active` inverted as the clear condition of `run_count` | `run_count` is cleared at the end of every pass, at the edge that enters flush, and is 0 in the idle, load and wait states, so clearing it there or not makes no difference. Sign-off's proof attempt did not finish in its time. | The clear is redundant in the states it guards. |
+
+### Surviving mutants of release 1.1
+
+The mutant check of R12 draws from the patched RTL. Mutant 18 of that
+draw is the flush term of the saturation flag, which release 1.0 could not
+test: the bench case `gain_last` (run `test=fullscale +then=gain_clip`)
+clips only in the last butterfly of the last inverse pass at P = 7, and
+catches it. Three control mutants survive.
+
+| Mutant | Why no test sees it | Meaning for the logic |
+|---|---|---|
+| 90 (control), `ros_sram_trip.sv:20`, `write` stuck at 0 in `A_REN = ~write` | as release 1.0's mutant 90 | The mutated enable only saves a macro read that nothing uses. |
+| 107 (control), `ros_sequencer.sv:293`, the idle-state case match stuck at 1 for `pulse_gain` | `pulse_gain` then loads on any header transfer, but `hdr_ready` is registered from the idle state and falls with the transfer, so a header is taken only in the idle state. Sign-off's proof attempt did not finish in its time. | The state term is redundant for this register. |
+| 109 (control), `ros_sequencer.sv:319`, `!cp_pending && !cp_active` inverted as the clear condition of `run_count` | as release 1.0's mutant 107 | The clear is redundant in the states it guards. |
 
 ## Using the repository
 
@@ -124,6 +209,12 @@ ports, and the testbench does not reach inside the design.
 | `make ci` | everything CI runs (`.ci/run`) |
 | `make power-sources`, `make ir-feeds` | the chip feed points for IR drop, and the study of coarser feeds |
 | `make pictures` | layout pictures (set `QT_QPA_PLATFORM=offscreen` without a display) |
+| `make gain-src` | release 1.1 sources: the `eco/` patches applied to a copy in `build/gain/src`, its vectors regenerated and the release 1.0 cases held byte for byte |
+| `make function-gain` | model tests and `signoff` lock, design, bench, coverage and mutants on the patched copy (also in CI) |
+| `make gain-synth`, `make gain-plan`, `make gain-eco` | patched RTL synthesized with the release settings; changed cones from the two netlists; the ECO stage on the signed database with its measurement and repair rounds |
+| `make signoff-gain` | the signed release 1.0 database where it is missing, the ECO, its own checks and the whole `signoff` run of the gain variant |
+| `make views-gain` | hand-off views of the release 1.1 database in `build/views_gain` and their read-back |
+| `make gain-picture`, `make gain-noise` | layout picture with the new cells highlighted; rounding noise of the last inverse by stage order |
 
 Build results go to `build/`, which may be a link to a cache folder. Each
 flow stage reruns when the content of its own inputs changes, not their
