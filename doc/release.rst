@@ -86,9 +86,10 @@ DRC markers, LVS                    0, pass
 Release 1.1 adds the profile gain of the specification, section 2.7: the
 control word's bits 6:4 carry a gain exponent P, the last P stages of the
 pulse's last inverse transform are left unscaled, and the result header
-gives P in bits 30:28. With P = 6 the compressed peak of a chirp echo
-near full scale comes out at about 0.8 of full scale instead of 1/78.
-With P = 0 every result beat equals release 1.0's.
+gives P in bits 30:28. In the bench's gain case, single chirp echoes of
+0.8 to 1.0 of full scale compress at P = 6 to peaks of 19,454 to 22,312
+LSB (largest of I and Q), where release 1.0 leaves about 1/78 of full
+scale. With P = 0 every result beat equals release 1.0's.
 
 The change is a functional ECO on the signed release 1.0 database. The
 released RTL, constraints and flow scripts are unchanged, and ``make

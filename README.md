@@ -21,18 +21,20 @@ The release note is in `doc/release.rst`.
 Release 1.1 left the release files as they were, except the Makefile,
 which now includes `eco/gain.mk` and runs the gain variant's function in
 CI, and the read-back of the views, which now picks the database of the
-views' own folder from a report that reads two. A clean clone rebuilt the release 1.0 database byte for byte (run
-record R12), and `make signoff` of release 1.0 ran again at the release
-1.1 commit on that database (run record R13).
+views' own folder from a report that reads two. A clean clone rebuilt the
+release 1.0 database byte for byte (run record R12), and `make signoff`
+of release 1.0 ran again at the release 1.1 commit on that database (run
+record R13).
 
 ## Release 1.1
 
 Release 1.1 adds a per-pulse profile gain (specification, section 2.7):
 control bits 6:4 carry a gain exponent P, the last P stages of the pulse's
 last inverse transform are left unscaled, and the result header gives P
-in bits 30:28. With P = 6 a full-scale chirp echo compresses to about
-0.8 of full scale instead of 1/78. With P = 0 every result beat equals
-release 1.0's. A source must send 0 in control bits 6:4 unless it wants
+in bits 30:28. In the bench's gain case, single chirp echoes of 0.8 to
+1.0 of full scale compress at P = 6 to peaks of 19,454 to 22,312 LSB
+(largest of I and Q), against about 1/78 of full scale for a full-scale
+echo in release 1.0. With P = 0 every result beat equals release 1.0's. A source must send 0 in control bits 6:4 unless it wants
 the gain, since release 1.0 ignored them.
 
 It was made as a functional ECO on the signed release 1.0 database, the
