@@ -154,3 +154,11 @@ database into ``build/views_gain`` and read them back::
 
 The picture ``runs/gain.png`` was drawn from this database by ``make
 gain-picture``.
+
+8 Continuous integration
+========================
+
+CI now also runs ``make function-gain`` (the patched model's tests and
+``signoff`` lock, design, bench, coverage and mutants on the patched
+copy). A rehearsal of ``.ci/run`` in a clean clone of commit 99c0719,
+with a bare environment and an empty HOME, passed in 15.7 minutes.
