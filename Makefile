@@ -14,7 +14,7 @@ all: place
 include $(ROS_ROOT)/flow/flow.mk
 include $(ROS_ROOT)/scripts/checks.mk
 include $(ROS_ROOT)/scripts/ir.mk
-include $(ROS_ROOT)/eco/gain.mk
+include $(ROS_ROOT)/flow/noise.mk
 
 # =============================================================================
 # Model and vectors
@@ -51,7 +51,7 @@ early: place
 
 ci: test ci-rest
 
-ci-rest: function function-gain place check-offlist check-floorplan check-floorplan-selftest check-scan check-scan-selftest early
+ci-rest: function place check-offlist check-floorplan check-floorplan-selftest check-scan check-scan-selftest early
 
 # =============================================================================
 # Whole sign-off from a clean checkout

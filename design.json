@@ -38,13 +38,13 @@
     "plusargs": ["+test=workload",
                  "+test=backpressure +seed=3",
                  "+test=lazy_sink",
-                 "+test=config",
+                 "+test=config +then=gain_control",
                  "+test=errors",
-                 "+test=fullscale",
-                 "+test=replica",
-                 "+test=guard",
+                 "+test=fullscale +then=gain_clip",
+                 "+test=replica +then=gain_timing",
+                 "+test=guard +then=gain_scale",
                  "+test=reset_core +seed=5",
-                 "+test=reset_ddc +seed=7",
+                 "+test=reset_ddc +seed=7 +then=gain_reset",
                  "+test=reset_both +seed=11",
                  "+test=backpressure +case=errors +seed=12"]
   },

@@ -137,8 +137,8 @@ def threshold_beat(threshold_u, threshold_d):
     return (model.THRESHOLD_PAIR, threshold_u << 16 | threshold_d)
 
 
-def control_beat(iterations, guard):
-    return (model.CONTROL, guard << 16 | iterations)
+def control_beat(iterations, guard, gain=0):
+    return (model.CONTROL, guard << 16 | gain << 4 | iterations)
 
 
 def pulse_beats(pulse, code, polarization, samples, count=model.SIZE):
@@ -147,9 +147,9 @@ def pulse_beats(pulse, code, polarization, samples, count=model.SIZE):
     return beats
 
 
-def setup_beats(threshold_u, threshold_d, iterations, guard):
+def setup_beats(threshold_u, threshold_d, iterations, guard, gain=0):
     return (replica_beats(0, REPLICAS[UP]) + replica_beats(1, REPLICAS[DOWN])
-            + [threshold_beat(threshold_u, threshold_d), control_beat(iterations, guard)])
+            + [threshold_beat(threshold_u, threshold_d), control_beat(iterations, guard, gain)])
 
 
 # -----------------------------------------------------------------------------
@@ -210,8 +210,8 @@ class Report:
         points = ", ".join("U %d D %d" % (p["U"], p["D"]) for p in result.estimate_points) or "none"
         if any(p["U"] or p["D"] for p in result.estimate_points):
             self.estimate_seen = True
-        line = "  %-9s pulse %5d  N %d  G %3d  sat %d  err %d  estimate points [%s]" % (
-            case, pulse, header["iterations"], guard, result.saturation, header["decode_error"], points)
+        line = "  %-13s pulse %5d  N %d  G %3d  P %d  sat %d  err %d  estimate points [%s]" % (
+            case, pulse, header["iterations"], guard, header["gain"], result.saturation, header["decode_error"], points)
         if result.clipped_passes == {"replica"}:
             sys.exit("gen_vectors: pulse %d clips in the replica pass alone" % pulse)
         if result.clipped_passes:
@@ -219,18 +219,19 @@ class Report:
         print(line)
         if first_only is None or header["iterations"] == 0:
             return
-        reference = model.process_window(first_only, code, 0, 0xFFFF, 0xFFFF, guard, *replicas)
-        uncancelled = model.process_window(window, code, 0, 0xFFFF, 0xFFFF, guard, *replicas)
+        gain = header["gain"]
+        reference = model.process_window(first_only, code, 0, 0xFFFF, 0xFFFF, guard, *replicas, gain)
+        uncancelled = model.process_window(window, code, 0, 0xFFFF, 0xFFFF, guard, *replicas, gain)
         before = residue_rms(uncancelled.first, reference.first, guard)
         after = residue_rms(result.first, reference.first, guard)
         self.cancel_gains.append(20 * np.log10(before / after))
         peak = np.hypot(uncancelled.second[0].astype(float), uncancelled.second[1].astype(float)).max()
-        print("  %-9s             second-trip peak %.0f LSB, residue in first trip %.2f -> %.2f LSB rms (%.1f dB)"
+        print("  %-13s             second-trip peak %.0f LSB, residue in first trip %.2f -> %.2f LSB rms (%.1f dB)"
               % ("", peak, before, after, 20 * np.log10(before / after)))
         if case == "guard":
             level = np.maximum(np.abs(uncancelled.second[0]), np.abs(uncancelled.second[1]))
             gate = int(np.argmax(level))
-            print("  %-9s             largest second-trip level %d LSB at gate %d, %d valid gates"
+            print("  %-13s             largest second-trip level %d LSB at gate %d, %d valid gates"
                   % ("", level[gate], gate, model.SIZE - guard))
 
 
@@ -278,7 +279,7 @@ def mixed_case():
     return case
 
 
-UNLISTED_CONTROL_BITS = 0xFE00FFFC
+UNLISTED_CONTROL_BITS = 0xFE00FF8C
 UNLISTED_HEADER_BITS = 0x0000FFFC
 
 
@@ -421,8 +422,144 @@ def resume_case():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Profile gain cases
+# -----------------------------------------------------------------------------
+
+FULL_SCALE = 32767
+
+
+def single_echo(seed, code, polarization, gate, amplitude, phase):
+    """One first-trip echo, amplitude as a fraction of full scale, no second trip."""
+    target = Target(gate, amplitude * FULL_SCALE, phase, 0.0)
+    scene = Scene(seed, first=[target], second=[], v_gain=1.0, v_phase=0.0)
+    return scene.window(code, 0, polarization)[0]
+
+
+def gain_control_case():
+    case = Case("gain_control")
+    scene = Scene(113, **MIXED_SCENE)
+    case.add(setup_beats(70, 110, 1, 63, gain=1))
+    window, first_only = scene.window(DOWN, 0, H)
+    case.add_pulse(1001, DOWN, H, window, first_only)
+
+    # one bit of P at a time, unlisted bits set
+    beat_type, payload = control_beat(2, 63, gain=2)
+    case.add([(beat_type, payload | UNLISTED_CONTROL_BITS)])
+    window, first_only = scene.window(DOWN, 0, V)
+    case.add_pulse(1002, DOWN, V, window, first_only)
+
+    # N = 0: inverse 0 carries the gain
+    case.add([control_beat(0, 20, gain=4)])
+    window, first_only = scene.window(UP, 1, H)
+    case.add_pulse(1003, UP, H, window, first_only)
+    return case
+
+
+# code, polarization, gate, amplitude and phase of each echo
+SCALE_ECHOES = [(UP, H, 40, 0.80, 0.3), (UP, V, 117, 0.86, 1.9),
+                (DOWN, H, 262, 0.93, -2.8), (DOWN, V, 349, 1.00, 0.6)]
+
+
+def gain_scale_case():
+    case = Case("gain_scale")
+    case.add(setup_beats(90, 60, 2, 63, gain=6))
+    for index, (code, polarization, gate, amplitude, phase) in enumerate(SCALE_ECHOES):
+        case.add_pulse(1101 + index, code, polarization, single_echo(137 + index, code, polarization, gate,
+                                                                     amplitude, phase))
+    return case
+
+
+HEADROOM_GATES = (100, 164)
+HEADROOM_AMPLITUDE = 0.66
+ROTATED_AMPLITUDE = 0.64
+
+
+def gain_headroom_case():
+    case = Case("gain_headroom")
+    case.add(setup_beats(90, 60, 0, 0, gain=6))
+    targets = [Target(gate, HEADROOM_AMPLITUDE * FULL_SCALE, 0.0, 0.0) for gate in HEADROOM_GATES]
+    window, _ = Scene(149, first=targets, second=[]).window(UP, 0, H)
+    case.add_pulse(1201, UP, H, window)
+
+    case.add([control_beat(0, 0, gain=7)])
+    case.add_pulse(1202, UP, H, single_echo(151, UP, H, 300, ROTATED_AMPLITUDE, np.pi / 4))
+    return case
+
+
+def gain_clip_case():
+    case = Case("gain_clip")
+    case.add(setup_beats(90, 60, 1, 63, gain=7))
+    case.add_pulse(1301, UP, H, single_echo(157, UP, H, 200, 1.0, 0.0))
+    case.add_pulse(1302, DOWN, V, single_echo(159, DOWN, V, 70, 1.0, np.pi))
+    case.add_pulse(1303, UP, V, single_echo(163, UP, V, 330, 0.3, 1.2))
+    return case
+
+
+LAST_PAIR_GATE = 255
+LAST_PAIR_AMPLITUDE = 0.65
+
+
+def gain_last_case():
+    case = Case("gain_last")
+    case.add(setup_beats(90, 60, 0, 0, gain=7))
+    case.add_pulse(1401, UP, H, single_echo(167, UP, H, LAST_PAIR_GATE, LAST_PAIR_AMPLITUDE, 0.0))
+    return case
+
+
+def gain_timing_case():
+    """P changes between the H and V pulse of a pair, and again during a drain."""
+    case = Case("gain_timing")
+    scene = Scene(173, **WORKLOAD_SCENE)
+    case.add(setup_beats(90, 60, 1, 63, gain=2))
+    window, first_only = scene.window(UP, 0, H)
+    case.add_pulse(1501, UP, H, window, first_only)
+
+    case.add([control_beat(1, 63, gain=5)])
+    window, first_only = scene.window(UP, 0, V)
+    case.add_pulse(1502, UP, V, window, first_only)
+
+    # The testbench stalls the sink in the drain of 1502, so this word arrives
+    # while 1503 is in flight and 1502 still leaves.
+    window, first_only = scene.window(DOWN, 1, H)
+    case.add_pulse(1503, DOWN, H, window, first_only)
+    case.add([control_beat(1, 63, gain=3)])
+    window, first_only = scene.window(DOWN, 1, V)
+    case.add_pulse(1504, DOWN, V, window, first_only)
+    return case
+
+
+def gain_keep_case():
+    """P set, then rst_ddc_n alone while the stream is idle."""
+    case = Case("gain_keep")
+    scene = Scene(179, **WORKLOAD_SCENE)
+    case.add(setup_beats(90, 60, 1, 63, gain=5))
+    window, first_only = scene.window(UP, 0, H)
+    case.add_pulse(1601, UP, H, window, first_only)
+
+    case.separator.ddc_reset()
+    window, first_only = scene.window(UP, 0, V)
+    case.add_pulse(1602, UP, V, window, first_only)
+    return case
+
+
+def gain_restart_case():
+    """Replicas and a pulse after rst_core_n, with no control word."""
+    separator = model.Separator()
+    separator.run(gain_keep_case().beats)
+    separator.core_reset()
+    case = Case("gain_restart", separator)
+    scene = Scene(181, **MIXED_SCENE)
+    case.add(replica_beats(0, REPLICAS[UP]) + replica_beats(1, REPLICAS[DOWN]))
+    window, _ = scene.window(UP, 0, H)
+    case.add_pulse(1701, UP, H, window)
+    return case
+
+
 CASES = [workload_case, mixed_case, config_case, errors_case, fullscale_case,
-         replica_case, guard_case, restart_case, resume_case]
+         replica_case, guard_case, restart_case, resume_case,
+         gain_control_case, gain_scale_case, gain_headroom_case, gain_clip_case,
+         gain_last_case, gain_timing_case, gain_keep_case, gain_restart_case]
 
 # -----------------------------------------------------------------------------
 # Expected outcomes
@@ -439,7 +576,29 @@ EXPECTED = {
     "guard": [(601, 0, 0)],
     "restart": [(701, 0, 0), (702, 0, 0)],
     "resume": [(801, 1, 0), (802, 1, 0)],
+    "gain_control": [(1001, 0, 0), (1002, 0, 0), (1003, 0, 0)],
+    "gain_scale": [(1101, 0, 0), (1102, 0, 0), (1103, 0, 0), (1104, 0, 0)],
+    "gain_headroom": [(1201, 0, 0), (1202, 0, 0)],
+    "gain_clip": [(1301, 0, 1), (1302, 0, 1), (1303, 0, 0)],
+    "gain_last": [(1401, 0, 1)],
+    "gain_timing": [(1501, 0, 0), (1502, 0, 0), (1503, 0, 0), (1504, 0, 0)],
+    "gain_keep": [(1601, 0, 0), (1602, 1, 0)],
+    "gain_restart": [(1701, 0, 0)],
 }
+
+# P and N in each header
+EXPECTED_GAIN = {
+    "gain_control": [(1, 1), (2, 2), (4, 0)],
+    "gain_scale": [(6, 2)] * 4,
+    "gain_headroom": [(6, 0), (7, 0)],
+    "gain_clip": [(7, 1)] * 3,
+    "gain_last": [(7, 0)],
+    "gain_timing": [(2, 1), (5, 1), (5, 1), (3, 1)],
+    "gain_keep": [(5, 1), (5, 1)],
+    "gain_restart": [(0, 2)],
+}
+
+HALF_SCALE = 16384
 
 
 def check_case(case):
@@ -460,6 +619,119 @@ def check_case(case):
             sys.exit("gen_vectors: the first restart pulse does not show the reset configuration")
     if case.name == "fullscale" and "forward 0" not in case.separator.results[-2][1].clipped_passes:
         sys.exit("gen_vectors: the full-scale pulse does not clip in forward 0")
+    if case.name in EXPECTED_GAIN:
+        check_gain_case(case)
+
+
+def check_gain_case(case):
+    name = case.name
+    headers = [header for header, _ in case.separator.results[-len(case.packets):]]
+    results = case_results(case)
+    fields = [(packet[0] >> 28 & 7, packet[0] >> 44 & 3) for packet in case.packets]
+    if fields != EXPECTED_GAIN[name]:
+        sys.exit("gen_vectors: %s headers carry P and N %s, expected %s" % (name, fields, EXPECTED_GAIN[name]))
+
+    # 2^P times the release 1.0 profiles, apart from rounding. The rounding of
+    # the P stages that release 1.0 scales stays below 2^(P + 1) LSB.
+    replicas = (REPLICAS[UP], REPLICAS[DOWN])
+    for header, result in zip(headers, results):
+        if header["gain"] == 0 or result.saturation:
+            continue
+        plain = model.process_window(case.windows[header["pulse"]][0], header["code"], header["iterations"],
+                                     header["threshold_u"], header["threshold_d"], header["guard"], *replicas)
+        scale = 1 << header["gain"]
+        for gained, reference in ((result.first, plain.first), (result.second, plain.second)):
+            error = max(np.abs(gained[0] - scale * reference[0]).max(), np.abs(gained[1] - scale * reference[1]).max())
+            if error > 2 * scale:
+                sys.exit("gen_vectors: pulse %d is %d LSB off %d times its P = 0 profile"
+                         % (header["pulse"], error, scale))
+
+    if name == "gain_scale":
+        gates = [gate % 64 for _, _, gate, _, _ in SCALE_ECHOES]
+        if len(set(gates)) != len(gates):
+            sys.exit("gen_vectors: gain_scale has two echoes on gates equal modulo 64")
+        # peak as max(|I|, |Q|) of the first trip
+        for (_, _, gate, _, _), result in zip(SCALE_ECHOES, results):
+            level = np.maximum(np.abs(result.first[0]), np.abs(result.first[1]))
+            if not HALF_SCALE <= level.max() <= FULL_SCALE or int(np.argmax(level)) != gate:
+                sys.exit("gen_vectors: gain_scale peak %d at gate %d, expected half to full scale at gate %d"
+                         % (level.max(), np.argmax(level), gate))
+
+    if name == "gain_headroom":
+        # With the unscaled stages first, the two echoes 64 gates apart add up and clip.
+        window = case.windows[1201][0]
+        first_shifts = model.gain_shifts(6)[::-1]
+        if not inverse_clips(*replica_products(window)["U"], first_shifts):
+            sys.exit("gen_vectors: gain_headroom would not clip with the unscaled stages first")
+        magnitude = peak_magnitude(results[1].first)
+        if not 0.98 * FULL_SCALE <= magnitude <= FULL_SCALE or peak_level(results[1].first) > 0.75 * FULL_SCALE:
+            sys.exit("gen_vectors: gain_headroom 45-degree echo peaks at %.0f (level %d), expected just within "
+                     "full scale" % (magnitude, peak_level(results[1].first)))
+
+    if name == "gain_clip":
+        passes = [results[0].clipped_passes, results[1].clipped_passes]
+        extremes = (results[0].first[0].max(), results[1].first[0].min())
+        if passes != [{"inverse 1"}] * 2 or extremes != (32767, -32768):
+            sys.exit("gen_vectors: gain_clip clips in %s to %s, expected only the last inverse pass, at both ends"
+                     % (passes, extremes))
+
+    if name == "gain_last":
+        products = replica_products(case.windows[1401][0])
+        clips = {engine: inverse_clips(*products[engine], model.gain_shifts(7)) for engine in ("U", "D")}
+        if results[0].clipped_passes != {"inverse 0"} or clips != {"U": [(model.STAGES - 1, 255)], "D": []}:
+            sys.exit("gen_vectors: gain_last clips in %s at %s, expected only stage 8 pair 255 of engine U"
+                     % (sorted(results[0].clipped_passes), clips))
+
+    if name == "gain_restart":
+        header = headers[0]
+        before = model.process_window(case.windows[1701][0], header["code"], header["iterations"],
+                                      header["threshold_u"], header["threshold_d"], header["guard"], *replicas,
+                                      EXPECTED_GAIN["gain_keep"][0][0])
+        gates = case.packets[0][0] >> 32 & 0x3FF
+        if gates != model.SIZE or np.array_equal(before.first[0], results[0].first[0]):
+            sys.exit("gen_vectors: the gain_restart pulse does not show the reset configuration")
+
+
+def case_results(case):
+    return [result for _, result in case.separator.results[-len(case.packets):]]
+
+
+def peak_level(profile):
+    return int(np.maximum(np.abs(profile[0]), np.abs(profile[1])).max())
+
+
+def peak_magnitude(profile):
+    return float(np.hypot(profile[0].astype(float), profile[1].astype(float)).max())
+
+
+def replica_products(window):
+    """Forward 0 and replica pass of both engines, the input of inverse 0."""
+    samples = np.asarray(window, dtype=np.int64).reshape(model.SIZE, 2)
+    re = np.zeros(model.SIZE, dtype=np.int64)
+    im = np.zeros(model.SIZE, dtype=np.int64)
+    re[model.BITREV9] = samples[:, 0]
+    im[model.BITREV9] = samples[:, 1]
+    x_re, x_im, _ = model.forward_scaled(re, im)
+    return {engine: model.replica_multiply(x_re, x_im, *REPLICAS[code])[:2]
+            for engine, code in (("U", UP), ("D", DOWN))}
+
+
+def inverse_clips(re, im, shifts):
+    """Stage and pair of every clipping butterfly of an inverse transform."""
+    re = np.array(re, dtype=np.int64)
+    im = np.array(im, dtype=np.int64)
+    clips = []
+    for stage in range(model.STAGES):
+        a, b, k = model.stage_pairs(stage, inverse=True)
+        operands = (re[a], im[a], re[b], im[b], model.TWIDDLE_RE[k], -model.TWIDDLE_IM[k])
+        *outputs, clip = model.butterfly(*operands, shifts[stage], stage == 0)
+        if clip:
+            for j in range(256):
+                pair = [value[j:j + 1] for value in operands]
+                if model.butterfly(*pair, shifts[stage], stage == 0)[4]:
+                    clips.append((stage, j))
+        re[a], im[a], re[b], im[b] = outputs
+    return clips
 
 
 # -----------------------------------------------------------------------------

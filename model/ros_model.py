@@ -9,6 +9,7 @@ import numpy as np
 SIZE = 512
 STAGES = 9
 GUARD_MASK = 0x1FF
+GAIN_MASK = 0x7
 
 # -----------------------------------------------------------------------------
 # Beat types
@@ -24,6 +25,7 @@ CONTROL = 0x6
 DEFAULT_THRESHOLD = 0xFFFF
 DEFAULT_ITERATIONS = 2
 DEFAULT_GUARD = 0
+DEFAULT_GAIN = 0
 
 # -----------------------------------------------------------------------------
 # Arithmetic
@@ -104,16 +106,20 @@ def butterfly(a_re, a_im, b_re, b_im, w_re, w_im, shift, bypass):
 
 
 def transform(re, im, inverse, shift):
-    """In-place radix-2 transform on storage addresses, pair order of the sequencer."""
+    """In-place radix-2 transform on storage addresses, pair order of the sequencer.
+
+    shift is one value for every stage or a list of nine, one per stage.
+    """
     re = np.array(re, dtype=np.int64)
     im = np.array(im, dtype=np.int64)
+    shifts = [shift] * STAGES if np.isscalar(shift) else list(shift)
     clipped = False
     for stage in range(STAGES):
         a, b, k = stage_pairs(stage, inverse)
         w_re = TWIDDLE_RE[k]
         w_im = -TWIDDLE_IM[k] if inverse else TWIDDLE_IM[k]
         upper_re, upper_im, lower_re, lower_im, clip = butterfly(
-            re[a], im[a], re[b], im[b], w_re, w_im, shift, stage == 0)
+            re[a], im[a], re[b], im[b], w_re, w_im, shifts[stage], stage == 0)
         re[a], im[a], re[b], im[b] = upper_re, upper_im, lower_re, lower_im
         clipped = clipped or clip
     return re, im, clipped
@@ -129,6 +135,15 @@ def forward_unscaled(re, im):
 
 def inverse_scaled(re, im):
     return transform(re, im, inverse=True, shift=16)
+
+
+def gain_shifts(gain):
+    """Stage shifts of the last inverse transform: the last P stages are unscaled."""
+    return [16] * (STAGES - gain) + [15] * gain
+
+
+def inverse_gained(re, im, gain):
+    return transform(re, im, inverse=True, shift=gain_shifts(gain))
 
 
 # -----------------------------------------------------------------------------
@@ -179,7 +194,7 @@ class PulseResult:
         self.estimate_points = estimate_points
 
 
-def process_window(samples, code, iterations, threshold_u, threshold_d, guard, replica_u, replica_d):
+def process_window(samples, code, iterations, threshold_u, threshold_d, guard, replica_u, replica_d, gain=0):
     """samples: 512 (I, Q) pairs; replicas: (re, im) arrays. Returns a PulseResult."""
     samples = np.asarray(samples, dtype=np.int64).reshape(SIZE, 2)
     clipped_passes = set()
@@ -203,10 +218,10 @@ def process_window(samples, code, iterations, threshold_u, threshold_d, guard, r
             clipped_passes.add("replica")
         xr[engine] = (re, im)
 
-    # inverse 0
+    # inverse 0, the last inverse when N = 0
     profile = {}
     for engine in ("U", "D"):
-        re, im, clip = inverse_scaled(*xr[engine])
+        re, im, clip = inverse_gained(*xr[engine], gain if iterations == 0 else 0)
         if clip:
             clipped_passes.add("inverse 0")
         profile[engine] = (re, im)
@@ -235,7 +250,7 @@ def process_window(samples, code, iterations, threshold_u, threshold_d, guard, r
             y_re, y_im, clip = cancel(*xr[engine], *spectrum[engine], *k_lane[engine])
             if clip:
                 clipped_passes.add("cancel %d" % iteration)
-            re, im, clip = inverse_scaled(y_re, y_im)
+            re, im, clip = inverse_gained(y_re, y_im, gain if iteration == iterations else 0)
             if clip:
                 clipped_passes.add("inverse %d" % iteration)
             profile[engine] = (re, im)
@@ -251,14 +266,15 @@ def process_window(samples, code, iterations, threshold_u, threshold_d, guard, r
 # -----------------------------------------------------------------------------
 
 
-def header_beat(pulse, polarization, code, iterations, saturation, decode_error, guard):
+def header_beat(pulse, polarization, code, iterations, saturation, decode_error, guard, gain=0):
     return ((pulse & 0xFFFF) << 48
             | (polarization & 1) << 47
             | (code & 1) << 46
             | (iterations & 3) << 44
             | int(saturation) << 43
             | int(decode_error) << 42
-            | (SIZE - guard) << 32)
+            | (SIZE - guard) << 32
+            | (gain & GAIN_MASK) << 28)
 
 
 def range_beat(first_re, first_im, second_re, second_im):
@@ -291,6 +307,7 @@ class Separator:
         self.threshold_d = DEFAULT_THRESHOLD
         self.iterations = DEFAULT_ITERATIONS
         self.guard = DEFAULT_GUARD
+        self.gain = DEFAULT_GAIN
         self.replica_valid = [False, False]
         self.decode_error = False
         self.state = self.IDLE
@@ -347,6 +364,7 @@ class Separator:
                     "threshold_u": self.threshold_u,
                     "threshold_d": self.threshold_d,
                     "guard": self.guard,
+                    "gain": self.gain,
                     "decode_error": self.decode_error,
                 }
                 self.decode_error = False
@@ -365,6 +383,7 @@ class Separator:
             self.threshold_d = payload & 0xFFFF
         elif beat_type == CONTROL:
             self.iterations = payload & 3
+            self.gain = (payload >> 4) & GAIN_MASK
             self.guard = (payload >> 16) & GUARD_MASK
         else:
             self.decode_error = True
@@ -380,11 +399,11 @@ class Separator:
         header = self.header
         result = process_window(
             self.samples, header["code"], header["iterations"], header["threshold_u"],
-            header["threshold_d"], header["guard"], self.replica[0], self.replica[1])
+            header["threshold_d"], header["guard"], self.replica[0], self.replica[1], header["gain"])
         self.results.append((header, result))
         packet = [header_beat(header["pulse"], header["polarization"], header["code"],
                               header["iterations"], result.saturation, header["decode_error"],
-                              header["guard"])]
+                              header["guard"], header["gain"])]
         for gate in range(SIZE):
             packet.append(range_beat(result.first[0][gate], result.first[1][gate],
                                      result.second[0][gate], result.second[1][gate]))

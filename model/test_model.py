@@ -272,3 +272,47 @@ def test_vector_check_fails_on_edited_file(tmp_path):
     lines[5] = "%016x" % (int(lines[5], 16) ^ 1)
     edited.write_text("\n".join(lines) + "\n")
     assert stale_files(tmp_path) == ["guard.results.hex"]
+
+
+# -----------------------------------------------------------------------------
+# (g) profile gain
+# -----------------------------------------------------------------------------
+
+
+@pytest.mark.parametrize("gain", [1, 4, 7])
+def test_gain_scales_inverse(gain):
+    values = random_vector(gain, 23000 >> gain)
+    re, im, clipped = model.inverse_gained(np.real(values).astype(np.int64), np.imag(values).astype(np.int64), gain)
+    result = (re + 1j * im)[model.BITREV9]
+    reference = np.fft.ifft(values) * (1 << gain)
+    assert not clipped
+    assert max(np.abs(result.real - reference.real).max(), np.abs(result.imag - reference.imag).max()) <= 2 << gain
+
+
+def headroom_clips(shifts):
+    """Two in-phase peaks 64 gates apart, each about half of full scale after a gain of 64."""
+    profile = np.zeros(model.SIZE)
+    profile[[100, 164]] = 17000 / 64
+    values = np.round(np.fft.fft(profile))
+    _, _, clipped = model.transform(np.real(values).astype(np.int64), np.imag(values).astype(np.int64), True, shifts)
+    return clipped
+
+
+def test_gain_stages_last_keep_headroom():
+    assert not headroom_clips(model.gain_shifts(6))
+
+
+def test_headroom_check_fails_with_gain_stages_first():
+    assert headroom_clips(model.gain_shifts(6)[::-1])
+
+
+def test_gain_register():
+    separator = model.Separator()
+    separator.push(model.CONTROL, 0x00120051)
+    assert (separator.gain, separator.iterations, separator.guard) == (5, 1, 0x12)
+    separator.ddc_reset()
+    assert separator.gain == 5
+    separator.core_reset()
+    assert separator.gain == 0
+    header = model.header_beat(1, 0, 0, 2, False, False, 0, 7)
+    assert header >> 28 & 0xF == 7

@@ -44,6 +44,7 @@ module ros (
   logic [15:0] hdr_thr_u;
   logic [15:0] hdr_thr_d;
   logic [8:0]  hdr_guard;
+  logic [2:0]  hdr_gain;
   logic        hdr_error;
   logic        smp_write;
   logic [8:0]  smp_index;
@@ -173,6 +174,7 @@ module ros (
     .hdr_thr_u  (hdr_thr_u),
     .hdr_thr_d  (hdr_thr_d),
     .hdr_guard  (hdr_guard),
+    .hdr_gain   (hdr_gain),
     .hdr_error  (hdr_error),
     .smp_write  (smp_write),
     .smp_index  (smp_index),
@@ -228,6 +230,7 @@ module ros (
     .hdr_thr_u     (hdr_thr_u),
     .hdr_thr_d     (hdr_thr_d),
     .hdr_guard     (hdr_guard),
+    .hdr_gain      (hdr_gain),
     .hdr_error     (hdr_error),
     .smp_write     (smp_write),
     .smp_index     (smp_index),

@@ -20,6 +20,7 @@ module ros_decoder (
   output logic [15:0] hdr_thr_u,
   output logic [15:0] hdr_thr_d,
   output logic [8:0]  hdr_guard,
+  output logic [2:0]  hdr_gain,
   output logic        hdr_error,
 
   output logic        smp_write,
@@ -58,6 +59,7 @@ module ros_decoder (
   logic [15:0] threshold_d;
   logic [1:0]  iterations;
   logic [8:0]  guard;
+  logic [2:0]  gain;
   logic [8:0]  word_index;
   logic [31:0] word_data;
 
@@ -99,6 +101,7 @@ module ros_decoder (
       threshold_d   <= 16'hffff;
       iterations    <= 2'd2;
       guard         <= '0;
+      gain          <= '0;
       hdr_valid     <= 1'b0;
       smp_write     <= 1'b0;
       load_abort    <= 1'b0;
@@ -141,6 +144,7 @@ module ros_decoder (
                 end
                 TYPE_CONTROL: begin
                   iterations <= payload[1:0];
+                  gain       <= payload[6:4];
                   guard      <= payload[24:16];
                 end
                 default: begin
@@ -219,6 +223,7 @@ module ros_decoder (
       hdr_thr_u <= threshold_u;
       hdr_thr_d <= threshold_d;
       hdr_guard <= guard;
+      hdr_gain  <= gain;
       hdr_error <= error_flag;
     end
   end

@@ -69,3 +69,8 @@ max = 17500
 [[goal]]
 figure = "die_area_um2"
 max = 3464000
+
+# workload power: at most 66.0 mW, 10% below release 1.1's 73.4 mW
+[[goal]]
+figure = "power_mw"
+max = 66.0

@@ -24,6 +24,11 @@ module ros_tb;
   localparam int DDC_PERIOD_PS     = 16667;
   localparam int RESET_DDC_PERIODS = 4;
   localparam int DECODE_ERROR_BIT  = 42;
+  localparam int CONTROL_WATCH     = 8;
+  localparam int TIMING_STALL      = 6000;
+
+  // The bench runs from the project root on the patched copy of the sources.
+  localparam string CASE_DIR = "tests/cases/";
 
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
@@ -72,6 +77,8 @@ module ros_tb;
   // ---------------------------------------------------------------------------
 
   string       test_name      = "workload";
+  string       then_name      = "";
+  string       run_label      = "";
   string       stalled_case   = "mixed";
   int unsigned seed           = 1;
   real         period_ns      = 8.333;
@@ -93,6 +100,7 @@ module ros_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("case=%s", stalled_case));
+    void'($value$plusargs("then=%s", then_name));
 
     core_period_ps = int'(period_ns * 1000.0);
     core_period    = core_period_ps / 1000.0;
@@ -113,7 +121,8 @@ module ros_tb;
     if (sink_random == 0) sink_random = 1;
     if (test_random == 0) test_random = 1;
 
-    $display("ros_tb: test %s seed %0d clk_core %0d ps clk_ddc %0d ps phase %0d ps", test_name, seed, core_period_ps,
+    run_label = (then_name == "") ? test_name : {test_name, " then ", then_name};
+    $display("ros_tb: test %s seed %0d clk_core %0d ps clk_ddc %0d ps phase %0d ps", run_label, seed, core_period_ps,
              DDC_PERIOD_PS, ddc_phase_ps);
   endtask
 
@@ -187,10 +196,10 @@ module ros_tb;
 
   task automatic end_run();
     if (error_count == 0) begin
-      $display("ros_tb: %s passed, %0d packets, %0d core cycles", test_name, packets_received, core_cycle);
+      $display("ros_tb: %s passed, %0d packets, %0d core cycles", run_label, packets_received, core_cycle);
       $display("BENCH PASS");
     end else begin
-      $display("ros_tb: %s failed with %0d errors", test_name, error_count);
+      $display("ros_tb: %s failed with %0d errors", run_label, error_count);
       $display("BENCH FAIL");
     end
     $finish;
@@ -242,13 +251,13 @@ module ros_tb;
   endfunction
 
   task automatic load_case(input int bank, input string name);
-    string beat_path   = {"tests/cases/", name, ".beats.hex"};
-    string result_path = {"tests/cases/", name, ".results.hex"};
+    string beat_path   = {CASE_DIR, name, ".beats.hex"};
+    string result_path = {CASE_DIR, name, ".results.hex"};
     int    entries;
 
     case_name[bank] = name;
     if (!file_exists(beat_path) || !file_exists(result_path)) begin
-      $display("ERROR: vector files of case %s not found under tests/cases", name);
+      $display("ERROR: vector files of case %s not found under %s", name, CASE_DIR);
       $display("BENCH FAIL");
       $finish;
     end
@@ -506,8 +515,8 @@ module ros_tb;
   int          stall_cycles        = 0;
 
   function automatic string header_text(input logic [63:0] header);
-    return $sformatf("pulse %0d pol %0d code %0d N %0d sat %0d err %0d gates %0d (raw %h)", header[63:48], header[47],
-                     header[46], header[45:44], header[43], header[42], header[41:32], header);
+    return $sformatf("pulse %0d pol %0d code %0d N %0d P %0d sat %0d err %0d gates %0d (raw %h)", header[63:48],
+                     header[47], header[46], header[45:44], header[30:28], header[43], header[42], header[41:32], header);
   endfunction
 
   task automatic check_result_beat();
@@ -659,7 +668,10 @@ module ros_tb;
     join
   endtask
 
+  bit tests_started = 1'b0;
+
   task automatic initial_reset();
+    tests_started = 1'b1;
     #(0.1);
     rst_core_n = 1'b0;
     rst_ddc_n  = 1'b0;
@@ -695,13 +707,26 @@ module ros_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  task automatic finish_run(input int tail_cycles);
+  task automatic finish_test(input int tail_cycles);
     wait (source_index >= source_end && !next_program && !then_program);
     wait (expect_head == expect_tail);
     wait_core_cycles(tail_cycles);
     if (result_beat != 0)
       report_error($sformatf("packet ended after %0d beats without res_last", result_beat));
-    end_run();
+  endtask
+
+  // A test that follows another in the same run pulses both resets together, which leaves no decode
+  // error behind. Its packets must be expected only after that reset, which clears the queue.
+  task automatic start_traffic(input int bank, input int first, input int last_plus_one);
+    real offset;
+
+    if (tests_started) begin
+      offset = random_fraction_ns(core_period);
+      pulse_resets(1'b1, offset, 1'b1, offset, bank, first, last_plus_one);
+    end else begin
+      initial_reset();
+      start_source(bank, first, last_plus_one);
+    end
   endtask
 
   task automatic play_case(input string name, input int gap_percent, input int mode, input int tail_cycles);
@@ -711,7 +736,7 @@ module ros_tb;
     expect_packets(0, 0, packet_total[0], 1'b0);
     initial_reset();
     start_source(0, 0, beat_total[0]);
-    finish_run(tail_cycles);
+    finish_test(tail_cycles);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -734,7 +759,7 @@ module ros_tb;
       report_error($sformatf("only %0d intervals between packets measured", pulse_intervals));
     if (pulse_cycles > longint'(PULSE_CYCLE_LIMIT))
       report_error($sformatf("%0d cycles between packets, limit %0d", pulse_cycles, PULSE_CYCLE_LIMIT));
-    finish_run(0);
+    finish_test(0);
   endtask
 
   // The sink stops in the middle of packet 0 until the copy-out of pulse 1 waits behind that drain and
@@ -810,7 +835,7 @@ module ros_tb;
       wait (expect_head == expect_tail);
       $display("ros_tb: rst_core_n pulsed %0d clk_core cycles after write %0d of the FIFO", step % 5, pointer);
     end
-    finish_run(2000);
+    finish_test(2000);
   endtask
 
   // rst_ddc_n swept over the clk_core cycles of a beat's crossing, each time during the load of one
@@ -860,7 +885,7 @@ module ros_tb;
     wait_core_cycles(100);
     pulse_resets(1'b0, 0.0, 1'b1, random_fraction_ns(ddc_period), 1, header_index[1][2], beat_total[1]);
     $display("ros_tb: rst_ddc_n pulsed while the stream was idle");
-    finish_run(2000);
+    finish_test(2000);
   endtask
 
   // Both resets, together or overlapping, after random traffic of random length
@@ -906,22 +931,110 @@ module ros_tb;
         expect_packets(0, 0, packet_total[0], 1'b1);
     end
 
-    finish_run(2000);
+    finish_test(2000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Profile gain
+  // ---------------------------------------------------------------------------
+
+  task automatic play_gain_case(input string name);
+    load_case(0, name);
+    source_gap_percent = 0;
+    sink_mode          = SINK_ALWAYS;
+    sink_stall_cycles  = 0;
+    start_traffic(0, 0, beat_total[0]);
+    expect_packets(0, 0, packet_total[0], 1'b0);
+    finish_test(2000);
+  endtask
+
+  // packets and beats taken by the sink at each accepted control word
+  int control_seen = 0;
+  int control_packets [CONTROL_WATCH];
+  int control_beats   [CONTROL_WATCH];
+
+  always @(posedge clk_ddc) begin : control_monitor
+    if (rst_ddc_n && rst_core_n && smp_valid && smp_ready && smp_data[35:32] == 4'h6 && control_seen < CONTROL_WATCH) begin
+      control_packets[control_seen] = packets_received;
+      control_beats[control_seen]   = result_beat;
+      control_seen                  = control_seen + 1;
+    end
+  end
+
+  // The sink stops 100 beats into the second packet. The control word after the third pulse then
+  // arrives while that pulse is in flight and the second packet is still being drained. The one
+  // between the first two pulses arrives while the first is in flight.
+  task automatic run_gain_timing();
+    int packets_before;
+    int control_first;
+
+    load_case(0, "gain_timing");
+    if (header_total[0] != 4 || packet_total[0] != 4)
+      report_error("the gain_timing case needs four pulses and one packet for each");
+    source_gap_percent = 0;
+    sink_mode          = SINK_ALWAYS;
+    packets_before     = packets_received;
+    control_first      = control_seen;
+    sink_stall_after   = sink_transfers + PACKET_BEATS + 100;
+    sink_stall_cycles  = TIMING_STALL;
+    start_traffic(0, 0, beat_total[0]);
+    expect_packets(0, 0, packet_total[0], 1'b0);
+    finish_test(2000);
+
+    // setup, between the pair, during the drain
+    if (control_seen - control_first != 3) begin
+      report_error($sformatf("%0d control words accepted, expected 3", control_seen - control_first));
+    end else begin
+      if (control_packets[control_first + 1] != packets_before || control_beats[control_first + 1] != 0)
+        report_error("the control word between the pair did not arrive while the first pulse was in flight");
+      else
+        $display("ros_tb: control word accepted while pulse 0 was in flight, before its packet");
+      if (control_packets[control_first + 2] != packets_before + 1 || control_beats[control_first + 2] == 0)
+        report_error($sformatf("the last control word arrived after %0d packets and %0d beats, not in the drain of packet 1",
+                               control_packets[control_first + 2] - packets_before, control_beats[control_first + 2]));
+      else
+        $display("ros_tb: control word accepted in the drain of packet 1 at beat %0d, pulse 2 in flight",
+                 control_beats[control_first + 2]);
+    end
+  endtask
+
+  // rst_ddc_n alone, with P set and the stream idle, keeps P. A later rst_core_n during a pulse at
+  // that P returns it to 0 for the next pulse, which has no control word.
+  task automatic run_gain_reset();
+    load_case(0, "gain_keep");
+    load_case(1, "gain_restart");
+    if (header_total[0] != 2 || packet_total[0] != 2 || packet_total[1] != 1)
+      report_error("the gain_keep case needs two pulses and gain_restart one packet");
+    source_gap_percent = 0;
+    sink_mode          = SINK_ALWAYS;
+    sink_stall_cycles  = 0;
+    start_traffic(0, 0, header_index[0][1]);
+    expect_packets(0, 0, packet_total[0], 1'b0);
+
+    wait (!next_program && source_index >= source_end);
+    wait_core_cycles(100);
+    pulse_resets(1'b0, 0.0, 1'b1, random_fraction_ns(ddc_period), 0, header_index[0][1], beat_total[0]);
+    $display("ros_tb: rst_ddc_n pulsed with P set and the stream idle");
+    wait (!next_program && source_index >= source_end);
+    wait (expect_head == expect_tail);
+
+    // The case is replayed and cut while its first pulse is processed and the second header waits.
+    // Both are lost, long before the first packet could leave.
+    start_source(0, 0, beat_total[0]);
+    wait (source_index >= header_index[0][0] + 513);
+    wait_core_cycles(1000 + random_below(test_random, 4000));
+    pulse_resets(1'b1, random_fraction_ns(core_period), 1'b0, 0.0, 1, 0, beat_total[1]);
+    expect_packets(1, 0, packet_total[1], 1'b0);
+    $display("ros_tb: rst_core_n pulsed during a pulse at P set, %0d packets received", packets_received);
+    finish_test(2000);
   endtask
 
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
-  initial begin : main
-    read_options();
-    fork
-      drive_core_clock();
-      drive_ddc_clock();
-      watchdog(4.0e6);
-    join_none
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":     run_workload();
       "backpressure": play_case(stalled_case, 25, SINK_RANDOM, 2000);
       "lazy_sink":    run_lazy_sink();
@@ -933,11 +1046,37 @@ module ros_tb;
       "reset_core":   run_reset_core();
       "reset_ddc":    run_reset_ddc();
       "reset_both":   run_reset_both();
+      "gain_control": play_gain_case("gain_control");
+      "gain_timing":  run_gain_timing();
+      "gain_reset":   run_gain_reset();
+      "gain_scale": begin
+        play_gain_case("gain_scale");
+        play_gain_case("gain_headroom");
+      end
+      "gain_clip": begin
+        play_gain_case("gain_clip");
+        play_gain_case("gain_last");
+      end
       default: begin
-        report_error($sformatf("unknown test %s", test_name));
+        report_error($sformatf("unknown test %s", name));
         end_run();
       end
     endcase
+  endtask
+
+  initial begin : main
+    read_options();
+    fork
+      drive_core_clock();
+      drive_ddc_clock();
+      watchdog(4.0e6);
+    join_none
+
+    // first test, then the optional second
+    run_test(test_name);
+    if (then_name != "")
+      run_test(then_name);
+    end_run();
   end
 
 endmodule

@@ -10,7 +10,7 @@ from pathlib import Path
 import numpy as np
 
 parser = argparse.ArgumentParser(description="Rounding noise of the gained inverse transform.")
-parser.add_argument("--model", default="build/gain/src/model", help="patched model folder (make gain-src)")
+parser.add_argument("--model", default="model", help="model folder")
 parser.add_argument("--gain", type=int, default=6)
 parser.add_argument("--level-db", type=float, default=-40.0)
 parser.add_argument("--trials", type=int, default=8)
