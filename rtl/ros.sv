@@ -220,7 +220,7 @@ module ros (
   ros_sequencer u_sequencer (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .hdr_valid     (hdr_valid),
     .hdr_ready     (hdr_ready),
     .hdr_pulse     (hdr_pulse),
@@ -295,7 +295,7 @@ module ros (
   ros_engine u_engine_u (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .a_read        (a_read),
     .a_addr0       (a_addr0),
     .a_addr1       (a_addr1),
@@ -327,7 +327,7 @@ module ros (
   ros_engine u_engine_d (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .a_read        (a_read),
     .a_addr0       (a_addr0),
     .a_addr1       (a_addr1),
@@ -362,7 +362,7 @@ module ros (
 
   ros_estimator u_estimator (
     .clk          (clk_core),
-    .test_mode    (test_mode),
+    .scan_en      (scan_en),
     .enable       (est_enable),
     .pair         (est_pair),
     .threshold_u  (thr_u),
@@ -381,7 +381,7 @@ module ros (
   ros_canceller u_canceller (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
-    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .enable     (cn_enable),
     .valid      (cn_valid),
     .bank       (cn_bank),

@@ -4,7 +4,7 @@
 module ros_canceller (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        valid,
   input  logic        bank,
@@ -44,7 +44,7 @@ module ros_canceller (
   ros_clock_gate u_gate (
     .clk         (clk),
     .enable      (enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (lane_clk)
   );
 

@@ -4,7 +4,7 @@
 module ros_engine (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [1:0]  a_read,
   input  logic [8:0]  a_addr0,
   input  logic [8:0]  a_addr1,
@@ -109,7 +109,7 @@ module ros_engine (
   ros_clock_gate u_gate (
     .clk         (clk),
     .enable      (bf_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (butterfly_clk)
   );
 

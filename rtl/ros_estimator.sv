@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 module ros_estimator (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic [7:0]  pair,
   input  logic [15:0] threshold_u,
@@ -37,7 +37,7 @@ module ros_estimator (
   ros_clock_gate u_gate (
     .clk         (clk),
     .enable      (enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (estimate_clk)
   );
 

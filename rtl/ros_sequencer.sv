@@ -4,7 +4,7 @@
 module ros_sequencer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        hdr_valid,
   output logic        hdr_ready,
   input  logic [15:0] hdr_pulse,
@@ -186,7 +186,7 @@ module ros_sequencer (
   ros_clock_gate u_fill_gate (
     .clk         (clk),
     .enable      (fill_active),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gclk        (fill_clk)
   );
 

@@ -55,7 +55,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, so the RTL and the synthesized netlist tie scan_out low and leave scan_en and scan_in unread. Both netlists are compared in functional mode."
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement, so the RTL and the synthesized netlist tie scan_out low and leave scan_in unread (scan_en reaches only the clock gates' test enables). Both netlists are compared in functional mode."
 
 # =============================================================================
 # Clock crossings
