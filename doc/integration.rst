@@ -103,8 +103,9 @@ section 5.2.
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. In
 shift mode ``test_mode`` is held at 1, ``scan_en`` selects shift, both
-clocks run at 25 MHz and the reset synchronizers and clock gates are
-bypassed. The chains never mix clocks, so they carry no lockup latch.
+clocks run at 25 MHz and the reset synchronizers are bypassed. From
+release 2.0 ``scan_en`` opens every clock gate, so a gate is open while
+the chains shift and follows its functional enable in a capture cycle. The chains never mix clocks, so they carry no lockup latch.
 
 ====== ========= ============ ========================================
 Chain  Clock     Flip-flops   Ports

@@ -32,8 +32,8 @@ East       ``res_valid``  out   1      clk_core   result stream valid, from a re
 East       ``res_ready``  in    1      clk_core   result stream ready
 East       ``res_data``   out   64     clk_core   header or range beat
 East       ``res_last``   out   1      clk_core   last beat of a packet
-South      ``scan_en``    in    1      both       scan shift enable
-South      ``test_mode``  in    1      both       test mode: bypasses reset synchronizers and clock gates
+South      ``scan_en``    in    1      both       scan shift enable, opens every clock gate
+South      ``test_mode``  in    1      both       test mode: bypasses the reset synchronizers
 South      ``scan_in``    in    8      both       chain 0 on clk_ddc, chains 1 to 7 on clk_core
 South      ``scan_out``   out   8      both       chain outputs
 ========== ============== ===== ====== ========== ===========================================

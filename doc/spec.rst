@@ -433,8 +433,11 @@ low while clk_core is in reset.
 
 Two modes are timed. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift``, ``test_mode`` is 1, ``scan_en`` toggles, and both clocks run at
-25 MHz. In test mode the reset synchronizers and clock gates are bypassed
-from the pins. The eight scan chains never mix clocks: chain 0 holds the
+25 MHz. In test mode the reset synchronizers are bypassed from the pin.
+From release 2.0 every clock gate takes its test enable from ``scan_en``,
+so the gates are open during shift and follow their functional enables in
+capture, where scan observes each load condition. Releases 1.0 and 1.1
+opened the gates with ``test_mode`` instead. The eight scan chains never mix clocks: chain 0 holds the
 clk_ddc registers and chains 1 to 7 the clk_core registers. No lockup
 latch is needed.
 

@@ -133,6 +133,6 @@ ddc_flush       clk_core    the read side sees clk_ddc in reset and discards; th
 
 ``ros_clock_gate`` has the ports clk, enable, test_enable and gclk, and
 instantiates sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK). ``test_enable`` is
-``test_mode``. ``ros_sync`` has a WIDTH parameter and the ports clk,
+``scan_en`` from release 2.0 (``test_mode`` before). ``ros_sync`` has a WIDTH parameter and the ports clk,
 rst_n, d and q (two stages, cleared by rst_n). ``ros_reset_sync`` has
 the ports clk, rst_n, test_mode and rst_n_out.
