@@ -15,6 +15,7 @@ include $(ROS_ROOT)/flow/flow.mk
 include $(ROS_ROOT)/scripts/checks.mk
 include $(ROS_ROOT)/scripts/ir.mk
 include $(ROS_ROOT)/flow/noise.mk
+include $(ROS_ROOT)/scripts/measure.mk
 
 # =============================================================================
 # Model and vectors
@@ -30,7 +31,7 @@ model-test:
 # Project tests (the README's test command)
 # =============================================================================
 
-test: model-test check-offlist-selftest check-fourstate check-fourstate-selftest check-latency check-latency-selftest check-layers-selftest check-eco-left-selftest
+test: model-test check-offlist-selftest check-fourstate check-fourstate-selftest check-latency check-latency-selftest check-layers-selftest check-eco-left-selftest check-measure-selftest
 
 # =============================================================================
 # Sign-off runs

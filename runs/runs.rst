@@ -35,6 +35,7 @@ R11   072ae6e  ECO 1 trials +0.311    0         -         -         0     -
 R12a  644b31b  ECO 1        +0.311    0         +0.049    -         1     1,839,873 (55.3%)
 R12b  61762a0  ECO 1        +0.311    0         +0.049    -         0     1,839,873 (55.3%)
 R13   61762a0  final        +0.311    0         +0.050    -         0     1,838,061 (55.3%)
+R14   (R12b)   measurement  -         -         -         -         -     -
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -67,6 +68,14 @@ removed gates had left unfilled sites, and its second pass (R12b), with
 those sites filled, gave the figures of release 1.1. R13 ran ``make
 signoff`` of release 1.0 again at the release 1.1 commit, on a copy of
 the release database that R12's clone had rebuilt.
+
+R14 measured the release 1.1 database of R12b with the project's power
+table and clock report, before any change of release 2.0. The kinds add
+up to sign-off's 73.39 mW: macros 32.3 mW, flip-flops 17.8 mW, clock
+tree 10.9 mW plus 0.45 mW of dummy loads, other logic 11.9 mW. The
+clk_core tree has 16 to 20 levels, 2.30 to 2.74 ns insertion at the slow
+corner, 986 driving cells and 227 dummy loads, and 1,810 of its 4,187
+registers are ungated.
 
 The pictures ``layout.png``, ``congestion.png`` and ``placed.png`` were
 drawn by ``make pictures`` from the R08 database (the congestion map from

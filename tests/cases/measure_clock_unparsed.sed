@@ -1,0 +1,1 @@
+/^sink\t.*\tregister\t3\t/s/\t[^\t]*$//
