@@ -149,6 +149,7 @@ module ros (
     .rst_core_n (rst_core_n),
     .core_rst_n (core_rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .smp_valid  (smp_valid),
     .smp_ready  (smp_ready),
     .smp_data   (smp_data),
@@ -161,6 +162,7 @@ module ros (
   ros_decoder u_decoder (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .fifo_valid (fifo_valid),
     .fifo_ready (fifo_ready),
     .fifo_data  (fifo_data),
@@ -406,6 +408,7 @@ module ros (
   ros_egress u_egress (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .trip_free (trip_free),
     .cp_write  (cp_write),
     .cp_gate   (cp_gate),

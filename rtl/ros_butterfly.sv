@@ -4,6 +4,8 @@
 module ros_butterfly (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        enable,
   input  logic        valid,
   input  logic        b_bank,
   input  logic        a_zero,
@@ -24,6 +26,40 @@ module ros_butterfly (
 );
 
   // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+  // The stage gate is open while any item of a butterfly pass is in flight.
+  // The product and b operand gates sit beside it on the free-running clock,
+  // and their enables imply it, because valid_2 is only ever set while it is
+  // open.
+  logic stage_clk;
+  logic product_clk;
+  logic operand_b_clk;
+  logic product_load;
+  logic operand_b_load;
+
+  ros_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (stage_clk)
+  );
+
+  ros_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (product_load),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  ros_clock_gate u_gate_operand_b (
+    .clk         (clk),
+    .enable      (operand_b_load),
+    .test_enable (scan_en),
+    .gclk        (operand_b_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Cycle 1: coefficient and control
   // ---------------------------------------------------------------------------
   logic [31:0] coef_q;
@@ -35,7 +71,7 @@ module ros_butterfly (
   logic        estimate_2;
   logic        shift16_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     coef_q       <= coef;
     b_bank_2     <= b_bank;
     a_zero_2     <= a_zero;
@@ -63,17 +99,25 @@ module ros_butterfly (
   assign operand_b = b_bank_2 ? rdata1 : rdata0;
   assign operand_a = a_zero_2 ? 32'd0 : (b_bank_2 ? rdata0 : rdata1);
 
+  // The product is used outside stage 0, the b operand only in stage 0
+  // without an estimate.
+  assign product_load   = valid_2 & ~bypass_2;
+  assign operand_b_load = valid_2 & bypass_2 & ~estimate_2;
+
   ros_complex_multiply u_multiply (
-    .clk         (clk),
+    .clk         (product_clk),
     .operand     (operand_b),
     .coefficient (coef_q),
     .product_re  (product_re),
     .product_im  (product_im)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_b_clk) begin
+    b_3 <= operand_b;
+  end
+
+  always_ff @(posedge stage_clk) begin
     a_3          <= operand_a;
-    b_3          <= operand_b;
     a_out_bank_3 <= a_out_bank_2;
     bypass_3     <= bypass_2;
     estimate_3   <= estimate_2;
@@ -108,7 +152,7 @@ module ros_butterfly (
   assign b_term_re = bypass_3 ? (34'($signed(select_b[31:16])) <<< 15) : 34'(product_re);
   assign b_term_im = bypass_3 ? (34'($signed(select_b[15:0])) <<< 15) : 34'(product_im);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     a_4_re       <= a_term_re;
     a_4_im       <= a_term_im;
     b_4_re       <= b_term_re;
@@ -128,7 +172,7 @@ module ros_butterfly (
   logic               a_out_bank_5;
   logic               shift16_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     sum_re        <= a_4_re + b_4_re;
     sum_im        <= a_4_im + b_4_im;
     difference_re <= a_4_re - b_4_re;
@@ -138,7 +182,7 @@ module ros_butterfly (
   end
 
   // valid chain
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;

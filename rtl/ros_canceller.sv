@@ -188,9 +188,11 @@ module ros_canceller (
   // ---------------------------------------------------------------------------
   // Saturation flag
   // ---------------------------------------------------------------------------
+  // The lane gate stays open until the last item of a pass has left the flag
+  // stage, so the flag and its valid bits are clear whenever it closes.
   logic [5:2] valid_pipe;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= 4'b0000;
       saturated  <= 1'b0;

@@ -5,6 +5,7 @@
 module ros_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        fifo_valid,
   output logic        fifo_ready,
@@ -97,11 +98,6 @@ module ros_decoder (
       count         <= '0;
       replica_valid <= '0;
       error_flag    <= 1'b0;
-      threshold_u   <= 16'hffff;
-      threshold_d   <= 16'hffff;
-      iterations    <= 2'd2;
-      guard         <= '0;
-      gain          <= '0;
       hdr_valid     <= 1'b0;
       smp_write     <= 1'b0;
       load_abort    <= 1'b0;
@@ -138,14 +134,8 @@ module ros_decoder (
                   rep_sel                   <= payload[0];
                   state                     <= REPLICA_WAIT;
                 end
-                TYPE_THRESHOLD: begin
-                  threshold_u <= payload[31:16];
-                  threshold_d <= payload[15:0];
-                end
-                TYPE_CONTROL: begin
-                  iterations <= payload[1:0];
-                  gain       <= payload[6:4];
-                  guard      <= payload[24:16];
+                TYPE_THRESHOLD, TYPE_CONTROL: begin
+                  // loaded on their own gated clocks
                 end
                 default: begin
                   error_flag <= 1'b1;
@@ -210,30 +200,98 @@ module ros_decoder (
   end
 
   // ===========================================================================
-  // Header, sample and replica words
+  // Configuration
   // ===========================================================================
 
-  // Header fields, latched with an accepted header
-  always_ff @(posedge clk) begin
-    if (state == IDLE && fifo_valid && !ddc_flush && beat_type == TYPE_PULSE && &replica_valid) begin
-      hdr_pulse <= payload[31:16];
-      hdr_code  <= payload[1];
-      hdr_pol   <= payload[0];
-      hdr_iter  <= iterations;
-      hdr_thr_u <= threshold_u;
-      hdr_thr_d <= threshold_d;
-      hdr_guard <= guard;
-      hdr_gain  <= gain;
-      hdr_error <= error_flag;
+  logic take_beat;
+  logic threshold_load;
+  logic control_load;
+  logic threshold_clk;
+  logic control_clk;
+
+  assign take_beat      = (state == IDLE) & fifo_valid & ~ddc_flush;
+  assign threshold_load = take_beat & (beat_type == TYPE_THRESHOLD);
+  assign control_load   = take_beat & (beat_type == TYPE_CONTROL);
+
+  ros_clock_gate u_gate_threshold (
+    .clk         (clk),
+    .enable      (threshold_load),
+    .test_enable (scan_en),
+    .gclk        (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold_u <= 16'hffff;
+      threshold_d <= 16'hffff;
+    end else begin
+      threshold_u <= payload[31:16];
+      threshold_d <= payload[15:0];
     end
   end
 
-  // Sample and replica words
-  always_ff @(posedge clk) begin
-    if (fifo_valid && fifo_ready && state != IDLE) begin
-      word_index <= count;
-      word_data  <= payload;
+  ros_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iterations <= 2'd2;
+      gain       <= '0;
+      guard      <= '0;
+    end else begin
+      iterations <= payload[1:0];
+      gain       <= payload[6:4];
+      guard      <= payload[24:16];
     end
+  end
+
+  // ===========================================================================
+  // Header, sample and replica words
+  // ===========================================================================
+
+  logic header_load;
+  logic word_load;
+  logic header_clk;
+  logic word_clk;
+
+  assign header_load = take_beat & (beat_type == TYPE_PULSE) & (&replica_valid);
+  assign word_load   = fifo_valid & fifo_ready & (state != IDLE);
+
+  // Header fields, latched with an accepted header
+  ros_clock_gate u_gate_header (
+    .clk         (clk),
+    .enable      (header_load),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    hdr_pulse <= payload[31:16];
+    hdr_code  <= payload[1];
+    hdr_pol   <= payload[0];
+    hdr_iter  <= iterations;
+    hdr_thr_u <= threshold_u;
+    hdr_thr_d <= threshold_d;
+    hdr_guard <= guard;
+    hdr_gain  <= gain;
+    hdr_error <= error_flag;
+  end
+
+  // Sample and replica words
+  ros_clock_gate u_gate_word (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_index <= count;
+    word_data  <= payload;
   end
 
   assign smp_index = word_index;

@@ -5,6 +5,7 @@
 module ros_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        trip_free,
   input  logic        cp_write,
@@ -48,15 +49,30 @@ module ros_egress (
   logic [9:0]  arrive_beat;
   logic [63:0] arrive_data;
 
-  logic [63:0] skid_data [0:1];
-  logic [1:0]  skid_last;
+  logic [63:0] skid_data0;
+  logic [63:0] skid_data1;
+  logic        skid_last0;
+  logic        skid_last1;
   logic [1:0]  skid_count;
   logic        skid_write_ptr;
   logic        skid_read_ptr;
   logic        skid_full;
   logic        skid_valid;
   logic        output_load;
+  logic        output_change;
   logic        pop;
+
+  logic        read_beat_load;
+  logic        expect_beat_load;
+  logic        skid_load0;
+  logic        skid_load1;
+  logic        header_clk;
+  logic        wdata_clk;
+  logic        read_beat_clk;
+  logic        expect_beat_clk;
+  logic        skid_clk0;
+  logic        skid_clk1;
+  logic        output_clk;
 
   // ===========================================================================
   // Trip buffers
@@ -94,12 +110,13 @@ module ros_egress (
   assign rewind       = arrive_match & skid_full;
   assign issue        = draining & (read_beat <= LAST_BEAT) & ~skid_full & ~rewind;
 
+  assign read_beat_load   = cp_done | rewind | issue;
+  assign expect_beat_load = cp_done | push;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining      <= 1'b0;
       trip_free     <= 1'b1;
-      read_beat     <= '0;
-      expect_beat   <= '0;
       trip_enable   <= 1'b0;
       trip_write    <= 1'b0;
       request_valid <= 1'b0;
@@ -107,24 +124,12 @@ module ros_egress (
       arrive_valid  <= 1'b0;
     end else begin
       if (cp_done) begin
-        draining    <= 1'b1;
-        trip_free   <= 1'b0;
-        read_beat   <= '0;
-        expect_beat <= '0;
-      end else begin
-        if (rewind) begin
-          read_beat <= expect_beat;
-        end else if (issue) begin
-          read_beat <= read_beat + 10'd1;
-        end
-        if (push) begin
-          expect_beat <= expect_beat + 10'd1;
-        end
+        draining  <= 1'b1;
+        trip_free <= 1'b0;
+      end else if (push && arrive_beat == LAST_BEAT) begin
         // The last read is final once its beat is in the skid buffer.
-        if (push && arrive_beat == LAST_BEAT) begin
-          draining  <= 1'b0;
-          trip_free <= 1'b1;
-        end
+        draining  <= 1'b0;
+        trip_free <= 1'b1;
       end
 
       // Single port request, copy-out writes or drain reads
@@ -136,14 +141,66 @@ module ros_egress (
     end
   end
 
+  // Read and expected beat
+  ros_clock_gate u_gate_read_beat (
+    .clk         (clk),
+    .enable      (read_beat_load),
+    .test_enable (scan_en),
+    .gclk        (read_beat_clk)
+  );
+
+  always_ff @(posedge read_beat_clk or negedge rst_n) begin
+    if (!rst_n)
+      read_beat <= '0;
+    else if (cp_done)
+      read_beat <= '0;
+    else if (rewind)
+      read_beat <= expect_beat;
+    else
+      read_beat <= read_beat + 10'd1;
+  end
+
+  ros_clock_gate u_gate_expect_beat (
+    .clk         (clk),
+    .enable      (expect_beat_load),
+    .test_enable (scan_en),
+    .gclk        (expect_beat_clk)
+  );
+
+  always_ff @(posedge expect_beat_clk or negedge rst_n) begin
+    if (!rst_n)
+      expect_beat <= '0;
+    else if (cp_done)
+      expect_beat <= '0;
+    else
+      expect_beat <= expect_beat + 10'd1;
+  end
+
+  // Header and copy-out words
+  ros_clock_gate u_gate_header (
+    .clk         (clk),
+    .enable      (cp_done),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= cp_header;
+  end
+
+  ros_clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (cp_write),
+    .test_enable (scan_en),
+    .gclk        (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
+    first_wdata  <= cp_first;
+    second_wdata <= cp_second;
+  end
+
   always_ff @(posedge clk) begin
-    if (cp_done) begin
-      header <= cp_header;
-    end
-    if (cp_write) begin
-      first_wdata  <= cp_first;
-      second_wdata <= cp_second;
-    end
     trip_addr    <= cp_write ? cp_gate : read_beat[8:0] - 9'd1;
     request_beat <= read_beat;
     fetch_beat   <= request_beat;
@@ -176,11 +233,32 @@ module ros_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data[skid_write_ptr] <= arrive_data;
-      skid_last[skid_write_ptr] <= arrive_beat == LAST_BEAT;
-    end
+  // One gate per entry, so a push clocks only the entry it writes
+  assign skid_load0 = push & ~skid_write_ptr;
+  assign skid_load1 = push & skid_write_ptr;
+
+  ros_clock_gate u_gate_skid0 (
+    .clk         (clk),
+    .enable      (skid_load0),
+    .test_enable (scan_en),
+    .gclk        (skid_clk0)
+  );
+
+  always_ff @(posedge skid_clk0) begin
+    skid_data0 <= arrive_data;
+    skid_last0 <= arrive_beat == LAST_BEAT;
+  end
+
+  ros_clock_gate u_gate_skid1 (
+    .clk         (clk),
+    .enable      (skid_load1),
+    .test_enable (scan_en),
+    .gclk        (skid_clk1)
+  );
+
+  always_ff @(posedge skid_clk1) begin
+    skid_data1 <= arrive_data;
+    skid_last1 <= arrive_beat == LAST_BEAT;
   end
 
   // ===========================================================================
@@ -188,15 +266,26 @@ module ros_egress (
   // ===========================================================================
 
   // An empty register loads whatever the state of res_ready.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate also stays shut while the register and the skid buffer are both
+  // empty, because a load would only write the zeros that the register holds.
+  assign output_change = res_valid ? res_ready : skid_valid;
+
+  ros_clock_gate u_gate_output (
+    .clk         (clk),
+    .enable      (output_change),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
       res_data  <= '0;
       res_last  <= 1'b0;
-    end else if (output_load) begin
+    end else begin
       res_valid <= skid_valid;
-      res_data  <= skid_valid ? skid_data[skid_read_ptr] : '0;
-      res_last  <= skid_valid & skid_last[skid_read_ptr];
+      res_data  <= skid_valid ? (skid_read_ptr ? skid_data1 : skid_data0) : '0;
+      res_last  <= skid_valid & (skid_read_ptr ? skid_last1 : skid_last0);
     end
   end
 

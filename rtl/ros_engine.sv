@@ -74,6 +74,8 @@ module ros_engine (
   // ---------------------------------------------------------------------------
   ros_sram_bank u_bank0 (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (a_read_q[0]),
     .a_addr  (a_addr0_q),
     .a_rdata (a_rdata0),
@@ -86,6 +88,8 @@ module ros_engine (
 
   ros_sram_bank u_bank1 (
     .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .a_read  (a_read_q[1]),
     .a_addr  (a_addr1_q),
     .a_rdata (a_rdata1),
@@ -99,23 +103,17 @@ module ros_engine (
   // ---------------------------------------------------------------------------
   // Butterfly
   // ---------------------------------------------------------------------------
-  logic        butterfly_clk;
   logic        result_valid;
   logic [31:0] result0;
   logic [31:0] result1;
   logic        clip0;
   logic        clip1;
 
-  ros_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (bf_enable),
-    .test_enable (scan_en),
-    .gclk        (butterfly_clk)
-  );
-
   ros_butterfly u_butterfly (
-    .clk          (butterfly_clk),
+    .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .enable       (bf_enable),
     .valid        (bf_valid),
     .b_bank       (bf_b_bank),
     .a_zero       (bf_a_zero),
@@ -158,11 +156,30 @@ module ros_engine (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (b_write[0])
-      wdata0 <= source0;
-    if (b_write[1])
-      wdata1 <= source1;
+  // Each write register loads only in the cycle before its bank writes.
+  logic wdata0_clk;
+  logic wdata1_clk;
+
+  ros_clock_gate u_gate_wdata0 (
+    .clk         (clk),
+    .enable      (b_write[0]),
+    .test_enable (scan_en),
+    .gclk        (wdata0_clk)
+  );
+
+  ros_clock_gate u_gate_wdata1 (
+    .clk         (clk),
+    .enable      (b_write[1]),
+    .test_enable (scan_en),
+    .gclk        (wdata1_clk)
+  );
+
+  always_ff @(posedge wdata0_clk) begin
+    wdata0 <= source0;
+  end
+
+  always_ff @(posedge wdata1_clk) begin
+    wdata1 <= source1;
   end
 
   // saturation of a written butterfly result

@@ -9,6 +9,7 @@ module ros_ingress (
   input  logic        rst_core_n,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   output logic        smp_ready,
@@ -52,6 +53,7 @@ module ros_ingress (
   logic [3:0]  read_next;
   logic [3:0]  read_gray;
   logic        load;
+  logic        data_clk;
 
   // ===========================================================================
   // clk_ddc side
@@ -170,8 +172,10 @@ module ros_ingress (
   // A flush moves the pointer in one step, which can change several Gray bits
   // at once. The write side reads it only after the handshake has ended, when
   // it is steady again.
+  // The empty test compares the Gray pointers, which keeps the decode out of
+  // the output word's gate enable.
   assign write_count_core = gray_to_binary(write_gray_core);
-  assign load             = (read_count != write_count_core) & (~fifo_valid | fifo_ready) & ~ddc_flush;
+  assign load             = (read_gray != write_gray_core) & (~fifo_valid | fifo_ready) & ~ddc_flush;
   assign read_next        = ddc_flush ? write_count_core : read_count + {3'd0, load};
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -195,10 +199,15 @@ module ros_ingress (
   end
 
   // Output word
-  always_ff @(posedge clk_core) begin
-    if (load) begin
-      fifo_data <= entry[read_count[2:0]];
-    end
+  ros_clock_gate u_gate_fifo_data (
+    .clk         (clk_core),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    fifo_data <= entry[read_count[2:0]];
   end
 
 endmodule

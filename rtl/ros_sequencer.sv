@@ -161,6 +161,13 @@ module ros_sequencer (
       twiddle_exponent = (count[7:0] & low_mask) << (4'd8 - stage);
   endfunction
 
+  // An inverse stage s keeps its exponent for 2^(8 - s) pairs.
+  function automatic logic twiddle_changes(input logic [2:0] pass, input logic [11:0] count);
+    logic [7:0] low_bits;
+    low_bits        = count[7:0] << count[11:8];
+    twiddle_changes = !is_inverse(pass) || (low_bits == 8'd0);
+  endfunction
+
   function automatic logic read_slot(input logic [2:0] pass, input logic [3:0] stage);
     read_slot = (pass == PASS_FORWARD) || (pass == PASS_INVERSE) || ((pass == PASS_INVERSE0) && (stage != 4'd0));
   endfunction
@@ -265,16 +272,7 @@ module ros_sequencer (
       state           <= STATE_FILL;
       hdr_ready       <= 1'b0;
       rep_free        <= 1'b1;
-      pulse_number    <= 16'd0;
-      pulse_pol       <= 1'b0;
-      pulse_code      <= 1'b0;
-      pulse_iter      <= 2'd0;
-      pulse_gain      <= 3'd0;
-      pulse_error     <= 1'b0;
       pulse_saturated <= 1'b0;
-      thr_u           <= 16'hffff;
-      thr_d           <= 16'hffff;
-      guard           <= 9'd0;
       run_issue       <= 1'b0;
       run_pass        <= PASS_FORWARD0;
       run_count       <= 12'd0;
@@ -293,16 +291,7 @@ module ros_sequencer (
           if (header_taken) begin
             state           <= STATE_LOAD;
             rep_free        <= 1'b0;
-            pulse_number    <= hdr_pulse;
-            pulse_pol       <= hdr_pol;
-            pulse_code      <= hdr_code;
-            pulse_iter      <= hdr_iter;
-            pulse_gain      <= hdr_gain;
-            pulse_error     <= hdr_error;
             pulse_saturated <= 1'b0;
-            thr_u           <= hdr_thr_u;
-            thr_d           <= hdr_thr_d;
-            guard           <= hdr_guard;
           end
         end
         STATE_LOAD: begin
@@ -383,6 +372,43 @@ module ros_sequencer (
     end
   end
 
+  // pulse context, latched with the header
+  logic pulse_load;
+  logic pulse_clk;
+
+  assign pulse_load = (state == STATE_IDLE) && header_taken;
+
+  ros_clock_gate u_gate_pulse (
+    .clk         (clk),
+    .enable      (pulse_load),
+    .test_enable (scan_en),
+    .gclk        (pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_number <= 16'd0;
+      pulse_pol    <= 1'b0;
+      pulse_code   <= 1'b0;
+      pulse_iter   <= 2'd0;
+      pulse_gain   <= 3'd0;
+      pulse_error  <= 1'b0;
+      thr_u        <= 16'hffff;
+      thr_d        <= 16'hffff;
+      guard        <= 9'd0;
+    end else begin
+      pulse_number <= hdr_pulse;
+      pulse_pol    <= hdr_pol;
+      pulse_code   <= hdr_code;
+      pulse_iter   <= hdr_iter;
+      pulse_gain   <= hdr_gain;
+      pulse_error  <= hdr_error;
+      thr_u        <= hdr_thr_u;
+      thr_d        <= hdr_thr_d;
+      guard        <= hdr_guard;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Item pipeline
   // ---------------------------------------------------------------------------
@@ -448,41 +474,86 @@ module ros_sequencer (
   logic            cp_code;
   logic [4:1]      cp_valid_pipe;
   logic [4:1]      cp_bank_pipe;
-  logic [4:1][8:0] cp_gate_pipe;
   logic [31:0]     cp_u_word;
   logic [31:0]     cp_d_word;
+  logic            cp_start;
+  logic            header_clk;
+  logic            count_clk;
+  logic            gate_clk;
 
   // gate g sits at storage address bitrev9(g)
   assign cp_row  = reverse8(cp_count[7:0]);
   assign cp_bank = ^cp_count;
 
+  // The streamer lowers trip_free only in the cycle after cp_done, so a
+  // start is also blocked while cp_done is high.
+  assign cp_start = cp_pending && trip_free && !cp_active && !cp_done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cp_pending <= 1'b0;
       cp_active  <= 1'b0;
-      cp_count   <= 9'd0;
-      cp_code    <= 1'b0;
-      cp_header  <= 64'd0;
     end else begin
-      if (handoff) begin
+      if (handoff)
         cp_pending <= 1'b1;
-        cp_code    <= pulse_code;
-        cp_header  <= {pulse_number, pulse_pol, pulse_code, pulse_iter, pulse_saturated, pulse_error, 10'd512 - {1'b0, guard},
-                       1'b0, pulse_gain, 28'd0};
-      end
 
-      // The streamer lowers trip_free only in the cycle after cp_done, so a
-      // start is also blocked while cp_done is high.
-      if (cp_pending && trip_free && !cp_active && !cp_done) begin
+      if (cp_start) begin
         cp_pending <= 1'b0;
         cp_active  <= 1'b1;
-        cp_count   <= 9'd0;
-      end else if (cp_active) begin
-        cp_count <= cp_count + 9'd1;
-        if (cp_count == 9'd511)
-          cp_active <= 1'b0;
+      end else if (cp_active && cp_count == 9'd511) begin
+        cp_active <= 1'b0;
       end
     end
+  end
+
+  // finished header
+  ros_clock_gate u_gate_copy_header (
+    .clk         (clk),
+    .enable      (handoff),
+    .test_enable (scan_en),
+    .gclk        (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cp_code   <= 1'b0;
+      cp_header <= 64'd0;
+    end else begin
+      cp_code   <= pulse_code;
+      cp_header <= {pulse_number, pulse_pol, pulse_code, pulse_iter, pulse_saturated, pulse_error, 10'd512 - {1'b0, guard},
+                    1'b0, pulse_gain, 28'd0};
+    end
+  end
+
+  // Read and write gate counters
+  // Both count only while their copy-out stage runs and wrap to 0 after
+  // gate 511, so every copy-out starts from gate 0 without a clear.
+  ros_clock_gate u_gate_copy_count (
+    .clk         (clk),
+    .enable      (cp_active),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      cp_count <= 9'd0;
+    else
+      cp_count <= cp_count + 9'd1;
+  end
+
+  ros_clock_gate u_gate_copy_gate (
+    .clk         (clk),
+    .enable      (cp_write),
+    .test_enable (scan_en),
+    .gclk        (gate_clk)
+  );
+
+  always_ff @(posedge gate_clk or negedge rst_n) begin
+    if (!rst_n)
+      cp_gate <= 9'd0;
+    else
+      cp_gate <= cp_gate + 9'd1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -503,8 +574,6 @@ module ros_sequencer (
   // engine U gives the first trip of an up-chirp pulse
   always_ff @(posedge clk) begin
     cp_bank_pipe <= {cp_bank_pipe[3:1], cp_bank};
-    cp_gate_pipe <= {cp_gate_pipe[3:1], cp_count};
-    cp_gate      <= cp_gate_pipe[4];
     cp_first     <= cp_code ? cp_d_word : cp_u_word;
     cp_second    <= cp_code ? cp_u_word : cp_d_word;
   end
@@ -560,8 +629,19 @@ module ros_sequencer (
     b_addr0      <= port_b_write[0] ? write_addr0 : {1'b1, read_rows[7:0]};
     b_addr1      <= port_b_write[1] ? write_addr1 : {1'b1, read_rows[15:8]};
     write_source <= source_next;
-    if (smp_write)
-      load_data <= smp_iq;
+  end
+
+  logic load_clk;
+
+  ros_clock_gate u_gate_load_data (
+    .clk         (clk),
+    .enable      (smp_write),
+    .test_enable (scan_en),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    load_data <= smp_iq;
   end
 
   // one use of port B per bank and cycle
@@ -576,37 +656,71 @@ module ros_sequencer (
   // Coefficient reads
   // ---------------------------------------------------------------------------
   logic        twiddle_read;
+  logic        twiddle_fetch;
   logic        cancel_replica_read;
   logic        replica_read;
   logic [8:0]  cancel_index;
+  logic        twiddle_load;
+  logic        replica_load;
+  logic        twiddle_clk;
+  logic        replica_clk;
 
   assign twiddle_read        = coef_read_valid && is_transform(coef_read_pass) && (coef_read_count[11:8] != 4'd0);
+  assign twiddle_fetch       = twiddle_read && twiddle_changes(coef_read_pass, coef_read_count);
   assign replica_read        = coef_read_valid && (coef_read_pass == PASS_REPLICA);
   assign cancel_replica_read = run_issue && (run_pass == PASS_CANCEL);
   assign cancel_index        = {run_count[8:1], run_count[0] ^ (^run_count[8:1])};
 
+  assign twiddle_load        = fill_active || twiddle_fetch;
+  assign replica_load        = cancel_replica_read || replica_read;
+
+  // The twiddle macro is read only when the exponent changes. Its output and
+  // capture register hold the word until the next access, and after the fill
+  // every access is a read.
   // The cross spectrum needs two cycles more than a twiddle, so replica reads
   // of the cancel pass are issued from the counter itself.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tw_enable     <= 1'b0;
-      tw_write      <= 1'b0;
-      tw_addr       <= 8'd0;
-      rep_read      <= 1'b0;
-      rep_read_addr <= 9'd0;
+      tw_enable <= 1'b0;
+      tw_write  <= 1'b0;
+      rep_read  <= 1'b0;
     end else begin
-      tw_enable <= fill_active || twiddle_read;
+      tw_enable <= twiddle_load;
       tw_write  <= fill_active;
-      if (fill_active)
-        tw_addr <= fill_index;
-      else if (twiddle_read)
-        tw_addr <= twiddle_exponent(coef_read_pass, coef_read_count);
-      rep_read <= cancel_replica_read || replica_read;
-      if (cancel_replica_read)
-        rep_read_addr <= cancel_index;
-      else if (replica_read)
-        rep_read_addr <= coef_read_count[8:0];
+      rep_read  <= replica_load;
     end
+  end
+
+  ros_clock_gate u_gate_twiddle_address (
+    .clk         (clk),
+    .enable      (twiddle_load),
+    .test_enable (scan_en),
+    .gclk        (twiddle_clk)
+  );
+
+  always_ff @(posedge twiddle_clk or negedge rst_n) begin
+    if (!rst_n)
+      tw_addr <= 8'd0;
+    else if (fill_active)
+      tw_addr <= fill_index;
+    else
+      tw_addr <= twiddle_exponent(coef_read_pass, coef_read_count);
+  end
+
+  ros_clock_gate u_gate_replica_address (
+    .clk         (clk),
+    .enable      (replica_load),
+    .test_enable (scan_en),
+    .gclk        (replica_clk)
+  );
+
+  always_ff @(posedge replica_clk or negedge rst_n) begin
+    if (!rst_n)
+      rep_read_addr <= 9'd0;
+    else if (cancel_replica_read)
+      rep_read_addr <= cancel_index;
+    else
+      rep_read_addr <= coef_read_count[8:0];
   end
 
   // ---------------------------------------------------------------------------

@@ -3,6 +3,8 @@
 // -----------------------------------------------------------------------------
 module ros_sram_bank (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        a_read,
   input  logic [8:0]  a_addr,
   output logic [31:0] a_rdata,
@@ -53,11 +55,35 @@ module ros_sram_bank (
     .B_BIST_BM   (32'd0)
   );
 
+  // ---------------------------------------------------------------------------
   // Capture beside the pins
-  // The macro outputs hold between reads of their port, so the registers
-  // load every cycle and need no enable.
+  // ---------------------------------------------------------------------------
+  // The macro outputs hold between reads of their port. Port A reads in most
+  // cycles and its register loads every cycle. Port B reads only in the
+  // cancel pass, so its register is clocked only in the cycle after a port B
+  // read, which captures the same words.
+  logic b_capture_load;
+  logic b_capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      b_capture_load <= 1'b0;
+    else
+      b_capture_load <= b_read;
+  end
+
+  ros_clock_gate u_gate_b_rdata (
+    .clk         (clk),
+    .enable      (b_capture_load),
+    .test_enable (scan_en),
+    .gclk        (b_capture_clk)
+  );
+
   always_ff @(posedge clk) begin
     a_rdata <= a_dout;
+  end
+
+  always_ff @(posedge b_capture_clk) begin
     b_rdata <= b_dout;
   end
 
