@@ -197,22 +197,26 @@ module ros (
   // The decoder writes only while rep_free is high and the sequencer reads
   // only while a pulse is in flight, so the two never meet.
   ros_sram_replica u_replica (
-    .clk    (clk_core),
-    .enable (rep_write | rep_read),
-    .write  (rep_write),
-    .addr   (rep_write ? rep_addr : rep_read_addr),
-    .wdata  ({rep_data, rep_data}),
-    .wmask  (rep_sel ? {32'd0, {32{1'b1}}} : {{32{1'b1}}, 32'd0}),
-    .rdata  (rep_rdata)
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .enable  (rep_write | rep_read),
+    .write   (rep_write),
+    .addr    (rep_write ? rep_addr : rep_read_addr),
+    .wdata   ({rep_data, rep_data}),
+    .wmask   (rep_sel ? {32'd0, {32{1'b1}}} : {{32{1'b1}}, 32'd0}),
+    .rdata   (rep_rdata)
   );
 
   ros_sram_twiddle u_twiddle (
-    .clk    (clk_core),
-    .enable (tw_enable),
-    .write  (tw_write),
-    .addr   (tw_addr),
-    .wdata  (tw_wdata),
-    .rdata  (tw_rdata)
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .scan_en (scan_en),
+    .enable  (tw_enable),
+    .write   (tw_write),
+    .addr    (tw_addr),
+    .wdata   (tw_wdata),
+    .rdata   (tw_rdata)
   );
 
   // ===========================================================================

@@ -73,27 +73,33 @@ module ros_egress (
   logic        skid_clk0;
   logic        skid_clk1;
   logic        output_clk;
+  logic        beat_pipe_load;
+  logic        beat_pipe_clk;
 
   // ===========================================================================
   // Trip buffers
   // ===========================================================================
 
   ros_sram_trip u_trip_first (
-    .clk    (clk),
-    .enable (trip_enable),
-    .write  (trip_write),
-    .addr   (trip_addr),
-    .wdata  (first_wdata),
-    .rdata  (first_rdata)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (trip_enable),
+    .write   (trip_write),
+    .addr    (trip_addr),
+    .wdata   (first_wdata),
+    .rdata   (first_rdata)
   );
 
   ros_sram_trip u_trip_second (
-    .clk    (clk),
-    .enable (trip_enable),
-    .write  (trip_write),
-    .addr   (trip_addr),
-    .wdata  (second_wdata),
-    .rdata  (second_rdata)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .enable  (trip_enable),
+    .write   (trip_write),
+    .addr    (trip_addr),
+    .wdata   (second_wdata),
+    .rdata   (second_rdata)
   );
 
   // ===========================================================================
@@ -200,7 +206,18 @@ module ros_egress (
     second_wdata <= cp_second;
   end
 
-  always_ff @(posedge clk) begin
+  // Trip address and beat pipeline
+  // Only a copy-out or a drain uses them, so their clock stops in between.
+  assign beat_pipe_load = cp_write | draining | request_valid | fetch_valid;
+
+  ros_clock_gate u_gate_beat_pipe (
+    .clk         (clk),
+    .enable      (beat_pipe_load),
+    .test_enable (scan_en),
+    .gclk        (beat_pipe_clk)
+  );
+
+  always_ff @(posedge beat_pipe_clk) begin
     trip_addr    <= cp_write ? cp_gate : read_beat[8:0] - 9'd1;
     request_beat <= read_beat;
     fetch_beat   <= request_beat;

@@ -480,6 +480,7 @@ module ros_sequencer (
   logic            header_clk;
   logic            count_clk;
   logic            gate_clk;
+  logic            words_clk;
 
   // gate g sits at storage address bitrev9(g)
   assign cp_row  = reverse8(cp_count[7:0]);
@@ -571,11 +572,23 @@ module ros_sequencer (
   assign cp_u_word = cp_bank_pipe[4] ? u_rdata1 : u_rdata0;
   assign cp_d_word = cp_bank_pipe[4] ? d_rdata1 : d_rdata0;
 
-  // engine U gives the first trip of an up-chirp pulse
   always_ff @(posedge clk) begin
     cp_bank_pipe <= {cp_bank_pipe[3:1], cp_bank};
-    cp_first     <= cp_code ? cp_d_word : cp_u_word;
-    cp_second    <= cp_code ? cp_u_word : cp_d_word;
+  end
+
+  // Copy-out words
+  // They load only for the cycle of cp_write, the one cycle in which the
+  // streamer takes them. Engine U gives the first trip of an up-chirp pulse.
+  ros_clock_gate u_gate_copy_words (
+    .clk         (clk),
+    .enable      (cp_valid_pipe[4]),
+    .test_enable (scan_en),
+    .gclk        (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    cp_first  <= cp_code ? cp_d_word : cp_u_word;
+    cp_second <= cp_code ? cp_u_word : cp_d_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -767,6 +780,31 @@ module ros_sequencer (
     bf_shift16    <= (control_pass == PASS_FORWARD0) || (is_inverse(control_pass) && !control_unscaled);
     est_pair      <= control_count[7:0];
     cn_bank       <= control_count[0];
+  end
+
+  // Coefficients
+  // They load only for an item whose twiddle or replica word was read, which
+  // the flag pipe carries from the read tap to the control tap. An inverse
+  // item that shares the exponent of the item before finds its coefficient
+  // held.
+  logic [TAP_CONTROL:TAP_TWIDDLE+1] coef_pipe;
+  logic                             coef_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      coef_pipe <= '0;
+    else
+      coef_pipe <= {coef_pipe[TAP_CONTROL-1:TAP_TWIDDLE+1], twiddle_fetch | replica_read};
+  end
+
+  ros_clock_gate u_gate_coef (
+    .clk         (clk),
+    .enable      (coef_pipe[TAP_CONTROL]),
+    .test_enable (scan_en),
+    .gclk        (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     if (control_replica) begin
       coef_u <= rep_rdata[63:32];
       coef_d <= rep_rdata[31:0];

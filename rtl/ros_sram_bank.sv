@@ -58,19 +58,32 @@ module ros_sram_bank (
   // ---------------------------------------------------------------------------
   // Capture beside the pins
   // ---------------------------------------------------------------------------
-  // The macro outputs hold between reads of their port. Port A reads in most
-  // cycles and its register loads every cycle. Port B reads only in the
-  // cancel pass, so its register is clocked only in the cycle after a port B
-  // read, which captures the same words.
+  // The macro outputs hold between reads of their port, so each capture
+  // register is clocked only in the cycle after a read of its port and
+  // captures the same words. Both enables come straight from flops, because
+  // the port A read path to its capture register has the least slack of the
+  // design.
+  logic a_capture_load;
   logic b_capture_load;
+  logic a_capture_clk;
   logic b_capture_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      a_capture_load <= 1'b0;
       b_capture_load <= 1'b0;
-    else
+    end else begin
+      a_capture_load <= a_read;
       b_capture_load <= b_read;
+    end
   end
+
+  ros_clock_gate u_gate_a_rdata (
+    .clk         (clk),
+    .enable      (a_capture_load),
+    .test_enable (scan_en),
+    .gclk        (a_capture_clk)
+  );
 
   ros_clock_gate u_gate_b_rdata (
     .clk         (clk),
@@ -79,7 +92,7 @@ module ros_sram_bank (
     .gclk        (b_capture_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge a_capture_clk) begin
     a_rdata <= a_dout;
   end
 

@@ -3,6 +3,8 @@
 // -----------------------------------------------------------------------------
 module ros_sram_twiddle (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -33,9 +35,26 @@ module ros_sram_twiddle (
   );
 
   // Capture beside the pins
-  // The macro output holds between reads, so the register loads every cycle
-  // and needs no enable.
-  always_ff @(posedge clk) begin
+  // The macro output holds between reads, so the register is clocked only in
+  // the cycle after a read and captures the same words.
+  logic capture_load;
+  logic capture_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      capture_load <= 1'b0;
+    else
+      capture_load <= enable & ~write;
+  end
+
+  ros_clock_gate u_gate_rdata (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     rdata <= dout;
   end
 
