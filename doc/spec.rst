@@ -23,10 +23,13 @@ eight SRAM macros. ``clk_core`` runs at 120 MHz and clocks every unit.
 ``clk_ddc`` runs at 60 MHz and clocks only the write side of the sample
 FIFO.
 
-This specification describes release 1.1. Release 1.1 adds the profile
+This specification describes release 2.0. Release 1.1 added the profile
 gain of section 2.7 and is otherwise release 1.0: with the gain exponent
-P = 0 every result beat equals release 1.0's bit for bit. Text that holds
-for release 1.1 only says so.
+P = 0 every result beat equals release 1.0's bit for bit. Release 2.0
+carries release 1.1's function unchanged, every result beat and the cycle
+count of every pulse included, and recovers power by clock gating, fewer
+memory reads and a rebuilt clock tree (sections 5.1 and 5.4). Text that
+holds for one release only says so.
 
 The port list, beat formats and ordering rules are given in the interface
 specification (Crosby-ROS Interface Specification). This document gives the
@@ -377,9 +380,8 @@ whose pointers cross in Gray code through two-flop synchronizers. Its
 reset handshake (section 5.2) crosses through two-flop synchronizers as
 well.
 
-Clock gates are placed per register group that is idle between passes:
-each engine's butterfly pipeline, the canceller lanes, the estimator and
-the twiddle fill logic.
+Registers that hold their value are clocked through clock gates (section
+5.4).
 
 Every SRAM read path ends at a capture register beside the macro pins and
 has little margin, so the macros are clocked early but never late. Each
@@ -440,6 +442,105 @@ capture, where scan observes each load condition. Releases 1.0 and 1.1
 opened the gates with ``test_mode`` instead. The eight scan chains never mix clocks: chain 0 holds the
 clk_ddc registers and chains 1 to 7 the clk_core registers. No lockup
 latch is needed.
+
+5.4 Clock gating
+----------------
+
+Every clk_core register group that holds its value under a load condition
+is clocked through a ``ros_clock_gate`` (the kit's latch-based
+sg13g2_slgcp_1) in place of a hold multiplexer. The gate's enable is the
+complete load condition of the group: for a stage that can stall, its
+valid bit and not stalled, and for a register with a synchronous clear,
+the load condition or the clear. Such an enable is function, not a power
+hint. Registers with the same condition share one gate, and every gate
+sits on the free-running clock, never behind another gate. Enables come
+from registers or a few gate levels, because a gate sees its clock
+earlier than its registers do, and every enable is known after reset.
+clk_ddc has no gates.
+
+The gates that replace a hold are listed below by unit.
+
+========= ==================================== ==================================== ==========================================
+Unit      Gate                                 Registers                            Enable
+========= ==================================== ==================================== ==========================================
+decoder   ``u_gate_threshold``                 thresholds (32)                      threshold word accepted
+decoder   ``u_gate_control``                   iterations, gain, guard (14)         control word accepted
+decoder   ``u_gate_header``                    pulse header (65)                    header accepted with both replicas valid
+decoder   ``u_gate_word``                      word index and data (41)             FIFO beat taken outside idle
+ingress   ``u_gate_fifo_data``                 FIFO read data (36)                  FIFO read (not empty)
+sequencer ``u_gate_pulse``                     pulse fields, thresholds, guard (65) header taken in idle
+sequencer ``u_gate_copy_header``               copy-out header (36)                 hand-off at the end of flush
+sequencer ``u_gate_copy_count``                copy-out count (9)                   copy-out active
+sequencer ``u_gate_copy_gate``                 copy-out gate index (9)              copy-out write
+sequencer ``u_gate_load_data``                 load data (32)                       sample write
+sequencer ``u_gate_twiddle_address``           twiddle address (8)                  table fill or twiddle read
+sequencer ``u_gate_replica_address``           replica address (9)                  cancel item or replica read
+sequencer ``u_fill_gate``                      twiddle fill index and data          table fill active
+egress    ``u_gate_read_beat``                 drain read beat (10)                 copy-out done, rewind or read issue
+egress    ``u_gate_expect_beat``               expected beat (10)                   copy-out done or skid push
+egress    ``u_gate_header``                    result header (35)                   copy-out done
+egress    ``u_gate_write_data``                trip-buffer write data (64)          copy-out write
+egress    ``u_gate_skid0``, ``u_gate_skid1``   one skid entry each (65)             push into that entry
+egress    ``u_gate_output``                    output register (66)                 ``res_ready`` while valid, else skid valid
+engine    ``u_gate_wdata0``, ``u_gate_wdata1`` bank write data (32 each)            bank write
+butterfly ``u_gate_stage``                     butterfly stages (256)               engine pass active
+canceller ``u_gate``                           lanes, valid pipeline, flag          cancel pass active
+estimator ``u_gate``                           estimate pipeline                    estimate pass active
+========= ==================================== ==================================== ==========================================
+
+The output register's enable is ``res_ready`` while ``res_valid`` is
+high and the skid buffer's valid otherwise. It loads whenever the
+register is empty or taken, as the interface requires, and stays shut
+while both the register and the skid buffer are empty, where a load
+would only write the zeros that it holds.
+
+The gates below are power gates on registers that had no hold. Their
+value is used only in some cycles, so an enable stuck at 1 costs power
+alone.
+
+=========== ===================== =================================== =======================================
+Unit        Gate                  Registers                           Enable
+=========== ===================== =================================== =======================================
+butterfly   ``u_gate_product``    partial products (192)              valid multiply item
+butterfly   ``u_gate_operand_b``  operand b (32)                      valid bypass item
+bank        ``u_gate_a_rdata``    port A read capture (32)            port A read in the cycle before
+bank        ``u_gate_b_rdata``    port B read capture (32)            port B read in the cycle before
+trip buffer ``u_gate_rdata``      read capture (32)                   read in the cycle before
+replica     ``u_gate_rdata``      read capture (64)                   read in the cycle before
+twiddle     ``u_gate_rdata``      read capture (32)                   read in the cycle before
+sequencer   ``u_gate_copy_words`` copy-out words (64)                 copy-out word valid
+sequencer   ``u_gate_coef``       multiplier coefficients (64)        twiddle or replica word read
+egress      ``u_gate_beat_pipe``  trip address and beat pipeline (39) copy-out write, drain or read in flight
+=========== ===================== =================================== =======================================
+
+Registers that change in most cycles stay on the free-running clock. They
+are listed below by group with the reason.
+
+========= =================================================== ===== =============================================
+Unit      Group                                               Width Reason
+========= =================================================== ===== =============================================
+sequencer state, header ready, replica free, flags            7     state machine, under 4 flip-flops a condition
+sequencer pass runner (issue, pass, count, drain, iterations) 22    the count changes in 91% of cycles
+sequencer item pipeline (valid, pass, count)                  192   shifts every cycle
+sequencer copy-out flags and shift stages                     12    shift stages and flags
+sequencer bank requests, addresses, write source              44    load every cycle during a pass
+sequencer datapath controls and unit enables                  24    load every cycle, or drive the unit gates
+decoder   parser state, count, flags, write strobes           20    state machine, the count loads in five states
+ingress   read pointer (binary and Gray), flags               10    the pointer crosses to clk_ddc
+ingress   synchronizer stages                                 10    synchronizers
+reset     reset synchronizer                                  2     synchronizer
+egress    drain control, skid count and pointers              11    control, under 4 flip-flops a condition
+engine    macro request bits and addresses                    42    load in 87 to 90% of pass cycles, no hold
+engine    saturation flag                                     1     loads every cycle
+memories  read-capture enable registers                       8     drive the capture gates
+========= =================================================== ===== =============================================
+
+The SRAM enables are asserted only in cycles whose access is used. The
+banks are idle between passes and in flush, and the trip buffers do not
+read during copy-out writes. The twiddle memory is read only when the
+twiddle exponent changes, and its output and capture register hold the
+word in between, which takes 4,614 reads out of each pulse (73,728 to
+46,044 reads on the workload run).
 
 6 Size and floorplan
 ====================
