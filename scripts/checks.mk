@@ -16,24 +16,34 @@ PYTHON_EXE      ?= python3
 ROS_CHECK_ENV = ROS_ROOT=$(ROS_ROOT) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
 ROS_RTL_CHECK = $(ROS_CHECK_ENV) sh $(ROS_ROOT)/scripts/rtl_check.sh
 
-.PHONY: check-fourstate check-fourstate-selftest check-latency check-latency-selftest \
-        check-scan check-scan-selftest check-layers check-layers-selftest check-eco-left-selftest
+.PHONY: check-fourstate check-fourstate-selftest check-fourstate-gate-selftest check-latency \
+        check-latency-selftest check-scan check-scan-selftest check-layers check-layers-selftest \
+        check-eco-left-selftest check-gate-stuck check-gate-stuck-selftest check-scan-capture-selftest
 
 # =============================================================================
 # RTL simulations
 # =============================================================================
 
+# The four-state testbench runs inside a wrapper that lists the clock gates
+# of the RTL it is given.
+# $(call ros_fourstate_wrap,RTL_ROOT,WRAPPER)
+ros_fourstate_wrap = $(ROS_CHECK_ENV) python3 $(ROS_ROOT)/scripts/clock_gates.py $(1) --design $(ROS_ROOT)/design.json \
+                     --fourstate $(ROS_ROOT)/tests/fourstate_tb.sv $(2)
+
 # Two clk_ddc phases, so that the reset release meets each clock differently
 check-fourstate:
-	$(ROS_RTL_CHECK) FOURSTATE $(ROS_ROOT)/tests/fourstate_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/fourstate/early +ddc_phase=3.1
-	$(ROS_RTL_CHECK) FOURSTATE $(ROS_ROOT)/tests/fourstate_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/fourstate/late +ddc_phase=11.7
+	@mkdir -p $(ROS_CHECKS)/fourstate
+	$(call ros_fourstate_wrap,$(ROS_ROOT),$(ROS_CHECKS)/fourstate/fourstate_tb.sv)
+	$(ROS_RTL_CHECK) FOURSTATE $(ROS_CHECKS)/fourstate/fourstate_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/fourstate/early +ddc_phase=3.1
+	$(ROS_RTL_CHECK) FOURSTATE $(ROS_CHECKS)/fourstate/fourstate_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/fourstate/late +ddc_phase=11.7
 
 check-latency:
 	$(ROS_RTL_CHECK) LATENCY $(ROS_ROOT)/tests/latency_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/latency
 
 # A selftest patches one RTL file of a copy with tests/cases/NAME_selftest.sed
-# and expects the check to fail with the given message.
-# $(call ros_rtl_selftest,NAME,KEY,RTL_FILE,MESSAGE)
+# and expects the check to fail with the given message. The testbench is
+# tests/NAME_tb.sv, or with a fifth argument the four-state wrapper of the copy.
+# $(call ros_rtl_selftest,NAME,KEY,RTL_FILE,MESSAGE[,fourstate])
 define ros_rtl_selftest
 	@rm -rf $(ROS_CHECKS)/$(1)_selftest
 	@mkdir -p $(ROS_CHECKS)/$(1)_selftest/rtl
@@ -41,19 +51,68 @@ define ros_rtl_selftest
 	sed -f $(ROS_ROOT)/tests/cases/$(1)_selftest.sed $(ROS_ROOT)/rtl/$(3) > $(ROS_CHECKS)/$(1)_selftest/rtl/$(3)
 	@if cmp -s $(ROS_ROOT)/rtl/$(3) $(ROS_CHECKS)/$(1)_selftest/rtl/$(3); then \
 	  echo "selftest: the patch left $(3) unchanged"; exit 1; fi
-	@if $(ROS_RTL_CHECK) $(2) $(ROS_ROOT)/tests/$(1)_tb.sv $(ROS_CHECKS)/$(1)_selftest $(ROS_CHECKS)/$(1)_selftest/run \
-	  > $(ROS_CHECKS)/$(1)_selftest/check.log 2>&1; then \
+	$(if $(5),$(call ros_fourstate_wrap,$(ROS_CHECKS)/$(1)_selftest,$(ROS_CHECKS)/$(1)_selftest/fourstate_tb.sv))
+	@if $(ROS_RTL_CHECK) $(2) $(if $(5),$(ROS_CHECKS)/$(1)_selftest/fourstate_tb.sv,$(ROS_ROOT)/tests/$(1)_tb.sv) \
+	  $(ROS_CHECKS)/$(1)_selftest $(ROS_CHECKS)/$(1)_selftest/run > $(ROS_CHECKS)/$(1)_selftest/check.log 2>&1; then \
 	  cat $(ROS_CHECKS)/$(1)_selftest/check.log; echo "selftest: the check passed a bad design"; exit 1; fi
 	@cat $(ROS_CHECKS)/$(1)_selftest/check.log
 	@grep -q "$(4)" $(ROS_CHECKS)/$(1)_selftest/check.log || { echo "selftest: unexpected message"; exit 1; }
 	@echo "selftest: the check failed on the bad design, as expected"
 endef
 
-check-fourstate-selftest:
-	$(call ros_rtl_selftest,fourstate,FOURSTATE,ros_egress.sv,^fourstate_tb: res_valid is X)
+check-fourstate-selftest: check-fourstate-gate-selftest
+	$(call ros_rtl_selftest,fourstate,FOURSTATE,ros_egress.sv,^fourstate_tb: res_valid is X,fourstate)
+
+check-fourstate-gate-selftest:
+	$(call ros_rtl_selftest,fourstate_gate,FOURSTATE,ros_estimator.sv,^fourstate_tb: enable of u_estimator.u_gate is x,fourstate)
 
 check-latency-selftest:
 	$(call ros_rtl_selftest,latency,LATENCY,ros_sequencer.sv,^LATENCY FAIL read-to-write-back latency 7 cycles)
+
+# =============================================================================
+# Clock gate enables stuck at 0 and 1
+# =============================================================================
+
+# Exit status of the sweep: 0 when every stuck enable fails a run, 1 when
+# some survive (listed in its table), 2 when a build or run can't be judged.
+ROS_GATE_STUCK       = $(ROS_CHECK_ENV) python3 $(ROS_ROOT)/scripts/gate_stuck.py --root $(ROS_ROOT) --jobs 6
+ROS_GATE_STUCK_BUILD = $(ROS_CHECKS)/gate_stuck/build
+
+check-gate-stuck: check-gate-stuck-selftest
+	$(ROS_GATE_STUCK) --build $(ROS_GATE_STUCK_BUILD) --out $(ROS_CHECKS)/gate_stuck
+
+# Every enable passed through the stuck path unchanged must survive, and a
+# workload whose expected beats were altered must fail, forced or not.
+ROS_GATE_SELFTEST = $(ROS_CHECKS)/gate_stuck_selftest
+
+check-gate-stuck-selftest:
+	@rm -rf $(ROS_GATE_SELFTEST)
+	@mkdir -p $(ROS_GATE_SELFTEST)/altered/tests
+	@cp -r $(ROS_ROOT)/tests/cases $(ROS_GATE_SELFTEST)/altered/tests/
+	sed -f $(ROS_ROOT)/tests/cases/gate_stuck_selftest.sed $(ROS_ROOT)/tests/cases/workload.results.hex \
+	  > $(ROS_GATE_SELFTEST)/altered/tests/cases/workload.results.hex
+	@if cmp -s $(ROS_ROOT)/tests/cases/workload.results.hex $(ROS_GATE_SELFTEST)/altered/tests/cases/workload.results.hex; then \
+	  echo "selftest: the patch left workload.results.hex unchanged"; exit 1; fi
+	@status=0; $(ROS_GATE_STUCK) --build $(ROS_GATE_STUCK_BUILD) --out $(ROS_GATE_SELFTEST)/own --values own \
+	  > $(ROS_GATE_SELFTEST)/own.log 2>&1 || status=$$?; \
+	cat $(ROS_GATE_SELFTEST)/own.log; \
+	if [ $$status -ne 1 ]; then echo "selftest: exit status $$status, expected 1 for survivors"; exit 1; fi; \
+	rows=$$(awk -F'\t' 'NR > 1 && $$2 == "own"' $(ROS_GATE_SELFTEST)/own/gate_stuck.tsv | wc -l); \
+	kept=$$(awk -F'\t' 'NR > 1 && $$2 == "own" && $$3 == "survivor" && $$6 == 0' $(ROS_GATE_SELFTEST)/own/gate_stuck.tsv | wc -l); \
+	if [ $$rows -eq 0 ] || [ $$rows -ne $$kept ]; then \
+	  echo "selftest: $$kept of $$rows unchanged enables survived unaltered"; exit 1; fi
+	@status=0; $(ROS_GATE_STUCK) --build $(ROS_GATE_STUCK_BUILD) --out $(ROS_GATE_SELFTEST)/altered --values own \
+	  --run-dir $(ROS_GATE_SELFTEST)/altered > $(ROS_GATE_SELFTEST)/altered.log 2>&1 || status=$$?; \
+	cat $(ROS_GATE_SELFTEST)/altered.log; \
+	if [ $$status -ne 2 ]; then echo "selftest: exit status $$status, expected 2 for a failing bench"; exit 1; fi; \
+	grep -q "^GATE STUCK FAIL the bench fails with no enable stuck, first at test=workload$$" $(ROS_GATE_SELFTEST)/altered.log \
+	  || { echo "selftest: unexpected message"; exit 1; }; \
+	rows=$$(awk -F'\t' 'NR > 1 && $$2 == "own"' $(ROS_GATE_SELFTEST)/altered/gate_stuck.tsv | wc -l); \
+	caught=$$(awk -F'\t' 'NR > 1 && $$2 == "own" && $$3 == "caught" && $$4 == "test=workload"' \
+	  $(ROS_GATE_SELFTEST)/altered/gate_stuck.tsv | wc -l); \
+	if [ $$rows -eq 0 ] || [ $$rows -ne $$caught ]; then \
+	  echo "selftest: $$caught of $$rows enables caught by the altered workload"; exit 1; fi
+	@echo "selftest: unchanged enables survived and the altered workload failed, as expected"
 
 # =============================================================================
 # Scan shift
@@ -64,28 +123,40 @@ ROS_SCAN_CHECK = $(ROS_CHECK_ENV) sh $(ROS_ROOT)/scripts/scan_check.sh
 check-scan:
 	$(ROS_SCAN_CHECK) $(ROS_SCAN_DESIGN) $(ROS_CHECKS)/scan $(wildcard $(ROS_SCAN_CHAINS))
 
-# The cut copy is written from the same database and keeps its chain file.
-check-scan-selftest:
-	@rm -rf $(ROS_CHECKS)/scan_selftest
-	@mkdir -p $(ROS_CHECKS)/scan_selftest
+# A selftest patches a copy of the netlist, written from the same database and
+# keeping its chain file, with tests/cases/NAME_selftest.sed and expects the
+# check to fail with the given message.
+# $(call ros_scan_selftest,NAME,MESSAGE,BAD_INPUT)
+define ros_scan_selftest
+	@rm -rf $(ROS_CHECKS)/$(1)_selftest
+	@mkdir -p $(ROS_CHECKS)/$(1)_selftest
 	case $(ROS_SCAN_DESIGN) in \
-	  *.v) cp $(ROS_SCAN_DESIGN) $(ROS_CHECKS)/scan_selftest/good.v ;; \
-	  *) cp $(ROS_SCAN_DESIGN) $(ROS_CHECKS)/scan_selftest/design.odb && \
-	     echo "read_db $(ROS_CHECKS)/scan_selftest/design.odb; write_verilog $(ROS_CHECKS)/scan_selftest/good.v" \
-	     | openroad -no_init -no_splash -exit > $(ROS_CHECKS)/scan_selftest/write_netlist.log 2>&1 ;; \
+	  *.v) cp $(ROS_SCAN_DESIGN) $(ROS_CHECKS)/$(1)_selftest/good.v ;; \
+	  *) cp $(ROS_SCAN_DESIGN) $(ROS_CHECKS)/$(1)_selftest/design.odb && \
+	     echo "read_db $(ROS_CHECKS)/$(1)_selftest/design.odb; write_verilog $(ROS_CHECKS)/$(1)_selftest/good.v" \
+	     | openroad -no_init -no_splash -exit > $(ROS_CHECKS)/$(1)_selftest/write_netlist.log 2>&1 ;; \
 	esac
-	sed -f $(ROS_ROOT)/tests/cases/scan_selftest.sed $(ROS_CHECKS)/scan_selftest/good.v > $(ROS_CHECKS)/scan_selftest/cut.v
-	@if cmp -s $(ROS_CHECKS)/scan_selftest/good.v $(ROS_CHECKS)/scan_selftest/cut.v; then \
+	sed -f $(ROS_ROOT)/tests/cases/$(1)_selftest.sed $(ROS_CHECKS)/$(1)_selftest/good.v > $(ROS_CHECKS)/$(1)_selftest/cut.v
+	@if cmp -s $(ROS_CHECKS)/$(1)_selftest/good.v $(ROS_CHECKS)/$(1)_selftest/cut.v; then \
 	  echo "selftest: the patch left the netlist unchanged"; exit 1; fi
 	@chains=""; \
 	if [ -f $(ROS_SCAN_CHAINS) ]; then \
-	  cp $(ROS_SCAN_CHAINS) $(ROS_CHECKS)/scan_selftest/scan_chains.txt; chains=$(ROS_CHECKS)/scan_selftest/scan_chains.txt; fi; \
-	if $(ROS_SCAN_CHECK) $(ROS_CHECKS)/scan_selftest/cut.v $(ROS_CHECKS)/scan_selftest/run $$chains \
-	  > $(ROS_CHECKS)/scan_selftest/check.log 2>&1; then \
-	  cat $(ROS_CHECKS)/scan_selftest/check.log; echo "selftest: the check passed a cut chain"; exit 1; fi
-	@cat $(ROS_CHECKS)/scan_selftest/check.log
-	@grep -q "^SCAN FAIL chain 3: " $(ROS_CHECKS)/scan_selftest/check.log || { echo "selftest: unexpected message"; exit 1; }
-	@echo "selftest: the check failed on the cut chain, as expected"
+	  cp $(ROS_SCAN_CHAINS) $(ROS_CHECKS)/$(1)_selftest/scan_chains.txt; chains=$(ROS_CHECKS)/$(1)_selftest/scan_chains.txt; fi; \
+	if $(ROS_SCAN_CHECK) $(ROS_CHECKS)/$(1)_selftest/cut.v $(ROS_CHECKS)/$(1)_selftest/run $$chains \
+	  > $(ROS_CHECKS)/$(1)_selftest/check.log 2>&1; then \
+	  cat $(ROS_CHECKS)/$(1)_selftest/check.log; echo "selftest: the check passed $(3)"; exit 1; fi
+	@cat $(ROS_CHECKS)/$(1)_selftest/check.log
+	@grep -q "$(2)" $(ROS_CHECKS)/$(1)_selftest/check.log || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on $(3), as expected"
+endef
+
+check-scan-selftest: check-scan-capture-selftest
+	$(call ros_scan_selftest,scan,^SCAN FAIL chain 3: ,a cut chain)
+
+# Every gate's test enable is tied high, so a closed gate lets its registers
+# capture.
+check-scan-capture-selftest:
+	$(call ros_scan_selftest,scan_capture,^SCAN FAIL capture: .* with its enable low let,gates held open)
 
 # =============================================================================
 # Layers

@@ -1,6 +1,6 @@
 #!/bin/sh
 # -----------------------------------------------------------------------------
-# scan_check.sh  Scan shift simulation of a stitched netlist
+# scan_check.sh  Scan shift and capture simulation of a netlist
 # -----------------------------------------------------------------------------
 
 set -u
@@ -81,8 +81,12 @@ python3 "$ROS_ROOT/scripts/scan_chains.py" "$work/netlist.v" $chain_option --len
 trace_status=$?
 [ -s "$work/lengths.txt" ] || fail "no chain lengths"
 
-# Shift simulation
-iverilog -g2012 -s scan_tb -o "$work/scan_tb.vvp" "$ROS_ROOT/tests/scan_tb.sv" "$work/netlist.v" \
+# Capture tables
+python3 "$ROS_ROOT/scripts/scan_capture.py" "$work/netlist.v" --include "$work/scan_capture.svh" \
+    || fail "no capture tables for $design"
+
+# Shift and capture simulation
+iverilog -g2012 -I "$work" -s scan_tb -o "$work/scan_tb.vvp" "$ROS_ROOT/tests/scan_tb.sv" "$work/netlist.v" \
     "$work/cells.v" "$work/slgcp.v" "$work/macros.v" "$cell_dir/sg13g2_udp.v" > "$work/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then

@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// fourstate_tb.sv  Control outputs stay known after a minimum reset
+// fourstate_tb.sv  Control outputs and gate enables known after reset
 // -----------------------------------------------------------------------------
 
 module fourstate_tb;
@@ -93,12 +93,42 @@ module fourstate_tb;
       #0 check_outputs();
 
   always @(negedge clk_core)
-    if (watching)
+    if (watching) begin
       check_outputs();
+      check_gates();
+    end
 
   always @(negedge clk_ddc)
     if (watching)
       check_outputs();
+
+  // ---------------------------------------------------------------------------
+  // Clock gate enables
+  // ---------------------------------------------------------------------------
+  // scripts/clock_gates.py lists every ros_clock_gate of the RTL in a wrapper
+  // that defines ROS_GATE_ENABLES and then includes this file.
+  int gate_failures = 0;
+
+  task automatic report_gate(input string name, input logic value);
+    if ($isunknown(value)) begin
+      gate_failures = gate_failures + 1;
+      if (gate_failures <= 10)
+        $display("fourstate_tb: enable of %s is %b at %0.3f ns", name, value, $realtime);
+    end
+  endtask
+
+`ifdef ROS_GATE_ENABLES
+  localparam int GATE_COUNT = `ROS_GATE_COUNT;
+
+  task automatic check_gates();
+    `ROS_GATE_ENABLES
+  endtask
+`else
+  localparam int GATE_COUNT = 0;
+
+  task automatic check_gates();
+  endtask
+`endif
 
   // ---------------------------------------------------------------------------
   // Sample stream
@@ -131,6 +161,10 @@ module fourstate_tb;
       $display("FOURSTATE FAIL no beats in %s", BEAT_FILE);
       $finish;
     end
+    if (GATE_COUNT == 0) begin
+      $display("FOURSTATE FAIL no clock gate list, run the testbench through scripts/clock_gates.py");
+      $finish;
+    end
 
     // Both resets fall together after a few clock edges with unknown state.
     #(2.0 * DDC_PERIOD);
@@ -148,6 +182,7 @@ module fourstate_tb;
     rst_ddc_n  = 1'b1;
     watching   = 1'b1;
     check_outputs();
+    check_gates();
     $display("fourstate_tb: resets released at %0.3f ns after %0d clk_ddc periods", $realtime, RESET_DDC_CYCLES);
 
     // The sink waits for valid first, then takes every beat.
@@ -160,10 +195,13 @@ module fourstate_tb;
     join_none
 
     repeat (WATCH_CYCLES) @(posedge clk_core);
-    if (failures == 0)
-      $display("FOURSTATE PASS control outputs known for %0d clk_core cycles after reset", WATCH_CYCLES);
-    else
+    if (failures == 0 && gate_failures == 0)
+      $display("FOURSTATE PASS control outputs and %0d gate enables known for %0d clk_core cycles after reset",
+               GATE_COUNT, WATCH_CYCLES);
+    if (failures > 0)
       $display("FOURSTATE FAIL %0d unknown output samples after reset", failures);
+    if (gate_failures > 0)
+      $display("FOURSTATE FAIL %0d unknown gate enable samples after reset", gate_failures);
     $finish;
   end
 
