@@ -38,16 +38,20 @@ Every wrapper ties the macro's ``*_DLY`` pins to 1 and its BIST inputs to
 presented from registers in cycle t is sampled by the macro at edge t (the
 end of cycle t). Read data is valid at the wrapper output from the capture
 register in cycle t + 2 and holds until the next read of that port. A write
-presented in cycle t is done at edge t.
+presented in cycle t is done at edge t. From release 2.0 each capture
+register is clocked through a gate that opens only in the cycle after a
+read, with a reset register as its enable, so the wrappers take
+``rst_n`` and ``scan_en``.
 
 ============== ================================================================================
 Wrapper        Ports
 ============== ================================================================================
-sram_bank      clk; a_read, a_addr[8:0], a_rdata[31:0]; b_read, b_write, b_addr[8:0],
-               b_wdata[31:0], b_rdata[31:0]
-sram_replica   clk; enable, write, addr[8:0], wdata[63:0], wmask[63:0], rdata[63:0]
-sram_trip      clk; enable, write, addr[8:0], wdata[31:0], rdata[31:0]
-sram_twiddle   clk; enable, write, addr[7:0], wdata[31:0], rdata[31:0]
+sram_bank      clk, rst_n, scan_en; a_read, a_addr[8:0], a_rdata[31:0]; b_read, b_write,
+               b_addr[8:0], b_wdata[31:0], b_rdata[31:0]
+sram_replica   clk, rst_n, scan_en; enable, write, addr[8:0], wdata[63:0], wmask[63:0],
+               rdata[63:0]
+sram_trip      clk, rst_n, scan_en; enable, write, addr[8:0], wdata[31:0], rdata[31:0]
+sram_twiddle   clk, rst_n, scan_en; enable, write, addr[7:0], wdata[31:0], rdata[31:0]
 ============== ================================================================================
 
 3 Decoder to sequencer
@@ -133,6 +137,6 @@ ddc_flush       clk_core    the read side sees clk_ddc in reset and discards; th
 
 ``ros_clock_gate`` has the ports clk, enable, test_enable and gclk, and
 instantiates sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK). ``test_enable`` is
-``scan_en`` from release 2.0 (``test_mode`` before). ``ros_sync`` has a WIDTH parameter and the ports clk,
+``scan_en`` from release 2.0 (``test_mode`` before), and every unit that holds a gate takes ``scan_en`` from the top. ``ros_sync`` has a WIDTH parameter and the ports clk,
 rst_n, d and q (two stages, cleared by rst_n). ``ros_reset_sync`` has
 the ports clk, rst_n, test_mode and rst_n_out.
