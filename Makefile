@@ -67,8 +67,9 @@ signoff: eco
 	$(MAKE) check-offlist-all
 	$(MAKE) check-layers ROS_LAYER_ODB=$(ROS_FINAL)/6_final.odb ROS_LAYER_GDS=$(ROS_FINAL)/6_final.gds
 	$(MAKE) check-scan ROS_SCAN_DESIGN=$(ROS_FINAL)/6_final.odb
-	$(MAKE) check-fourstate check-latency
+	$(MAKE) check-fourstate check-latency check-gate-stuck
 	$(SIGNOFF) run signoff/ros.toml -j $(JOBS) --out build/signoff/ros $(ROS_SIGNOFF_ARGS)
+	$(MAKE) power-table clock-report
 	$(MAKE) views
 	$(MAKE) views-check views-check-selftest
 
