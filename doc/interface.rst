@@ -101,7 +101,12 @@ Range beat g carries the first trip in bits 63:32 (I in 63:48, Q in
 
 Packets leave in the order in which their pulse headers were accepted.
 The stream runs at full rate: with ``res_ready`` high, the 513 beats of a
-packet leave on consecutive cycles.
+packet leave on consecutive cycles. After backpressure the stream is back
+at full rate within 8 cycles: once ``res_ready`` has been high for 8
+cycles in a row inside a packet, a beat leaves in every cycle for as long
+as it stays high. The bound is twice the four-stage read path of the
+result buffer (release 2.0; releases 1.0 and 1.1 behave the same but did
+not state it).
 
 4 Decoder rules
 ===============

@@ -458,35 +458,27 @@ from registers or a few gate levels, because a gate sees its clock
 earlier than its registers do, and every enable is known after reset.
 clk_ddc has no gates.
 
-The gates that replace a hold are listed below by unit.
+The gates whose hold is read are listed below by unit, with the first
+run that fails when the enable is stuck at 1. Stuck at 0, each fails the
+workload run.
 
-========= ==================================== ==================================== ==========================================
-Unit      Gate                                 Registers                            Enable
-========= ==================================== ==================================== ==========================================
-decoder   ``u_gate_threshold``                 thresholds (32)                      threshold word accepted
-decoder   ``u_gate_control``                   iterations, gain, guard (14)         control word accepted
-decoder   ``u_gate_header``                    pulse header (65)                    header accepted with both replicas valid
-decoder   ``u_gate_word``                      word index and data (41)             FIFO beat taken outside idle
-ingress   ``u_gate_fifo_data``                 FIFO read data (36)                  FIFO read (not empty)
-sequencer ``u_gate_pulse``                     pulse fields, thresholds, guard (65) header taken in idle
-sequencer ``u_gate_copy_header``               copy-out header (36)                 hand-off at the end of flush
-sequencer ``u_gate_copy_count``                copy-out count (9)                   copy-out active
-sequencer ``u_gate_copy_gate``                 copy-out gate index (9)              copy-out write
-sequencer ``u_gate_load_data``                 load data (32)                       sample write
-sequencer ``u_gate_twiddle_address``           twiddle address (8)                  table fill or twiddle read
-sequencer ``u_gate_replica_address``           replica address (9)                  cancel item or replica read
-sequencer ``u_fill_gate``                      twiddle fill index and data          table fill active
-egress    ``u_gate_read_beat``                 drain read beat (10)                 copy-out done, rewind or read issue
-egress    ``u_gate_expect_beat``               expected beat (10)                   copy-out done or skid push
-egress    ``u_gate_header``                    result header (35)                   copy-out done
-egress    ``u_gate_write_data``                trip-buffer write data (64)          copy-out write
-egress    ``u_gate_skid0``, ``u_gate_skid1``   one skid entry each (65)             push into that entry
-egress    ``u_gate_output``                    output register (66)                 ``res_ready`` while valid, else skid valid
-engine    ``u_gate_wdata0``, ``u_gate_wdata1`` bank write data (32 each)            bank write
-butterfly ``u_gate_stage``                     butterfly stages (256)               engine pass active
-canceller ``u_gate``                           lanes, valid pipeline, flag          cancel pass active
-estimator ``u_gate``                           estimate pipeline                    estimate pass active
-========= ==================================== ==================================== ==========================================
+========= ================================== ==================================== ========================================== =========================
+Unit      Gate                               Registers                            Enable                                     Stuck at 1 fails
+========= ================================== ==================================== ========================================== =========================
+decoder   ``u_gate_threshold``               thresholds (32)                      threshold word accepted                    workload
+decoder   ``u_gate_control``                 iterations, gain, guard (14)         control word accepted                      workload
+decoder   ``u_gate_header``                  pulse header (65)                    header accepted with both replicas valid   workload
+ingress   ``u_gate_fifo_data``               FIFO read data (36)                  FIFO read (not empty)                      workload
+sequencer ``u_gate_pulse``                   pulse fields, thresholds, guard (65) header taken in idle                       workload
+sequencer ``u_gate_copy_header``             copy-out header (36)                 hand-off at the end of flush               workload
+sequencer ``u_gate_copy_count``              copy-out count (9)                   copy-out active                            workload
+sequencer ``u_gate_copy_gate``               copy-out gate index (9)              copy-out write                             workload
+egress    ``u_gate_read_beat``               drain read beat (10)                 copy-out done, rewind or read issue        second bench, drain rate
+egress    ``u_gate_expect_beat``             expected beat (10)                   copy-out done or skid push                 workload
+egress    ``u_gate_header``                  result header (35)                   copy-out done                              second bench, header hold
+egress    ``u_gate_skid0``, ``u_gate_skid1`` one skid entry each (65)             push into that entry                       backpressure
+egress    ``u_gate_output``                  output register (66)                 ``res_ready`` while valid, else skid valid backpressure
+========= ================================== ==================================== ========================================== =========================
 
 The output register's enable is ``res_ready`` while ``res_valid`` is
 high and the skid buffer's valid otherwise. It loads whenever the
@@ -494,13 +486,33 @@ register is empty or taken, as the interface requires, and stays shut
 while both the register and the skid buffer are empty, where a load
 would only write the zeros that it holds.
 
-The gates below are power gates on registers that had no hold. Their
-value is used only in some cycles, so an enable stuck at 1 costs power
-alone.
+The gates below replaced a hold that nothing reads. Each value is used
+only in the cycle after it loads, by a strobe or a macro enable that is
+the load condition delayed by one cycle, so an enable stuck at 1 changes
+no output.
+
+========= ==================================== =========================== ============================
+Unit      Gate                                 Registers                   Enable
+========= ==================================== =========================== ============================
+decoder   ``u_gate_word``                      word index and data (41)    FIFO beat taken outside idle
+sequencer ``u_gate_load_data``                 load data (32)              sample write
+sequencer ``u_gate_twiddle_address``           twiddle address (8)         table fill or twiddle read
+sequencer ``u_gate_replica_address``           replica address (9)         cancel item or replica read
+egress    ``u_gate_write_data``                trip-buffer write data (64) copy-out write
+engine    ``u_gate_wdata0``, ``u_gate_wdata1`` bank write data (32 each)   bank write
+========= ==================================== =========================== ============================
+
+The gates below are power gates on registers that had no hold, among
+them the unit-level gates of release 1.0. Their value is used only in
+some cycles, so an enable stuck at 1 costs power alone.
 
 =========== ===================== =================================== =======================================
 Unit        Gate                  Registers                           Enable
 =========== ===================== =================================== =======================================
+sequencer   ``u_fill_gate``       twiddle fill index and data         table fill active
+butterfly   ``u_gate_stage``      butterfly stages (256)              engine pass active
+canceller   ``u_gate``            lanes, valid pipeline, flag         cancel pass active
+estimator   ``u_gate``            estimate pipeline                   estimate pass active
 butterfly   ``u_gate_product``    partial products (192)              valid multiply item
 butterfly   ``u_gate_operand_b``  operand b (32)                      valid bypass item
 bank        ``u_gate_a_rdata``    port A read capture (32)            port A read in the cycle before

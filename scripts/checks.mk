@@ -73,9 +73,12 @@ check-latency-selftest:
 # Clock gate enables stuck at 0 and 1
 # =============================================================================
 
-# Exit status of the sweep: 0 when every stuck enable fails a run, 1 when
-# some survive (listed in its table), 2 when a build or run can't be judged.
-ROS_GATE_STUCK       = $(ROS_CHECK_ENV) python3 $(ROS_ROOT)/scripts/gate_stuck.py --root $(ROS_ROOT) --jobs 6
+# Exit status of the sweep: 0 when every stuck enable fails a run of the held
+# or the extra bench or is listed in tests/gate_stuck_listed.tsv, 1 for an
+# unlisted survivor or a listed entry that is caught, 2 when a build, run or
+# list can't be judged.
+ROS_GATE_JOBS       ?= 4
+ROS_GATE_STUCK       = $(ROS_CHECK_ENV) python3 $(ROS_ROOT)/scripts/gate_stuck.py --root $(ROS_ROOT) --jobs $(ROS_GATE_JOBS)
 ROS_GATE_STUCK_BUILD = $(ROS_CHECKS)/gate_stuck/build
 
 check-gate-stuck: check-gate-stuck-selftest
@@ -113,6 +116,24 @@ check-gate-stuck-selftest:
 	if [ $$rows -eq 0 ] || [ $$rows -ne $$caught ]; then \
 	  echo "selftest: $$caught of $$rows enables caught by the altered workload"; exit 1; fi
 	@echo "selftest: unchanged enables survived and the altered workload failed, as expected"
+	$(call ros_gate_listed_selftest,gate_stuck_listed.tsv,0,^GATE STUCK PASS 1 of 2 stuck enables fail a run$(comma) 1 listed survivors$$)
+	$(call ros_gate_listed_selftest,cases/gate_stuck_listed_stale.tsv,1,^GATE STUCK STALE 1 listed entries now fail a run: u_decoder.u_gate_control=1$$)
+	$(call ros_gate_listed_selftest,cases/gate_stuck_listed_empty.tsv,1,^GATE STUCK SURVIVORS 1 of 2 not listed: u_egress.u_gate_write_data=1$$)
+	$(call ros_gate_listed_selftest,cases/gate_stuck_listed_nogate.tsv,2,^GATE STUCK FAIL .*listed entry u_egress.u_gate_spare names no gate$$)
+	@echo "selftest: the listed survivor passed, and the stale, unlisted and unknown entries failed, as expected"
+
+# Two gates stuck at 1, one caught by the first run and one that survives
+# every run, judged against a list under tests/.
+# $(call ros_gate_listed_selftest,LIST,EXIT_STATUS,MESSAGE)
+comma := ,
+define ros_gate_listed_selftest
+	@status=0; $(ROS_GATE_STUCK) --build $(ROS_GATE_STUCK_BUILD) --out $(ROS_GATE_SELFTEST)/$(notdir $(basename $(1))) \
+	  --gates u_decoder.u_gate_control,u_egress.u_gate_write_data --values 1 --listed tests/$(1) \
+	  > $(ROS_GATE_SELFTEST)/$(notdir $(basename $(1))).log 2>&1 || status=$$?; \
+	cat $(ROS_GATE_SELFTEST)/$(notdir $(basename $(1))).log; \
+	if [ $$status -ne $(2) ]; then echo "selftest: exit status $$status with $(1), expected $(2)"; exit 1; fi; \
+	grep -q "$(3)" $(ROS_GATE_SELFTEST)/$(notdir $(basename $(1))).log || { echo "selftest: unexpected message"; exit 1; }
+endef
 
 # =============================================================================
 # Scan shift

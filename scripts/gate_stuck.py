@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# gate_stuck.py  Held bench runs with each clock gate enable stuck
+# gate_stuck.py  Bench runs with each clock gate enable stuck
 # -----------------------------------------------------------------------------
-"""Exit 0 when every stuck enable fails some bench run, 1 when some survive
-every run (they are listed in the table), 2 when a build or run could not be
-judged: a tool failure, a time-out, an unparsed log, or a bench that fails
-with no enable stuck."""
+"""Exit 0 when every stuck enable fails some bench run or is a listed survivor,
+1 when a survivor is not listed or a listed entry was caught, 2 when a build,
+run or list could not be judged: a tool failure, a time-out, an unparsed log or
+line, a listed entry that names no gate, or a bench that fails with no enable
+stuck."""
 
 import argparse
 import concurrent.futures
@@ -17,6 +18,7 @@ import shlex
 import subprocess
 import sys
 import time
+import tomllib
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import clock_gates  # noqa: E402
@@ -113,9 +115,8 @@ def model_files(design):
     return files
 
 
-def build(root, design, build_dir, jobs):
+def build(root, design, bench, build_dir, jobs):
     os.makedirs(build_dir, exist_ok=True)
-    bench = design["bench"]
     cell_file = os.path.join(build_dir, "sg13g2_slgcp_1.sv")
     write_cell_model(cell_file)
 
@@ -169,8 +170,9 @@ def build(root, design, build_dir, jobs):
 # Runs
 # =============================================================================
 
-def run_name(plusargs):
-    return ",".join(word.lstrip("+") for word in plusargs.split())
+def run_name(plusargs, label=""):
+    name = ",".join(word.lstrip("+") for word in plusargs.split())
+    return f"{label}:{name}" if label else name
 
 
 def judge(lines, status):
@@ -200,7 +202,7 @@ def stuck_edges(lines, gate_path, passed):
     return None
 
 
-def run_once(binary, run_dir, plusargs, period_ns, force, log_path):
+def run_once(binary, run_dir, plusargs, label, period_ns, force, log_path):
     command = [binary, SIMULATOR_SEED] + plusargs.split()
     if force is not None:
         command += [f"+stuck_gate={force[0]}", f"+stuck_value={force[1]}"]
@@ -211,7 +213,7 @@ def run_once(binary, run_dir, plusargs, period_ns, force, log_path):
         result = subprocess.run(command, cwd=run_dir, capture_output=True, text=True, errors="replace",
                                 timeout=RUN_TIMEOUT_SECONDS)
     except subprocess.TimeoutExpired:
-        raise CheckError(f"{run_name(plusargs)} timed out after {RUN_TIMEOUT_SECONDS} s")
+        raise CheckError(f"{run_name(plusargs, label)} timed out after {RUN_TIMEOUT_SECONDS} s")
     with open(log_path, "w") as handle:
         handle.write(result.stdout + result.stderr)
     lines = [line.strip() for line in (result.stdout + result.stderr).splitlines()]
@@ -219,21 +221,58 @@ def run_once(binary, run_dir, plusargs, period_ns, force, log_path):
         passed = judge(lines, result.returncode)
         edges = stuck_edges(lines, force[0], passed) if force is not None else 0
     except CheckError as error:
-        raise CheckError(f"{run_name(plusargs)}: {error}, see {log_path}")
+        raise CheckError(f"{run_name(plusargs, label)}: {error}, see {log_path}")
     return passed, edges
 
 
-def sweep(binary, run_dir, runs, period_ns, force, log_dir):
-    """Run in order up to the first failing run; return it (or None), the runs made and the differing edges."""
+def sweep(run_dir, runs, period_ns, gate, value, log_dir):
+    """Run in order up to the first failing run; return it (or None), the runs made and the differing edges.
+    Each run is (binary, bench top, label, plusargs); with no gate nothing is stuck."""
     os.makedirs(log_dir, exist_ok=True)
     edges = 0
-    for count, plusargs in enumerate(runs, 1):
-        log_path = os.path.join(log_dir, f"run.{run_name(plusargs)}.log")
-        passed, run_edges = run_once(binary, run_dir, plusargs, period_ns, force, log_path)
+    for count, (binary, top, label, plusargs) in enumerate(runs, 1):
+        force = None if gate is None else (f"{top}.{clock_gates.bench_path(gate)}", value)
+        log_path = os.path.join(log_dir, f"run.{run_name(plusargs, label).replace(':', '.')}.log")
+        passed, run_edges = run_once(binary, run_dir, plusargs, label, period_ns, force, log_path)
         edges = None if edges is None or run_edges is None else edges + run_edges
         if not passed:
-            return run_name(plusargs), count, edges
+            return run_name(plusargs, label), count, edges
     return None, len(runs), edges
+
+
+# =============================================================================
+# Benches and listed survivors
+# =============================================================================
+
+def benches(root, design, config):
+    """The held bench of design.json first, then every [[extra_bench]] of the sign-off configuration."""
+    found = [(design["bench"], "")]
+    with open(os.path.join(root, config), "rb") as handle:
+        entries = tomllib.load(handle).get("extra_bench", [])
+    for entry in entries:
+        if not entry.get("top") or not entry.get("files") or not entry.get("plusargs"):
+            raise CheckError(f"an [[extra_bench]] of {config} lacks its top, files or plusargs")
+        found.append((entry, entry["top"]))
+    return found
+
+
+def read_listed(path, gates):
+    """Return {(gate, value): reason} from a file of gate, stuck value and reason, tab-separated."""
+    listed = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.rstrip("\n")
+            if not text.strip() or text.startswith("#") or text.startswith("gate\t"):
+                continue
+            fields = text.split("\t")
+            if len(fields) != 3 or fields[1] not in ("0", "1") or not fields[2].strip():
+                raise CheckError(f"{path}:{number}: expected gate, stuck value 0 or 1 and a reason, got '{text}'")
+            if fields[0] not in gates:
+                raise CheckError(f"{path}:{number}: listed entry {fields[0]} names no gate")
+            if (fields[0], fields[1]) in listed:
+                raise CheckError(f"{path}:{number}: {fields[0]} stuck at {fields[1]} is listed twice")
+            listed[(fields[0], fields[1])] = fields[2].strip()
+    return listed
 
 
 # =============================================================================
@@ -241,7 +280,7 @@ def sweep(binary, run_dir, runs, period_ns, force, log_dir):
 # =============================================================================
 
 def report(rows, tsv_path):
-    header = ("gate", "stuck", "result", "first_failing_run", "runs", "differing_edges", "seconds")
+    header = ("gate", "stuck", "result", "first_failing_run", "runs", "differing_edges", "seconds", "reason")
     with open(tsv_path, "w") as handle:
         handle.write("\t".join(header) + "\n")
         for row in rows:
@@ -249,18 +288,24 @@ def report(rows, tsv_path):
 
     width = max([len("Gate")] + [len(row[0]) for row in rows])
     print(f"{'Gate':{width}s}  Stuck  Result    {'First failing run':34s}  Runs  Differing edges")
-    for gate, value, result, first, runs, edges, _ in rows:
+    for gate, value, result, first, runs, edges, _, _ in rows:
         print(f"{gate:{width}s}  {value:5s}  {result:8s}  {first:34s}  {runs:4d}  {edges:>15s}")
+    for gate, value, result, _, _, _, _, reason in rows:
+        if reason != "-":
+            print(f"{result}: {gate} stuck at {value}: {reason}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--out", required=True, help="folder for the table and the run logs")
-    parser.add_argument("--build", help="folder of the simulator build, shared between calls")
-    parser.add_argument("--run-dir", help="folder the bench runs from (default: the root)")
+    parser.add_argument("--build", help="folder of the simulator builds, shared between calls")
+    parser.add_argument("--run-dir", help="folder the benches run from (default: the root)")
+    parser.add_argument("--config", default="signoff/ros.toml", help="sign-off configuration with [[extra_bench]]")
+    parser.add_argument("--listed", default="tests/gate_stuck_listed.tsv", help="survivors with their reasons")
+    parser.add_argument("--gates", help="comma-separated gates to sweep (default: every gate)")
     parser.add_argument("--values", default="0,1", help="comma-separated: 0, 1, own")
-    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     root = os.path.abspath(args.root)
@@ -275,49 +320,64 @@ def main():
     started = time.time()
 
     try:
-        # Gates and bench
+        # Gates and listed survivors
         gates = clock_gates.rtl_gates(root)
         if not gates:
             raise CheckError(f"no {clock_gates.GATE_MODULE} instance in the RTL")
+        listed = read_listed(os.path.join(root, args.listed), gates)
+        if args.gates:
+            chosen = args.gates.split(",")
+            unknown = [gate for gate in chosen if gate not in gates]
+            if unknown:
+                raise CheckError(f"--gates names no gate: {' '.join(unknown)}")
+            gates = [gate for gate in gates if gate in chosen]
+
+        # Held bench first, then the extra benches
         with open(os.path.join(root, "design.json")) as handle:
             design = json.load(handle)
-        bench_top = design["bench"]["top"]
-        runs = design["bench"]["plusargs"]
         period_ns = design["clocks"][0]["period_ns"]
-        if not runs:
+        if not design["bench"]["plusargs"]:
             raise CheckError("design.json lists no bench runs")
-        print(f"gate_stuck: {len(gates)} gates, {len(runs)} runs, values {','.join(values)}, {args.jobs} jobs")
+        runs = []
+        for bench, label in benches(root, design, args.config):
+            binary = build(root, design, bench, os.path.join(build_dir, bench["top"]), args.jobs)
+            runs += [(binary, bench["top"], label, plusargs) for plusargs in bench["plusargs"]]
+        print(f"gate_stuck: {len(gates)} gates, {len(runs)} runs, values {','.join(values)}, {args.jobs} jobs, "
+              f"{len(listed)} listed survivors")
+        print(f"gate_stuck: simulators ready after {time.time() - started:.0f} s")
 
-        binary = build(root, design, build_dir, args.jobs)
-        print(f"gate_stuck: simulator ready after {time.time() - started:.0f} s")
-
-        # Each job is one gate and value, or the bench with nothing stuck.
+        # Each job is one gate and value, or the benches with nothing stuck.
         jobs = [("(none)", "-", None)]
         for gate in gates:
             for value in values:
-                jobs.append((gate, value, (f"{bench_top}.{clock_gates.bench_path(gate)}", VALUE_CODES[value])))
+                jobs.append((gate, value, VALUE_CODES[value]))
 
         def work(job):
-            gate, value, force = job
-            name = "none" if force is None else f"{gate}.{value}"
+            gate, value, code = job
+            name = "none" if code is None else f"{gate}.{value}"
             begun = time.time()
-            result = sweep(binary, run_dir, runs, period_ns, force, os.path.join(out, "runs", name))
+            result = sweep(run_dir, runs, period_ns, None if code is None else gate, code,
+                           os.path.join(out, "runs", name))
             return result + (time.time() - begun,)
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             results = list(pool.map(work, jobs))
-    except (CheckError, clock_gates.GateQueryError, OSError, ValueError, KeyError) as error:
+    except (CheckError, clock_gates.GateQueryError, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
         print(f"GATE STUCK FAIL {error}")
         return 2
 
+    # A listed survivor passes, and a listed entry that is caught is stale.
     rows = []
-    for (gate, value, force), (first, count, edges, seconds) in zip(jobs, results):
-        if force is None:
+    for (gate, value, code), (first, count, edges, seconds) in zip(jobs, results):
+        reason = listed.get((gate, value), "-")
+        if code is None:
             result = "fails" if first else "passes"
+        elif first:
+            result = "stale" if reason != "-" else "caught"
         else:
-            result = "caught" if first else "survivor"
-        counted = "-" if force is None else "stopped" if edges is None else str(edges)
-        rows.append((gate, value, result, first or "-", count, counted, f"{seconds:.1f}"))
+            result = "listed" if reason != "-" else "survivor"
+        counted = "-" if code is None else "stopped" if edges is None else str(edges)
+        rows.append((gate, value, result, first or "-", count, counted, f"{seconds:.1f}", reason))
     tsv_path = os.path.join(out, "gate_stuck.tsv")
     report(rows, tsv_path)
     print(f"gate_stuck: table in {tsv_path}, {time.time() - started:.0f} s in all")
@@ -325,11 +385,17 @@ def main():
     if results[0][0]:
         print(f"GATE STUCK FAIL the bench fails with no enable stuck, first at {results[0][0]}")
         return 2
+    swept = len(rows) - 1
+    kept = sum(row[2] == "listed" for row in rows)
     survivors = [f"{row[0]}={row[1]}" for row in rows[1:] if row[2] == "survivor"]
+    stale = [f"{row[0]}={row[1]}" for row in rows[1:] if row[2] == "stale"]
     if survivors:
-        print(f"GATE STUCK SURVIVORS {len(survivors)} of {len(rows) - 1}: {' '.join(survivors)}")
+        print(f"GATE STUCK SURVIVORS {len(survivors)} of {swept} not listed: {' '.join(survivors)}")
+    if stale:
+        print(f"GATE STUCK STALE {len(stale)} listed entries now fail a run: {' '.join(stale)}")
+    if survivors or stale:
         return 1
-    print(f"GATE STUCK PASS {len(rows) - 1} of {len(rows) - 1} stuck enables fail a run")
+    print(f"GATE STUCK PASS {swept - kept} of {swept} stuck enables fail a run, {kept} listed survivors")
     return 0
 
 

@@ -48,6 +48,16 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 # =============================================================================
+# Second bench
+# =============================================================================
+
+[[extra_bench]]
+top      = "ros_extra_tb"
+files    = ["tests/ros_extra_tb.sv"]
+plusargs = ["+test=drain_rate +seed=1",
+            "+test=header_hold"]
+
+# =============================================================================
 # Scan
 # =============================================================================
 

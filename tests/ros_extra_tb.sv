@@ -1,0 +1,460 @@
+// -----------------------------------------------------------------------------
+// ros_extra_tb.sv  Second testbench: drain rate and held result header
+// -----------------------------------------------------------------------------
+
+module ros_extra_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ---------------------------------------------------------------------------
+  // Sizes and limits
+  // ---------------------------------------------------------------------------
+
+  localparam int BEAT_DEPTH        = 65536;
+  localparam int PACKET_BEATS      = 513;
+  localparam int RESULT_DEPTH      = 64 * PACKET_BEATS;
+  localparam int HEADER_DEPTH      = 256;
+  localparam int PULSES            = 3;
+  localparam int PULSE_CYCLE_LIMIT = 17500;
+  localparam int DDC_PERIOD_PS     = 16667;
+  localparam int RESET_DDC_PERIODS = 4;
+  localparam int ERROR_LIMIT       = 20;
+  localparam int TAIL_CYCLES       = 2000;
+  localparam int WATCHDOG_CYCLES   = 200000;
+
+  // Once res_ready has been high for this many cycles inside a packet, a beat
+  // must leave in every cycle. The interface gives no restart time after
+  // backpressure, so the limit is twice the drain path of one read: read
+  // issue, macro access, capture at the macro pins and the skid buffer.
+  localparam int RESTART_CYCLES    = 8;
+
+  localparam string CASE_DIR = "tests/cases/";
+
+  // ---------------------------------------------------------------------------
+  // Ports of the design
+  // ---------------------------------------------------------------------------
+
+  logic        clk_core   = 1'b0;
+  logic        clk_ddc    = 1'b0;
+  logic        rst_core_n = 1'b1;
+  logic        rst_ddc_n  = 1'b1;
+  logic        smp_valid  = 1'b0;
+  logic [35:0] smp_data   = '0;
+  wire         smp_ready;
+  wire         res_valid;
+  logic        res_ready  = 1'b0;
+  wire  [63:0] res_data;
+  wire         res_last;
+  logic        scan_en    = 1'b0;
+  logic        test_mode  = 1'b0;
+  logic  [7:0] scan_in    = '0;
+  wire   [7:0] scan_out;
+
+  ros dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_ddc    (clk_ddc),
+    .rst_ddc_n  (rst_ddc_n),
+    .smp_valid  (smp_valid),
+    .smp_ready  (smp_ready),
+    .smp_data   (smp_data),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .res_last   (res_last),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run options
+  // ---------------------------------------------------------------------------
+
+  string       test_name      = "drain_rate";
+  string       case_name      = "workload";
+  int unsigned seed           = 1;
+  real         period_ns      = 8.333;
+  int          core_period_ps = 8333;
+  int          ddc_phase_ps   = 0;
+  int unsigned sink_random    = 1;
+  int          error_count    = 0;
+  longint      core_cycle     = 0;
+
+  task automatic read_options();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period_ps = int'(period_ns * 1000.0);
+
+    // clk_ddc edges kept 0.4 ns clear of clk_core edges
+    ddc_phase_ps = 1000 + (seed * 7919) % (DDC_PERIOD_PS - 2000);
+    while ((ddc_phase_ps % (core_period_ps / 2)) < 400 || (ddc_phase_ps % (core_period_ps / 2)) > core_period_ps / 2 - 400)
+      ddc_phase_ps = ddc_phase_ps + 500;
+
+    sink_random = 32'hC2B2AE35 ^ (seed * 32'h27D4EB2F);
+    if (sink_random == 0)
+      sink_random = 1;
+    $display("ros_extra_tb: test %s case %s seed %0d clk_core %0d ps phase %0d ps", test_name, case_name, seed,
+             core_period_ps, ddc_phase_ps);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  task automatic drive_core_clock();
+    real high = (core_period_ps / 2) / 1000.0;
+    real low  = (core_period_ps - core_period_ps / 2) / 1000.0;
+
+    forever begin
+      #(low);
+      clk_core = 1'b1;
+      #(high);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic drive_ddc_clock();
+    real high = (DDC_PERIOD_PS / 2) / 1000.0;
+    real low  = (DDC_PERIOD_PS - DDC_PERIOD_PS / 2) / 1000.0;
+
+    #(ddc_phase_ps / 1000.0);
+    forever begin
+      clk_ddc = 1'b1;
+      #(high);
+      clk_ddc = 1'b0;
+      #(low);
+    end
+  endtask
+
+  function automatic int random_between(input int low, input int high);
+    sink_random = sink_random ^ (sink_random << 13);
+    sink_random = sink_random ^ (sink_random >> 17);
+    sink_random = sink_random ^ (sink_random << 5);
+    return low + int'(sink_random % (high - low + 1));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Errors and the end of a run
+  // ---------------------------------------------------------------------------
+
+  task automatic report_error(input string message);
+    error_count = error_count + 1;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("ros_extra_tb: stopped after %0d errors", error_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic end_run();
+    if (error_count == 0) begin
+      $display("ros_extra_tb: %s passed, %0d packets, %0d core cycles", test_name, packets_received, core_cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("ros_extra_tb: %s failed with %0d errors", test_name, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic watchdog();
+    repeat (WATCHDOG_CYCLES) @(posedge clk_core);
+    $display("ERROR at %0.3f ns: watchdog expired after %0d cycles, %0d of %0d packets received", $realtime,
+             WATCHDOG_CYCLES, packets_received, packets_expected);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Vector files
+  // ---------------------------------------------------------------------------
+
+  // Bit 36 of a beat and bit 64 of a result mark entries that the file did not fill.
+  logic [36:0] beats   [BEAT_DEPTH];
+  logic [64:0] results [RESULT_DEPTH];
+  int          beat_total    = 0;
+  int          result_total  = 0;
+  int          header_total  = 0;
+  int          header_index  [HEADER_DEPTH];
+
+  task automatic load_case(input string name);
+    string beat_path   = {CASE_DIR, name, ".beats.hex"};
+    string result_path = {CASE_DIR, name, ".results.hex"};
+    int    handle;
+
+    foreach (beats[i])
+      beats[i] = {1'b1, 36'h0};
+    foreach (results[i])
+      results[i] = {1'b1, 64'h0};
+
+    handle = $fopen(beat_path, "r");
+    if (handle == 0) begin
+      $display("ERROR: %s not found", beat_path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(handle);
+    handle = $fopen(result_path, "r");
+    if (handle == 0) begin
+      $display("ERROR: %s not found", result_path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(handle);
+
+    $readmemh(beat_path, beats);
+    $readmemh(result_path, results);
+    while (beat_total < BEAT_DEPTH && !beats[beat_total][36])
+      beat_total = beat_total + 1;
+    while (result_total < RESULT_DEPTH && !results[result_total][64])
+      result_total = result_total + 1;
+    for (int i = 0; i < beat_total; i++)
+      if (beats[i][35:32] == 4'h1 && header_total < HEADER_DEPTH) begin
+        header_index[header_total] = i;
+        header_total = header_total + 1;
+      end
+
+    if (beat_total == 0 || result_total % PACKET_BEATS != 0 || result_total / PACKET_BEATS != header_total)
+      report_error($sformatf("case %s: %0d beats, %0d pulse headers and %0d result beats do not match", name,
+                             beat_total, header_total, result_total));
+    $display("ros_extra_tb: case %s, %0d beats, %0d pulse headers", name, beat_total, header_total);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sample source
+  // ---------------------------------------------------------------------------
+
+  int source_index = 0;
+  int source_end   = 0;
+
+  // one beat in every clk_ddc cycle, held until taken
+  always @(posedge clk_ddc) begin : source
+    if (smp_valid && smp_ready)
+      source_index = source_index + 1;
+
+    if (!rst_ddc_n || !rst_core_n) begin
+      smp_valid <= 1'b0;
+      smp_data  <= '0;
+    end else if (source_index < source_end) begin
+      smp_valid <= 1'b1;
+      smp_data  <= beats[source_index][35:0];
+    end else begin
+      smp_valid <= 1'b0;
+      smp_data  <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result sink
+  // ---------------------------------------------------------------------------
+
+  localparam int SINK_ALWAYS = 0;
+  localparam int SINK_BURSTS = 1;
+
+  int sink_mode      = SINK_ALWAYS;
+  int sink_transfers = 0;
+  int sink_countdown = 0;
+  int sink_stop_at   = -1;
+  bit sink_stopped   = 1'b0;
+  bit sink_held      = 1'b0;
+
+  // Bursts: stalls of 2 to 48 cycles, each followed by ready for 16 to 200 cycles.
+  always @(posedge clk_core) begin : sink
+    if (res_valid && res_ready)
+      sink_transfers = sink_transfers + 1;
+
+    // a stop takes effect at the edge of the given transfer
+    if (sink_transfers == sink_stop_at) begin
+      sink_held    = 1'b1;
+      sink_stop_at = -1;
+    end
+
+    if (sink_held) begin
+      res_ready <= 1'b0;
+    end else if (sink_mode == SINK_BURSTS) begin
+      if (sink_countdown == 0) begin
+        sink_stopped   = !sink_stopped;
+        sink_countdown = sink_stopped ? random_between(2, 48) : random_between(16, 200);
+      end
+      sink_countdown = sink_countdown - 1;
+      res_ready <= !sink_stopped;
+    end else begin
+      res_ready <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result port checks
+  // ---------------------------------------------------------------------------
+
+  int          result_beat      = 0;
+  int          packets_received = 0;
+  int          packets_expected = 0;
+  int          ready_cycles     = 0;
+  int          longest_restart  = 0;
+  int          restart_gap      = 0;
+  logic        held_valid       = 1'b0;
+  logic [63:0] held_data        = '0;
+  logic        held_last        = 1'b0;
+
+  function automatic string header_text(input logic [63:0] header);
+    return $sformatf("pulse %0d pol %0d code %0d N %0d P %0d sat %0d err %0d gates %0d", header[63:48], header[47],
+                     header[46], header[45:44], header[30:28], header[43], header[42], header[41:32]);
+  endfunction
+
+  task automatic check_transfer();
+    logic [63:0] expected;
+
+    if (res_last !== (result_beat == PACKET_BEATS - 1))
+      report_error($sformatf("res_last %b on beat %0d of packet %0d", res_last, result_beat, packets_received));
+    if (packets_received >= packets_expected) begin
+      if (result_beat == 0)
+        report_error($sformatf("unexpected packet: %s", header_text(res_data)));
+    end else begin
+      expected = results[packets_received * PACKET_BEATS + result_beat][63:0];
+      if (res_data !== expected) begin
+        if (result_beat == 0)
+          report_error($sformatf("packet %0d header: got %s, expected %s", packets_received, header_text(res_data),
+                                 header_text(expected)));
+        else
+          report_error($sformatf("packet %0d gate %0d: got %h, expected %h", packets_received, result_beat - 1,
+                                 res_data, expected));
+      end
+    end
+
+    if (result_beat == PACKET_BEATS - 1) begin
+      result_beat      = 0;
+      packets_received = packets_received + 1;
+    end else begin
+      result_beat = result_beat + 1;
+    end
+  endtask
+
+  always @(posedge clk_core) begin : result_monitor
+    core_cycle = core_cycle + 1;
+
+    if (rst_core_n && core_cycle > 2) begin
+      if ($isunknown(res_valid) || $isunknown(res_last))
+        report_error("res_valid or res_last is unknown");
+      if (!res_valid && (res_data != '0 || res_last))
+        report_error($sformatf("res_data %h or res_last %b while res_valid is low", res_data, res_last));
+      if (held_valid && (!res_valid || res_data !== held_data || res_last !== held_last))
+        report_error("result beat withdrawn or changed before its transfer");
+
+      // drain rate inside a packet
+      ready_cycles = res_ready ? ready_cycles + 1 : 0;
+      if (result_beat != 0 && res_ready && !res_valid) begin
+        restart_gap = restart_gap + 1;
+        if (ready_cycles > RESTART_CYCLES)
+          report_error($sformatf("no beat %0d cycles after res_ready rose, beat %0d of packet %0d", ready_cycles,
+                                 result_beat, packets_received));
+      end else if (res_valid) begin
+        if (restart_gap > longest_restart)
+          longest_restart = restart_gap;
+        restart_gap = 0;
+      end
+
+      if (res_valid && res_ready)
+        check_transfer();
+
+      held_valid = res_valid && !res_ready;
+      held_data  = res_data;
+      held_last  = res_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+
+  task automatic reset_and_start(input int last_plus_one);
+    #(0.1);
+    rst_core_n = 1'b0;
+    rst_ddc_n  = 1'b0;
+    #((RESET_DDC_PERIODS + 1) * DDC_PERIOD_PS / 1000.0);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    rst_ddc_n  = 1'b1;
+    source_end = last_plus_one;
+  endtask
+
+  task automatic finish_test();
+    wait (packets_received >= packets_expected);
+    repeat (TAIL_CYCLES) @(posedge clk_core);
+    if (result_beat != 0)
+      report_error($sformatf("packet ended after %0d beats without res_last", result_beat));
+  endtask
+
+  // The first pulses of the case, and one packet for each
+  task automatic start_pulses(input int count);
+    load_case(case_name);
+    if (header_total < count + 1)
+      report_error($sformatf("case %s needs more than %0d pulses", case_name, count));
+    packets_expected = count;
+    reset_and_start(header_index[count]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  // Short stalls with ready in between. After each stall the read side must
+  // restart at the beat that the skid buffer waits for.
+  task automatic run_drain_rate();
+    sink_mode = SINK_BURSTS;
+    start_pulses(PULSES);
+    finish_test();
+    $display("ros_extra_tb: longest gap inside a packet after res_ready rose: %0d cycles", longest_restart);
+  endtask
+
+  // The first stop, 100 beats into packet 0, lasts until pulse 2 has been
+  // sent, so pulse 1 has finished and waits for the trip buffers. The second
+  // stop leaves beats 510 to 512 of packet 0 in the output stage, so the
+  // copy-out of pulse 1 runs and its header waits for a free skid entry. That
+  // stop lasts one pulse limit and the copy-out, in which pulse 2 finishes
+  // and its header is handed to copy-out. Packet 1 must still carry pulse 1's
+  // header.
+  task automatic run_header_hold();
+    sink_mode = SINK_ALWAYS;
+    start_pulses(PULSES);
+
+    sink_stop_at = 100;
+    wait (sink_held);
+    wait (source_index >= source_end);
+    repeat (1000) @(posedge clk_core);
+    sink_held = 1'b0;
+    $display("ros_extra_tb: sink stopped 100 beats into packet 0 until pulse %0d was sent", PULSES - 1);
+
+    sink_stop_at = PACKET_BEATS - 3;
+    wait (sink_held);
+    repeat (PULSE_CYCLE_LIMIT + 1000) @(posedge clk_core);
+    sink_held = 1'b0;
+    if (packets_received != 0)
+      report_error("packet 0 ended during the second stop");
+    $display("ros_extra_tb: sink stopped with three beats of packet 0 left for %0d cycles", PULSE_CYCLE_LIMIT + 1000);
+    finish_test();
+  endtask
+
+  initial begin : main
+    read_options();
+    fork
+      drive_core_clock();
+      drive_ddc_clock();
+      watchdog();
+    join_none
+
+    case (test_name)
+      "drain_rate":  run_drain_rate();
+      "header_hold": run_header_hold();
+      default:       report_error($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+endmodule
