@@ -220,3 +220,89 @@ patch was written.
        in each pulse, no two echoes on gates equal modulo 64, at P = 6.
      - bench run ``test=guard +then=gain_scale`` (case ``gain_scale``:
        first-trip peaks 19,454 to 22,312, flag clear, bit-exact)
+
+4 Release 2.0: power recovery
+=============================
+
+The plan of release 2.0 (clock gating, memory enables and a rebuilt clock
+tree on release 1.1's function) was read against the requirements by
+working the cases below through it, with the budgets recomputed from the
+kit's Liberty. P1 and P2 are serious and P3 to P5 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - P1
+     - A pipeline stage gated by its valid bit alone, with an enable
+       stuck at 1 taken to cost only power. A skid entry gated by the
+       incoming valid overwrites the beat that it must hold while
+       ``res_ready`` is low, so a beat is lost and ``res_last`` lands on
+       the wrong beat. A configuration register whose gate is stuck open
+       loads the decoder's payload on every beat.
+     - serious
+     - Every enable is the complete load condition (specification,
+       section 5.4): valid and not stalled for a stage that can stall,
+       and the output register's own condition. An enable that replaced a
+       hold is function, and stuck at 0 and at 1 must each fail a run, or
+       the survivor is listed with the reason that no output can show it.
+     - ``make check-gate-stuck``: every enable stuck at 0 fails the
+       workload run, 61 of 94 stuck values fail a run, and the 33
+       survivors are listed with reasons (7 holds read only in the cycle
+       after the load, 26 power or unit gates). The second testbench's
+       runs ``drain_rate`` and ``header_hold`` catch the read beat and the
+       result header. Mutants and coverage on the 2.0 RTL; the held
+       bench's backpressure and slow-sink runs on the RTL and the netlists
+   * - P2
+     - With hold multiplexers, scan capture observes each load condition.
+       With gates in their place and the test enable on ``test_mode``,
+       every gated register loads in every capture cycle, and the enable
+       logic drives only a pin that test ignores, so its stuck-at faults
+       and every register's hold are lost to scan.
+     - serious
+     - Every gate's test enable is ``scan_en``, the five gates of release
+       1.0 included, so gates are open in shift and functional in
+       capture. ``scan_en`` is held at 0 in ``func`` and keeps its 40%
+       budget at 25 MHz in ``shift`` (specification, section 5.3).
+     - the scan simulation's flush through all eight chains and its
+       capture case, in which every register behind a gate whose enable
+       is low holds its value while ungated registers capture. On the
+       release 1.1 netlist the case fails as predicted (every gate read
+       test enable 1).
+   * - P3
+     - The plan gave the output register's hold enable as ``res_ready``.
+       Gated on that alone, ``res_valid`` could not rise while
+       ``res_ready`` is low, and a sink that waits for valid before
+       raising ready would deadlock the block. The released RTL loads
+       when ``res_ready`` is high or ``res_valid`` is low, so the fault
+       was in the plan's wording.
+     - minor
+     - The gate's enable is ``res_ready`` while ``res_valid`` is high and
+       the skid buffer's valid otherwise (specification, section 5.4).
+     - the held bench's ``lazy_sink`` and backpressure runs; the
+       output-register gate stuck at 1 fails the backpressure run
+   * - P4
+     - 73.4 - (5 + 3 + 1) = 64.4 mW against a goal of 65.0 mW, with the
+       new gates' own power (about 2.6 uW each at 120 MHz, open or
+       closed) left out.
+     - minor
+     - Savings are stated net of the gates, and the goal is 66.0 mW, 10%
+       below release 1.1.
+     - sign-off's ``power_mw`` on the release 2.0 database and the power
+       table by unit and kind (release note, section 6)
+   * - P5
+     - The plan took 4,485 registers as clk_core, but 313 of them are on
+       clk_ddc (the sample FIFO's write side, pointers and
+       synchronizers).
+     - minor
+     - The counts are given by clock: release 1.1 has 4,187 clk_core
+       registers, 1,810 on the free-running clock and 2,377 behind five
+       gates, 313 clk_ddc registers, and 12 SRAM clock pins (run record
+       R14).
+     - the clock report on the release 1.1 and 2.0 databases (run records
+       R14 and the release 2.0 run)
