@@ -6,11 +6,27 @@
 # Clock tree
 # =============================================================================
 
-# Liberty's fanout limit of 8 binds the tree, so leaves hold 8 sinks at most.
-export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
+# The project's own builder (clock_tree.tcl) makes both trees in the
+# PRE_CTS_TCL hook: a trunk of buf_16 from the port to a root at the sinks'
+# centroid, then levels of at most 8 loads, the kit's fanout limit on
+# clocks. Leaves take buf_2 or buf_4 and upper levels buf_8 or buf_16, each
+# the smallest that carries ROS_CLOCK_DRIVE_FF for each unit of drive 2
+# (about 0.16 ns of slew at the slow corner). The clock gate, a drive 1,
+# carries half that. The trunk gains a repeater while its worst input slew
+# on ROS_CLOCK_TRUNK_LAYER, at twice the width, is over ROS_CLOCK_TRUNK_SLEW.
+export ROS_CLOCK_FANOUT       = 8
+export ROS_CLOCK_LEAF_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
+export ROS_CLOCK_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
+export ROS_CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export ROS_CLOCK_DRIVE_FF     = 45
+export ROS_CLOCK_GATE_LOAD_FF = 22
+export ROS_CLOCK_TRUNK_LAYER  = Metal5
+export ROS_CLOCK_NDR_SCALE    = 2
+export ROS_CLOCK_TRUNK_SLEW   = 0.15
+
+# The stock builder is given only the port nets, which drive nothing but
+# the trunks' first buffers by then, so it adds no buffer of its own.
+export CTS_ARGS = -clk_nets "clk_core clk_ddc" -dont_use_dummy_load
 
 # The SRAM clocks lead their capture registers by this much (slow corner, ns)
 export ROS_MACRO_CLOCK_LEAD = 0.2

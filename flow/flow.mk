@@ -61,7 +61,7 @@ ROS_LATE_DEPS = $(ROS_LATE_CONFIG) $(ROS_SCRIPTS)/rc_corners.tcl
 $(eval $(call ROS_STAMP_RULE,synth,$(ROS_CELLS)/dont_use.txt $(ROS_RTL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)))
 $(ROS_STAMPS)/synth.md5: | $(ROS_CELLS)/dont_use.txt
 $(eval $(call ROS_STAMP_RULE,place,$(ROS_TCL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)))
-$(eval $(call ROS_STAMP_RULE,cts,$(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/cts_post.tcl $(ROS_SDC_DEPS) $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,cts,$(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/clock_tree.tcl $(ROS_SCRIPTS)/cts_post.tcl $(ROS_SDC_DEPS) $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,grt,$(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,route,$(ROS_SCRIPTS)/route_pre.tcl $(ROS_SCRIPTS)/route_post.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,fill,$(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_LATE_DEPS)))
@@ -102,15 +102,20 @@ ROS_FIGURES = $(ROS_ORFS) run RUN_SCRIPT=$(ROS_SCRIPTS)/stage_report.tcl RUN_LOG
                 for stage in $(ROS_STAGES); do file=$(ROS_REPORTS)/ros_$${stage}_figures.txt; [ ! -f $$file ] || cat $$file; done; \
               } > $(ROS_WORK)/stage_figures.txt
 
+# Clock tree figures (levels, insertion, cells) on the flow's estimate
+ROS_CLOCK_FIGURES = $(ROS_ORFS) run RUN_SCRIPT=$(ROS_SCRIPTS)/clock_measure.tcl RUN_LOG_NAME_STEM=ros_$(1)_clock ROS_STAGE=$(1)
+
 $(ROS_RESULTS)/4_cts.odb: $(ROS_RESULTS)/3_place.odb $(ROS_STAMPS)/cts.md5
 	$(ROS_ORFS) clean_cts
 	$(ROS_ORFS) do-cts
 	$(call ROS_FIGURES,cts)
+	$(call ROS_CLOCK_FIGURES,cts)
 
 $(ROS_RESULTS)/5_1_grt.odb: $(ROS_RESULTS)/4_cts.odb $(ROS_STAMPS)/grt.md5
 	rm -f $(ROS_RESULTS)/5_*
 	$(ROS_ORFS) do-5_1_grt
 	$(call ROS_FIGURES,grt)
+	$(call ROS_CLOCK_FIGURES,grt)
 
 $(ROS_RESULTS)/5_2_route.odb: $(ROS_RESULTS)/5_1_grt.odb $(ROS_STAMPS)/route.md5
 	rm -f $(ROS_RESULTS)/5_2_route.odb $(ROS_RESULTS)/5_3_fillcell.odb $(ROS_RESULTS)/5_route.*

@@ -1,11 +1,16 @@
 # -----------------------------------------------------------------------------
-# cts_pre.tcl  Macro clock pins held off the tree
+# cts_pre.tcl  Clock trunks and trees of both clocks
 # -----------------------------------------------------------------------------
 
-# The tree builder would put the SRAM clock pins on a macro tree of their own,
-# balanced coarsely against the clock gates, which left some banks 0.3 ns
-# late against their capture registers. The pins are taken off clk_core here
-# and tapped from the register tree once it is built (cts_post.tcl).
+source $::env(ROS_ROOT)/flow/scripts/clock_tree.tcl
+
+# =============================================================================
+# Macro clock pins
+# =============================================================================
+
+# The SRAM clock pins are taken off clk_core here and tapped from the
+# ungated register tree once it is built (cts_post.tcl), so that each can
+# lead its capture registers by a set amount.
 set block [ord::get_db_block]
 set ::ros_macro_clock_pins {}
 foreach inst [$block getInsts] {
@@ -18,3 +23,16 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts_pre: [llength $::ros_macro_clock_pins] macro clock pins taken off clk_core"
+
+# =============================================================================
+# Trees
+# =============================================================================
+
+# Both trees are built here, gates placed and subtrees included, so the
+# builder that ORFS calls next is pointed at the port nets alone (CTS_ARGS).
+# By then each of them drives only its trunk's first buffer.
+create_ndr -name ros_clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+ros_clock_setup
+foreach clock {clk_core clk_ddc} {
+    ros_clock_tree $clock
+}
