@@ -8,7 +8,14 @@ set -euo pipefail
 : "${ROS_ROOT:?}" "${ROS_VARIANTS:?}" "${ROS_RESULTS:?}" "${SIGNOFF:?}" "${JOBS:?}"
 rounds=${ROS_ECO_ROUNDS:-3}
 ROS_ECO_MARGINS=${ROS_ECO_MARGINS:-}
-measures=$ROS_ROOT/build/signoff/eco
+
+# Measurements of a flow built outside build/flow (ROS_WORK) stay beside it
+work=${ROS_VARIANTS%/results/ihp-sg13g2/ros}
+if [ "$work" = "$ROS_ROOT/build/flow" ]; then
+    measures=$ROS_ROOT/build/signoff/eco
+else
+    measures=$work/signoff/eco
+fi
 mkdir -p "$measures"
 
 # Measurement of one database
