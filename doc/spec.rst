@@ -515,8 +515,6 @@ canceller   ``u_gate``            lanes, valid pipeline, flag         cancel pas
 estimator   ``u_gate``            estimate pipeline                   estimate pass active
 butterfly   ``u_gate_product``    partial products (192)              valid multiply item
 butterfly   ``u_gate_operand_b``  operand b (32)                      valid bypass item
-bank        ``u_gate_a_rdata``    port A read capture (32)            port A read in the cycle before
-bank        ``u_gate_b_rdata``    port B read capture (32)            port B read in the cycle before
 trip buffer ``u_gate_rdata``      read capture (32)                   read in the cycle before
 replica     ``u_gate_rdata``      read capture (64)                   read in the cycle before
 twiddle     ``u_gate_rdata``      read capture (32)                   read in the cycle before
@@ -544,8 +542,14 @@ reset     reset synchronizer                                  2     synchronizer
 egress    drain control, skid count and pointers              11    control, under 4 flip-flops a condition
 engine    macro request bits and addresses                    42    load in 87 to 90% of pass cycles, no hold
 engine    saturation flag                                     1     loads every cycle
-memories  read-capture enable registers                       8     drive the capture gates
+bank      port A and port B read captures                     64    the macro clock leads them by a fixed amount
+memories  read-capture enable registers                       4     drive the capture gates
 ========= =================================================== ===== =============================================
+
+Each bank's read captures stay on the free-running clock, because each
+macro clock pin is tapped from the free-running tree beside the macro to
+lead its capture registers by 0.2 ns (section 5.1), which a capture behind
+a gate of its own does not allow.
 
 The SRAM enables are asserted only in cycles whose access is used. The
 banks are idle between passes and in flush, and the trip buffers do not

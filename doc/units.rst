@@ -38,16 +38,17 @@ Every wrapper ties the macro's ``*_DLY`` pins to 1 and its BIST inputs to
 presented from registers in cycle t is sampled by the macro at edge t (the
 end of cycle t). Read data is valid at the wrapper output from the capture
 register in cycle t + 2 and holds until the next read of that port. A write
-presented in cycle t is done at edge t. From release 2.0 each capture
-register is clocked through a gate that opens only in the cycle after a
-read, with a reset register as its enable, so the wrappers take
-``rst_n`` and ``scan_en``.
+presented in cycle t is done at edge t. From release 2.0 the capture
+register of the replica, twiddle and trip-buffer wrappers is clocked
+through a gate that opens only in the cycle after a read, with a reset
+register as its enable, so these wrappers take ``rst_n`` and ``scan_en``.
+The bank captures stay on the free-running clock.
 
 ============== ================================================================================
 Wrapper        Ports
 ============== ================================================================================
-sram_bank      clk, rst_n, scan_en; a_read, a_addr[8:0], a_rdata[31:0]; b_read, b_write,
-               b_addr[8:0], b_wdata[31:0], b_rdata[31:0]
+sram_bank      clk; a_read, a_addr[8:0], a_rdata[31:0]; b_read, b_write, b_addr[8:0],
+               b_wdata[31:0], b_rdata[31:0]
 sram_replica   clk, rst_n, scan_en; enable, write, addr[8:0], wdata[63:0], wmask[63:0],
                rdata[63:0]
 sram_trip      clk, rst_n, scan_en; enable, write, addr[8:0], wdata[31:0], rdata[31:0]

@@ -14,7 +14,15 @@
 # (about 0.16 ns of slew at the slow corner). The clock gate, a drive 1,
 # carries half that. The trunk gains a repeater while its worst input slew
 # on ROS_CLOCK_TRUNK_LAYER, at twice the width, is over ROS_CLOCK_TRUNK_SLEW.
+# Each SRAM clock pin gets a tap buffer beside the macro, which joins the
+# ungated tree as a sibling of the leaf buffers (ROS_CLOCK_TAP_LEVEL), so it
+# leads the macro's capture registers by about one leaf stage. Every net of
+# the ungated tree keeps ROS_CLOCK_SPARE loads free, so that cts_post.tcl
+# can move a tap within the fanout limit.
 export ROS_CLOCK_FANOUT       = 8
+export ROS_CLOCK_SPARE        = 1
+export ROS_CLOCK_TAP_BUFFER   = sg13g2_buf_8
+export ROS_CLOCK_TAP_LEVEL    = 1
 export ROS_CLOCK_LEAF_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
 export ROS_CLOCK_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 export ROS_CLOCK_TRUNK_BUFFER = sg13g2_buf_16

@@ -74,8 +74,6 @@ module ros_engine (
   // ---------------------------------------------------------------------------
   ros_sram_bank u_bank0 (
     .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
     .a_read  (a_read_q[0]),
     .a_addr  (a_addr0_q),
     .a_rdata (a_rdata0),
@@ -88,8 +86,6 @@ module ros_engine (
 
   ros_sram_bank u_bank1 (
     .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
     .a_read  (a_read_q[1]),
     .a_addr  (a_addr1_q),
     .a_rdata (a_rdata1),

@@ -3,8 +3,6 @@
 // -----------------------------------------------------------------------------
 module ros_sram_bank (
   input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        a_read,
   input  logic [8:0]  a_addr,
   output logic [31:0] a_rdata,
@@ -55,48 +53,11 @@ module ros_sram_bank (
     .B_BIST_BM   (32'd0)
   );
 
-  // ---------------------------------------------------------------------------
   // Capture beside the pins
-  // ---------------------------------------------------------------------------
-  // The macro outputs hold between reads of their port, so each capture
-  // register is clocked only in the cycle after a read of its port and
-  // captures the same words. Both enables come straight from flops, because
-  // the port A read path to its capture register has the least slack of the
-  // design.
-  logic a_capture_load;
-  logic b_capture_load;
-  logic a_capture_clk;
-  logic b_capture_clk;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_capture_load <= 1'b0;
-      b_capture_load <= 1'b0;
-    end else begin
-      a_capture_load <= a_read;
-      b_capture_load <= b_read;
-    end
-  end
-
-  ros_clock_gate u_gate_a_rdata (
-    .clk         (clk),
-    .enable      (a_capture_load),
-    .test_enable (scan_en),
-    .gclk        (a_capture_clk)
-  );
-
-  ros_clock_gate u_gate_b_rdata (
-    .clk         (clk),
-    .enable      (b_capture_load),
-    .test_enable (scan_en),
-    .gclk        (b_capture_clk)
-  );
-
-  always_ff @(posedge a_capture_clk) begin
+  // The macro outputs hold between reads of their port, so the registers
+  // load every cycle and need no enable.
+  always_ff @(posedge clk) begin
     a_rdata <= a_dout;
-  end
-
-  always_ff @(posedge b_capture_clk) begin
     b_rdata <= b_dout;
   end
 

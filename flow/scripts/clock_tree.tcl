@@ -158,12 +158,12 @@ proc ros_clock_master {load masters} {
 
 # One level: a buffer at the centroid of each group of nodes, which drives
 # them. Returns the new buffers' inputs as the nodes of the next level.
-proc ros_clock_level {name nodes masters} {
+proc ros_clock_level {name nodes masters {spare 0}} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
     set index 0
     set result {}
-    foreach group [ros_clock_groups $nodes $::env(ROS_CLOCK_FANOUT)] {
+    foreach group [ros_clock_groups $nodes [expr {$::env(ROS_CLOCK_FANOUT) - $spare}]] {
         lassign [ros_clock_point {*}[ros_clock_centroid $group]] x y
         set master_name [ros_clock_master [ros_clock_load $x $y $group] $masters]
         set master [$db findMaster $master_name]
@@ -203,6 +203,33 @@ proc ros_clock_gate_output {inst} {
         }
     }
     return {}
+}
+
+# Tap buffer of one SRAM clock pin, just outside the halo on the macro edge
+# nearest the pin
+proc ros_clock_macro_tap {macro_name pin_name} {
+    set block  [ord::get_db_block]
+    set macro  [$block findInst $macro_name]
+    set iterm  [$macro findITerm $pin_name]
+    set master [[ord::get_db] findMaster $::env(ROS_CLOCK_TAP_BUFFER)]
+    lassign [$iterm getAvgXY] - x y
+    set box   [$macro getBBox]
+    set step  [expr {round(($::env(ROS_MACRO_HALO) + 3) * $::ros_clock_dbu)}]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+                    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+                    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+                    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] - bx by
+
+    set index  [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] macro_clkbuf_*]]
+    set buffer [odb::dbInst_create $block $master macro_clkbuf_$index]
+    set net    [odb::dbNet_create $block macro_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
 # =============================================================================
@@ -397,6 +424,16 @@ proc ros_clock_tree {clock} {
         incr index
     }
 
+    # SRAM clock taps join the ungated tree beside the leaf buffers, so that
+    # every macro gets a branch of its own next to it (cts_post.tcl trims
+    # each lead).
+    if {$clock eq "clk_core"} {
+        foreach entry $::ros_macro_clock_pins {
+            set tap [ros_clock_macro_tap {*}$entry]
+            lappend pending [list $::env(ROS_CLOCK_TAP_LEVEL) [ros_clock_node [$tap findITerm A]]]
+        }
+    }
+
     # Ungated tree, with each gate joining at its own level
     set nodes $registers
     set level 0
@@ -413,7 +450,8 @@ proc ros_clock_tree {clock} {
         set pending $waiting
         if {[llength $nodes] <= $fanout && ![llength $pending]} break
         if {[llength $nodes]} {
-            set nodes [ros_clock_level ${clock}_l[expr {$level + 1}] $nodes [ros_clock_masters $level]]
+            set spare $::env(ROS_CLOCK_SPARE)
+            set nodes [ros_clock_level ${clock}_l[expr {$level + 1}] $nodes [ros_clock_masters $level] $spare]
         }
         incr level
     }

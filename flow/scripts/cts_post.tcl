@@ -4,7 +4,6 @@
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set halo  $::env(ROS_MACRO_HALO)
 set lead  $::env(ROS_MACRO_CLOCK_LEAD)
 
 estimate_parasitics -placement
@@ -56,15 +55,11 @@ foreach entry $tree_nets {
 # Macro clock taps
 # =============================================================================
 
-# Each macro clock pin gets its own buffer, fed from the tree net that brings
-# it closest to the mean arrival at the capture registers of its port's read
-# data, less the lead. A net far from the pin costs 0.5 ns a millimetre, so
-# that the tap wire stays short and the net's other sinks keep their arrival.
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-
-# First guess of the tap buffer's delay with its short load (slow corner, ns)
-set buffer_delay 0.12
-
+# Each macro clock pin has its own tap buffer from the tree builder. A tap
+# more than 50 ps off the mean arrival at the capture registers of its
+# port's read data, less the lead, moves to the tree net that brings it
+# closest. A net far from the pin costs 0.5 ns a millimetre, so that the tap
+# wire stays short and the net's other sinks keep their arrival.
 # Registers within three gates of a read port's data outputs
 proc capture_arrival {macro port} {
     set frontier {}
@@ -107,17 +102,30 @@ proc capture_arrival {macro port} {
     return [expr {[tcl::mathop::+ {*}$clocks] / [llength $clocks]}]
 }
 
+# Liberty's fanout limit binds the tree nets, so a tap goes only where the
+# tree left a load free (ROS_CLOCK_SPARE).
+proc tap_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
 proc best_tap {taps target point offset tried} {
     set best {}
     foreach tap $taps {
         lassign $tap net driver time points
         if {$driver in $tried} continue
+        if {[tap_loads $net] >= $::env(ROS_CLOCK_FANOUT)} continue
         set distance inf
         foreach other $points {
             set distance [expr {min($distance, abs([lindex $other 0] - [lindex $point 0]) + abs([lindex $other 1] - [lindex $point 1]))}]
         }
         set distance [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-        if {$distance > 400} continue
+        if {$distance > 800} continue
         set cost [expr {abs($time + $offset - $target) + 0.0005 * $distance}]
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $net $driver $time]
@@ -126,7 +134,6 @@ proc best_tap {taps target point offset tried} {
     return $best
 }
 
-set index 0
 set macro_taps {}
 foreach entry $::ros_macro_clock_pins {
     lassign $entry macro_name pin_name
@@ -135,38 +142,24 @@ foreach entry $::ros_macro_clock_pins {
     set port   [lindex [split $pin_name _] 0]
     set target [expr {[capture_arrival $macro $port] - $lead}]
 
-    # Buffer just outside the halo, on the macro edge nearest the pin
-    lassign [pin_center $iterm] x y
-    set box   [$macro getBBox]
-    set step  [expr {round(($halo + 3) * $dbu)}]
-    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
-                    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
-                    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
-                    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
-    lassign [lindex [lsort -integer -index 0 $edges] 0] - bx by
-
-    set best [best_tap $taps $target [list $bx $by] $buffer_delay {}]
-    if {![llength $best]} {
-        error "cts_post: no clock tree net within reach of $macro_name/$pin_name"
+    # The tap buffer from the tree builder, and the driver of its input
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    set driver {}
+    foreach other [[[$buffer findITerm A] getNet] getITerms] {
+        if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+            set driver "[[$other getInst] getName]/[[$other getMTerm] getName]"
+        }
     }
-    lassign $best - tap_net driver
-
-    set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$index]
-    set net    [odb::dbNet_create $block macro_clk_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $tap_net
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    $buffer setLocation $bx $by
-    $buffer setPlacementStatus PLACED
-
+    if {![string match macro_clkbuf_* [$buffer getName]] || $driver eq ""} {
+        error "cts_post: $macro_name/$pin_name has no tap from the tree builder"
+    }
+    lassign [[$buffer findITerm A] getAvgXY] - bx by
     lappend macro_taps [list $macro_name $pin_name $target [list $bx $by] $buffer $driver]
-    incr index
 }
 estimate_parasitics -placement
 
-# A pin more than 50 ps off its target moves once to a better net, judged
-# with the buffer and wire delay measured on the first one.
+# A pin more than 50 ps off its target moves once, judged with the buffer
+# and wire delay measured on the first net.
 set moved 0
 foreach tap $macro_taps {
     lassign $tap macro_name pin_name target point buffer driver
