@@ -200,6 +200,7 @@ pictures:
 	$(call ROS_PICTURE,placed,$(ROS_RESULTS)/3_place.odb)
 	$(call ROS_PICTURE,congestion,$(ROS_SIGNED)/6_final.odb)
 	$(call ROS_PICTURE,routed,$(ROS_SIGNED)/6_final.odb)
+	$(call ROS_PICTURE,clocktree,$(ROS_SIGNED)/6_final.odb)
 
 # =============================================================================
 # Checks

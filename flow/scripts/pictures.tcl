@@ -37,6 +37,22 @@ switch $::env(ROS_PICTURE) {
     routed {
         gui::set_display_controls "Instances/Physical/*" visible false
     }
+    clocktree {
+        # Clock wiring only, with the tree buffers in one colour and the
+        # clock gates in another
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Nets/Clock" visible true
+        gui::set_display_controls "Instances/StdCells/*" visible false
+        gui::set_display_controls "Instances/Physical/*" visible false
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "CORE"} continue
+            set output [$inst getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            if {[[$output getNet] getSigType] ne "CLOCK"} continue
+            set group [expr {[string match *slgcp* [[$inst getMaster] getName]] ? 1 : 0}]
+            gui::highlight_inst [$inst getName] $group
+        }
+    }
 }
 
 # Wide enough that every macro name fits inside its outline
