@@ -31,7 +31,10 @@ puts "cts_pre: [llength $::ros_macro_clock_pins] macro clock pins taken off clk_
 # Both trees are built here, gates placed and subtrees included, so the
 # builder that ORFS calls next is pointed at the port nets alone (CTS_ARGS).
 # By then each of them drives only its trunk's first buffer.
-create_ndr -name ros_clock_trunk -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}
+# Metal2 keeps its default width: at double width the router's jogs at the
+# root buffer's pin left two trunk shapes apart, and extraction found the net
+# in two parts.
+create_ndr -name ros_clock_trunk -width {Metal3:Metal5 *2} -spacing {Metal2:Metal5 *2}
 ros_clock_setup
 foreach clock {clk_core clk_ddc} {
     ros_clock_tree $clock
