@@ -88,14 +88,10 @@ proc ros_clock_point {x y} {
 # =============================================================================
 
 # Recursive bisection on the longer side into groups of at most size nodes,
-# with the cut placed so that every group comes out nearly full.
-proc ros_clock_groups {nodes size} {
+# with the cut placed so that every group comes out nearly full. A group
+# whose box has a half perimeter over span (um, 0 for none) is halved too.
+proc ros_clock_groups {nodes size {span 0}} {
     set count [llength $nodes]
-    if {$count <= $size} {
-        return [list $nodes]
-    }
-    set groups [expr {($count + $size - 1) / $size}]
-    set split  [expr {round($count * double($groups / 2) / $groups)}]
     set xs {}
     set ys {}
     foreach node $nodes {
@@ -104,9 +100,15 @@ proc ros_clock_groups {nodes size} {
     }
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set wide   [expr {$span > 0 && ($width + $height) / double($::ros_clock_dbu) > $span}]
+    if {$count <= $size && ($count == 1 || !$wide)} {
+        return [list $nodes]
+    }
+    set groups [expr {max(2, ($count + $size - 1) / $size)}]
+    set split  [expr {round($count * double($groups / 2) / $groups)}]
     set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $nodes]
-    return [concat [ros_clock_groups [lrange $sorted 0 [expr {$split - 1}]] $size] \
-                   [ros_clock_groups [lrange $sorted $split end] $size]]
+    return [concat [ros_clock_groups [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
+                   [ros_clock_groups [lrange $sorted $split end] $size $span]]
 }
 
 proc ros_clock_centroid {nodes} {
@@ -163,7 +165,8 @@ proc ros_clock_level {name nodes masters {spare 0}} {
     set db    [ord::get_db]
     set index 0
     set result {}
-    foreach group [ros_clock_groups $nodes [expr {$::env(ROS_CLOCK_FANOUT) - $spare}]] {
+    set span  [expr {$masters eq $::env(ROS_CLOCK_LEAF_BUFFERS) ? $::env(ROS_CLOCK_LEAF_SPAN) : 0}]
+    foreach group [ros_clock_groups $nodes [expr {$::env(ROS_CLOCK_FANOUT) - $spare}] $span] {
         lassign [ros_clock_point {*}[ros_clock_centroid $group]] x y
         set master_name [ros_clock_master [ros_clock_load $x $y $group] $masters]
         set master [$db findMaster $master_name]

@@ -69,6 +69,12 @@ set height   [expr {round($height / $row_height) * $row_height}]
 set width    [expr {$aspect * ($height + 2 * $margin_y) - 2 * $margin_x}]
 set width    [expr {round($width / $site_width) * $site_width}]
 
+# A fixed core size, where one is given, stands in for the computed one
+if {[info exists ::env(ROS_CORE_SIZE)] && [llength $::env(ROS_CORE_SIZE)] == 2} {
+    lassign $::env(ROS_CORE_SIZE) width height
+    puts [format "floorplan: core fixed at %.2f x %.2f um" $width $height]
+}
+
 # The north row (trip first, U1, U0) must fit with the 192 um that the south
 # scan pins use west of D0. A smaller netlist widens the core and lowers the
 # utilization, which the floorplan check then reports.
