@@ -123,10 +123,84 @@ setup is 2 ps short of the stock tree's and hold is equal.
 The number of levels and the cell count meet their targets, and no dummy
 load or delay buffer is used.
 
-5 Not checked
+5 Trials on the release 2.0 netlist
+===================================
+
+The builder was then run on the release 2.0 netlist (47 gates, later 39)
+in flow folders of their own, from one synthesis and placement of commit
+40ba266 (placement: setup -0.002 ns at the slow corner).
+
+Trial A kept the stock tree and ran to the ECO stage (``build/flow2``).
+It routed with setup +0.079 ns and hold +0.041 ns and no router marker,
+but every ECO round stopped on the same item, which no round can mend::
+
+    electrical fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_15_clk_core_regs/X 9 (at most 8)
+
+The SRAM clock tap of ``cts_post.tcl`` had been hung on a full leaf net.
+
+Trial B was trial 3's builder, routed to GDS (``build/flow3``) and then
+measured by the whole sign-off command without ECO rounds. Its workload
+power was 59.66 mW, against 73.39 mW for release 1.1 (clock tree 4.23 mW
+against 11.35, flip-flops 12.06 against 17.80). Five items failed, each
+with its own cause:
+
+- fanout: the SRAM taps had been put on upper tree nets with 8 loads
+  already, up to 11 loads (``clkbuf_clk_core_l4_0/X 11 (at most 8)``).
+- routing, parasitics and LVS: ``clknet_clk_core_trunk_1 is in 2
+  pieces``. At double width on Metal2 the router's jogs at the root
+  buffer's pin left two shapes 0.32 um apart.
+- clocks: ``244.01 ps (at most 150), u_canceller.replica_q[20]$_DFF_P_/CLK;
+  79 of 4477 pins over`` at the typical corner. Leaf clusters made by
+  count alone spanned up to 970 um among sparse registers.
+- ir: the committed chip feed points lay on no wire, because the smaller
+  netlist had shrunk the die to 2,268 x 1,512 um.
+- electrical: 10 data pins over the slew limit at the slow corner, which
+  the ECO rounds repair and which trial B did not run.
+
+The fixes were committed before the release run. The SRAM taps are made
+by the builder, one buffer beside each macro joining the free-running
+tree as a sibling of the leaf buffers, and every tree net keeps one load
+free (``ROS_CLOCK_SPARE``) so that a tap may move within the limit. The
+bank read captures went back to the free-running clock: behind their own
+gates (about 0.47 mW by estimate) no free-running branch ran beside the
+banks, and the leads came out at -0.22 to +0.43 ns. The trunk's double
+width covers Metal3 to Metal5 only. Leaf clusters are halved while wider
+than 250 um, and drivers are sized at 30 fF a unit of drive (was 45).
+The outline is held at release 1.0's core (``ROS_CORE_SIZE``).
+
+Each fix was tried at the tree and global route on the release 2.0
+placement (``build/flow4``) before the release run, with the figures
+below. Clock slew is the worst at a register clock pin at the slow
+corner on the global route's estimate (sign-off's limit is 150 ps at the
+typical corner).
+
+======================================== ============ ============ ============
+Figure (2.0 placement)                   Trial B      Span 0,      Span 250,
+                                                      30 fF        30 fF
+======================================== ============ ============ ============
+clk_core tree cells                      653          665          790
+Levels, registers                        8            8            8
+Worst register clock slew, slow (ns)     0.525        0.628        0.163
+Pins over 0.25 ns, slow                  125          112          0
+Largest load on a tree net               11           8            8
+SRAM leads, least to most (ns)           -            -0.045/0.374 -0.111/0.174
+======================================== ============ ============ ============
+
+Two other tries were dropped. The stock builder below the trunk's root
+(``-clk_nets`` with the root and gate nets) put 869 ``sg13g2_buf_16`` on
+clk_core at 8 to 13 levels. A clock layer range of Metal4 to Metal5 for
+the global router left the trunk's guides on Metal1 to Metal3, so the
+trunk is not held to an upper layer.
+
+The 790 tree cells miss the plan's 700: the sparse registers outside the
+engines need short leaves to hold the clock slew limit, which binds. The
+insertion target (1.5 ns) is missed as in section 4.
+
+6 Not checked
 =============
 
-Detailed routing and sign-off were not run. The fast corner's insertion,
-the clock slew at every tree pin, the gating check and power were not
-measured. No layout picture of the tree was made: the GUI's clock-tree
-view shows every flip-flop, and unrouted nets are not drawn.
+Trials 1 to 3 were not routed in detail, and only trials A and B of
+section 5 reached sign-off. The figures of the fixes in section 5 are the
+flow's estimates at global route; the release run's sign-off gives the
+routed ones. The picture of the routed tree is drawn from the release
+database (``make pictures``).
