@@ -94,7 +94,8 @@ scale. With P = 0 every result beat equals release 1.0's.
 The change is a functional ECO on the signed release 1.0 database. The
 released RTL, constraints and flow scripts are unchanged, and ``make
 signoff`` still builds and signs off release 1.0. The ECO consists of the
-items below.
+items below, at commit 9456e82. Release 2.0 folds the patches into the
+sources and removes these items from the repository (section 6).
 
 =============================== ============================================================
 Item                            Where
@@ -143,7 +144,8 @@ DRC markers, LVS                    0, pass
   rounding noise, against 0.71 LSB with the unscaled stages first and
   28.9 LSB for release 1.0's output shifted by P bits (``make
   gain-noise``, eight echoes, the patched model against exact arithmetic
-  with the same twiddles). Forward 0 and the replica pass add their own
+  with the same twiddles; from release 2.0 the script is
+``model/gain_noise.py``). Forward 0 and the replica pass add their own
   rounding in every order.
 - A release 1.0 source that sets control bits 6:4 is not compatible
   (section 5.1).

@@ -83,8 +83,11 @@ if {[info exists ::env(ROS_ECO_REPORTS)]} {
 source $::env(ROS_ROOT)/flow/scripts/mend.tcl
 ros_mend $violators $::env(FLOW_VARIANT)
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-eco_figures "after design repair"
+# No general repair_design follows the mending. It counts antenna diodes as
+# fanout, where sign-off does not, and in the first release 2.0 run its
+# buffers on three such nets took setup from +0.315 ns to -0.131 ns once
+# routed, and -0.419 ns a round later.
+eco_figures "after mending"
 
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
