@@ -145,7 +145,7 @@ DRC markers, LVS                    0, pass
   28.9 LSB for release 1.0's output shifted by P bits (``make
   gain-noise``, eight echoes, the patched model against exact arithmetic
   with the same twiddles; from release 2.0 the script is
-``model/gain_noise.py``). Forward 0 and the replica pass add their own
+  ``model/gain_noise.py``). Forward 0 and the replica pass add their own
   rounding in every order.
 - A release 1.0 source that sets control bits 6:4 is not compatible
   (section 5.1).
