@@ -36,6 +36,9 @@ R12a  644b31b  ECO 1        +0.311    0         +0.049    -         1     1,839,
 R12b  61762a0  ECO 1        +0.311    0         +0.049    -         0     1,839,873 (55.3%)
 R13   61762a0  final        +0.311    0         +0.050    -         0     1,838,061 (55.3%)
 R14   (R12b)   measurement  -         -         -         -         -     -
+R15   147de39  tree trials  +0.009    0         +0.050    0         -     -
+R16a  b56ad4f  route        +0.315    0         +0.051    0         0     851,164 (54.5%)
+R16b  ba16488  final        +0.325    0         +0.051    -         0     851,231 (54.5%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -77,9 +80,20 @@ clk_core tree has 16 to 20 levels, 2.30 to 2.74 ns insertion at the slow
 corner, 986 driving cells and 227 dummy loads, and 1,810 of its 4,187
 registers are ungated.
 
-The pictures ``layout.png``, ``congestion.png`` and ``placed.png`` were
-drawn by ``make pictures`` from the R08 database (the congestion map from
-a global route of the final database) and reduced with ImageMagick
-(``convert -resize 1400x -colors 64``). The picture ``gain.png`` was
+R15 holds the trials of the project's own clock tree, first on the
+release 1.0 placement (figures of trial 3 at global route in the row) and
+then on the release 2.0 netlist, where a routed trial measured 59.66 mW
+and failed five sign-off checks whose causes were mended before the
+release run. R16 is the release 2.0 run from a clean clone: its first
+pass (R16a) routed the design with sign-off's setup at +0.315 ns, but the
+ECO stage's general repair made setup worse in every round and the pass
+was stopped; the second pass (R16b), with that repair removed, gave
+SIGNOFF PASS at 61.38 mW and the figures of release 2.0.
+
+The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
+drawn by ``make pictures`` from the R16b database and reduced with
+ImageMagick (``convert -resize 1400x -colors 64``). ``congestion.png``
+is still R08's: in the R16b run the picture's global route left the
+heat map empty (GUI-0066). The picture ``gain.png`` was
 drawn by ``make gain-picture`` from the R12b database, with the 98 cells
 that the ECO added highlighted, and reduced the same way.
