@@ -53,7 +53,8 @@ its pin, and each input enters a buffer there.
 
 Both clocks enter on the west edge. The mean clock arrival at the port
 registers, which is the reference of every port budget, is given below
-(figures ``clock_arrival_<clock>_func_<corner>_ns`` of R08).
+(figures ``clock_arrival_<clock>_func_<corner>_ns`` of R08, releases 1.0
+and 1.1; release 2.0 in section 10).
 
 ========== ========== ========== ========== ==========================
 Clock      Slow       Typical    Fast       Port register spread, slow
@@ -262,3 +263,60 @@ Chain  Clock     Release 1.0  Release 1.1
 
 ``make views-gain`` writes the views of the release 1.1 database into
 ``build/views_gain`` in the same form as section 8, and reads them back.
+
+10 Release 2.0
+==============
+
+Release 2.0 carries release 1.1's function, ports, pins, pin order and
+outline (2,279.52 x 1,519.56 um), so sections 1, 2 and 6 and the port
+budgets of section 4 hold as they are, and a release 1.1 source and sink
+work unchanged. The budgets still count from the mean clock arrival at
+the port registers, which the new clock tree moves (figures
+``clock_arrival_<clock>_func_<corner>_ns`` of run R16):
+
+========== ========== ========== ========== ==========================
+Clock      Slow       Typical    Fast       Port register spread, slow
+========== ========== ========== ========== ==========================
+clk_core   1.635 ns   1.039 ns   0.697 ns   0.233 ns
+clk_ddc    0.675 ns   0.422 ns   0.282 ns   0.018 ns
+========== ========== ========== ========== ==========================
+
+The views of section 8 (``make views``) carry these arrivals. It was built again from its RTL, so every cell's place
+differs. The changes that the chip sees are listed below.
+
+=================== ============================== ==============================================
+Item                Release 1.1                    Release 2.0
+=================== ============================== ==============================================
+Clock gates         5, test enable ``test_mode``   39, test enable ``scan_en``: open in shift,
+                                                   functional in capture
+``test_mode``       bypasses reset synchronizers   bypasses reset synchronizers only
+                    and opens the gates
+Scan chains         306, 598, 601, 595, 595, 598,  306, 593, 593, 594, 593, 594, 593, 594
+                    595, 599
+clk_core insertion  2.30 to 2.74 ns (slow),        1.41 to 1.98 ns (slow), 0.89 to 1.30 ns (typ),
+                    1.43 to 1.71 ns (typ),         0.60 to 0.90 ns (fast)
+                    0.96 to 1.15 ns (fast)
+clk_ddc insertion   0.83 to 0.87 ns (slow)         0.69 to 0.72 ns (slow)
+Workload power      73.4 mW                        61.4 mW
+Static IR drop      0.13%                          0.25% (VDD, with the same assumed feed points)
+=================== ============================== ==============================================
+
+The chain lengths of release 2.0 are given below.
+
+====== ========= ============ ============
+Chain  Clock     Release 1.1  Release 2.0
+====== ========= ============ ============
+0      clk_ddc   306          306
+1      clk_core  598          593
+2      clk_core  601          593
+3      clk_core  595          594
+4      clk_core  595          593
+5      clk_core  598          594
+6      clk_core  595          593
+7      clk_core  599          594
+====== ========= ============ ============
+
+In a capture cycle (``scan_en`` low) every gate follows its functional
+enable, so a pattern generator must model the gates: a register behind a
+gate whose enable is low holds its value. The gates are the kit's
+sg13g2_slgcp_1, and their latch is not scanned.
