@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   release.rst  Release notes of Crosby-ROS 1.0 and 1.1
+   release.rst  Release notes of Crosby-ROS 1.0, 1.1 and 2.0
    ----------------------------------------------------------------------------
 
 ==============================
@@ -174,3 +174,98 @@ DRC markers, LVS                    0, pass
   the release's own post-route fill did. DRC of R12 judges it.
 - The weaknesses of release 1.0 (section 4) hold for 1.1, except the
   fixed scaling, which the gain answers.
+
+6 Release 2.0
+=============
+
+6.1 Change
+----------
+
+Release 2.0 is commit ba16488. It carries release 1.1's function, with the
+profile gain folded into the RTL, the reference model, the vector
+generator, the testbench and ``design.json``, so that ``make signoff``
+builds it from its own sources. Every result beat and every pulse's cycle
+count equals release 1.1's: the testbench and the 34 vector files of
+release 1.1 are unchanged and pass. The ECO items of section 5.1 left
+the repository; release 1.1 is rebuilt from commit 9456e82 (README).
+
+The changes recover power on the same ports, pins and outline:
+
+- 39 clock gates (specification, section 5.4). 14 replaced a hold whose
+  value is read, with the complete load condition as enable; 9 replaced a
+  hold that nothing reads; 16 are power or unit-level gates on registers
+  that had no hold. Every gate's test enable is ``scan_en``.
+- The twiddle memory is read only when the twiddle exponent changes.
+- The project's own clock tree (run record R15), with a ``sg13g2_buf_16``
+  trunk to a root at the sinks' centroid, clusters of at most 8 sinks and
+  250 um, sized drivers, no dummy loads, gates at their registers'
+  centroid and SRAM taps beside each macro.
+- A second testbench (``tests/ros_extra_tb.sv``) with a drain-rate and a
+  header-hold run, and the project's checks of the gates: enables stuck
+  at 0 and 1, the scan capture case of a closed gate, and every enable
+  known after reset.
+
+6.2 Figures
+-----------
+
+The figures of the release run (run record R16) are given below beside
+release 1.1's.
+
+=================================== ====================== ======================
+Figure                              Release 1.1 (R12)      Release 2.0 (R16)
+=================================== ====================== ======================
+Setup slack, func, slow corner      +0.311 ns              +0.325 ns
+Hold slack, fast corner             +0.049 ns              +0.051 ns
+Pulse time, two iterations          16,447 cycles          16,447 cycles
+Logic cells, flip-flops             42,495, 4,500          40,913, 4,473
+Power, workload                     73.4 mW                61.4 mW
+Clock tree, flip-flops, macros      11.3, 17.8, 32.3 mW    5.2, 12.6, 31.3 mW
+Static IR drop (assumed feed)       0.13%                  0.25%
+DRC markers, LVS                    0, pass                0, pass
+Mutants, all and control            29 of 30, 17 of 20     30 of 30, 18 of 20
+=================================== ====================== ======================
+
+6.3 Targets of the release
+--------------------------
+
+Release 2.0 keeps every locked limit of release 1.0 and adds the targets
+below. The clock figures come from ``make clock-report`` on sign-off's
+parasitics.
+
+=================================== ====================== ======================
+Target                              Limit                  Release 2.0 (R16)
+=================================== ====================== ======================
+Workload power                      at most 66.0 mW        61.4 mW, met
+Levels, pin to register or macro    at most 10             7 to 8, met
+Insertion, slow corner              at most 1.5 ns         1.41 to 1.98 ns, missed
+clk_core tree buffers               at most 700            788, missed
+Dummy loads                         none                   none, met
+SRAM clock lead, slow corner        0.2 ns, within 0.05    -0.007 to +0.171 ns,
+                                                           missed on 10 of 12 pins
+Result beats and cycles             equal to release 1.1   equal, met
+=================================== ====================== ======================
+
+The three misses stand in ``signoff/pending``. The insertion was judged
+on the first trial tree and missed there too (2.57 ns at global route),
+because leaf nets among sparse registers and the gates' own delay add to
+the trunk and the levels. The tree buffers are over the target because
+those leaves are split to hold the 150 ps clock slew limit, which binds.
+The SRAM taps hang beside each macro as siblings of the leaf buffers; the
+re-tap of off-target macros on the routed database was not implemented.
+Sign-off's setup and hold pass with these leads.
+
+6.4 Known weaknesses
+--------------------
+
+- The misses of section 6.3.
+- 25 gate enables stuck at 1 change no output (``tests/gate_stuck_listed.tsv``
+  gives each reason), and control mutants 96 and 106 survive (README).
+- The trunk is routed on Metal2 to Metal4, not on an upper layer.
+- The restart bound after backpressure (interface specification, section
+  3) is checked by the second testbench only, on the workload vectors.
+- In scan capture every gate follows its functional enable, so a pattern
+  generator must model the gates (integration notes, section 10).
+- The release run's ECO stage was stopped once and run again after a
+  change of the ECO script alone (run record R16).
+- The weaknesses of releases 1.0 and 1.1 (sections 4 and 5.3) hold,
+  except the fixed scaling, which the gain answers.

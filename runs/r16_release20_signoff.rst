@@ -155,7 +155,7 @@ SRAM leads, slow (ns)               -0.019 to 0.233       -0.007 to 0.171
 The levels and the dummy loads meet the release 2.0 targets. The
 insertion (target 1.5 ns at the slow corner) and the tree cell count
 (target 700) do not; both stand in ``signoff/pending`` with their cause
-(run record R15). Seven SRAM clock pins lead their capture registers by
+(run record R15). Ten SRAM clock pins lead their capture registers by
 less than 0.15 ns. Sign-off's setup and hold pass with these leads, and
 the routed-database re-tap of the plan was not made.
 
