@@ -192,7 +192,7 @@ clk_core at 8 to 13 levels. A clock layer range of Metal4 to Metal5 for
 the global router left the trunk's guides on Metal1 to Metal3, so the
 trunk is not held to an upper layer.
 
-The 790 tree cells miss the plan's 700: the sparse registers outside the
+The 790 tree cells miss the target of 700 (release note, section 6.3): the sparse registers outside the
 engines need short leaves to hold the clock slew limit, which binds. The
 insertion target (1.5 ns) is missed as in section 4.
 

@@ -157,7 +157,7 @@ insertion (target 1.5 ns at the slow corner) and the tree cell count
 (target 700) do not; both stand in ``signoff/pending`` with their cause
 (run record R15). Ten SRAM clock pins lead their capture registers by
 less than 0.15 ns. Sign-off's setup and hold pass with these leads, and
-the routed-database re-tap of the plan was not made.
+the routed-database re-tap of off-target macros is not implemented.
 
 5 Wall time
 ===========
