@@ -385,9 +385,11 @@ Registers that hold their value are clocked through clock gates (section
 
 Every SRAM read path ends at a capture register beside the macro pins and
 has little margin, so the macros are clocked early but never late. Each
-macro clock pin is fed through a buffer of its own from the register-tree
-net nearest its capture registers, 0.2 ns ahead of them. The macros' write
-side allows a lead of up to 0.4 ns.
+macro clock pin is fed through a buffer of its own from the free-running
+register tree, aimed at 0.2 ns ahead of its capture registers. The
+macros' write side allows a lead of up to 0.4 ns. In release 2.0 the tap
+buffer sits beside the macro and joins the tree as a sibling of the leaf
+buffers; the leads of the release database are given in the release note.
 
 5.2 Resets
 ----------
