@@ -20,6 +20,11 @@ and was stopped in round 3 (section 3). Commit ba16488 changed only
 signoff`` was run again (R16b). The stage digests left synthesis to GDS
 as they were, so the ECO stage, the project's checks, the whole sign-off
 run, the power table, the clock report and the views ran at ba16488.
+A second clean clone of ba16488 (R16c, ``/work/rel20b``) then ran ``make
+signoff`` from start to end in one pass: SIGNOFF PASS with the same
+figures, every own check passing and the views read back, in 103.0
+minutes at 8 threads. Its signed ``6_final.odb`` has the same MD5 as
+R16b's (``9d4a61b8...``).
 
 The verdict::
 
@@ -177,6 +182,5 @@ took 40.7 minutes from the clean clone to GDS.
 The density rules of the DRC deck were not run, and the SRAMs are black
 boxes in DRC and LVS. The IR drop rests on the assumed chip feed points
 of release 1.0. The rebuild of releases 1.0 and 1.1 from their commits
-was run only to its first steps (README). A second clean clone of
-ba16488 (R16c) ran ``make signoff`` from start to end for comparison;
-its result is given in the runs table.
+was run only to its first steps (README). The GDS files of R16b and R16c
+differ by MD5 and were not compared further; their databases are equal.

@@ -39,6 +39,7 @@ R14   (R12b)   measurement  -         -         -         -         -     -
 R15   147de39  tree trials  +0.009    0         +0.050    0         -     -
 R16a  b56ad4f  route        +0.315    0         +0.051    0         0     851,164 (54.5%)
 R16b  ba16488  final        +0.325    0         +0.051    -         0     851,231 (54.5%)
+R16c  ba16488  final        +0.325    0         +0.051    -         0     851,231 (54.5%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -88,7 +89,9 @@ release run. R16 is the release 2.0 run from a clean clone: its first
 pass (R16a) routed the design with sign-off's setup at +0.315 ns, but the
 ECO stage's general repair made setup worse in every round and the pass
 was stopped; the second pass (R16b), with that repair removed, gave
-SIGNOFF PASS at 61.38 mW and the figures of release 2.0.
+SIGNOFF PASS at 61.38 mW and the figures of release 2.0. R16c ran ``make
+signoff`` of ba16488 in one pass from another clean clone, with the same
+verdict and figures and a byte-equal signed database.
 
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
 drawn by ``make pictures`` from the R16b database and reduced with

@@ -18,7 +18,7 @@ the command in the table below.
 |---|---|---|---|---|
 | 1.0 | 43f8b32 | first release | `make signoff` (about 90 minutes at 8 threads) | R08 |
 | 1.1 | 9456e82 | profile gain, made as a functional ECO on the signed 1.0 database | `make signoff-gain views-gain` (builds the 1.0 database first, about 2.3 hours) | R12 |
-| 2.0 | ba16488 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (R16: 40.7 minutes to GDS and 52.5 minutes from the ECO stage on, at 8 threads) | R16 |
+| 2.0 | ba16488 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (103 minutes at 8 threads in R16c) | R16 |
 
 As a new user would, the start of each older release was run again from
 a clean clone with an empty home folder and a bare environment: at
@@ -107,11 +107,12 @@ the views.
 - Release 2.0 is signed off: the whole `signoff` run of R16 on
   `build/flow/results/ihp-sg13g2/ros/signed` gives SIGNOFF PASS (29
   passed; frozen, rebuilt, levels, faults and record not applicable), with
-  the locked limits and the power goal, and the views read back. The run
-  started from a clean clone of b56ad4f. Its ECO stage made setup worse in
-  every round and was stopped; ba16488 changed only the ECO script, and
-  `make signoff` was run again in the same clone, whose stage digests kept
-  synthesis to GDS (run record R16).
+  the locked limits and the power goal, and the views read back. One
+  `make signoff` from a clean clone of ba16488 with an empty build folder
+  (R16c) gave that verdict, every own check passing and the views read
+  back, in 103 minutes at 8 threads; its signed database equals R16b's
+  byte for byte. R16b is the second pass of an earlier clean clone whose
+  ECO stage had made setup worse in every round (run record R16).
 - Three targets of the clock tree are open in `signoff/pending` (own
   keys): insertion 1.98 ns at the slow corner against 1.5 ns, 788 tree
   buffers against 700, and SRAM clock leads of -0.007 to +0.171 ns
