@@ -45,6 +45,17 @@ export CTS_ARGS = -clk_nets "clk_core clk_ddc" -dont_use_dummy_load
 # The SRAM clocks lead their capture registers by this much (slow corner, ns)
 export ROS_MACRO_CLOCK_LEAD = 0.2
 
+# The ECO stage taps an SRAM clock pin again when its lead, measured on
+# sign-off's parasitics, is off by more than the tolerance (retap.tcl). A new
+# branch is counted at ROS_RETAP_NS_PER_UM. Its reach is short, because on
+# the release 2.0 database branches of 510 to 890 um came out 0.25 to 0.3 ns
+# a millimetre and delayed the other sinks of their net by about 0.12 ns a
+# millimetre.
+export ROS_RETAP_TOLERANCE = 0.05
+export ROS_RETAP_REACH     = 400
+export ROS_RETAP_NS_PER_UM = 0.00025
+export ROS_RETAP_MASTERS   = sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+
 export PRE_CTS_TCL            = $(ROS_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(ROS_ROOT)/flow/scripts/cts_post.tcl
 export ROS_FLOW_SDC           = $(SDC_FILE)

@@ -163,6 +163,11 @@ ROS_ECO_ROUNDS = 3
 # setup at the slow corner and hold at the fast one.
 ROS_ECO_MARGINS = setup_slack_ns=0.113 hold_slack_ns=0.031
 
+# A round also taps again an SRAM clock pin whose lead is off the plan
+# (retap.tcl), with the lead and tolerance of the flow settings.
+ROS_ECO_LEAD           := $(shell sed -n 's/^export ROS_MACRO_CLOCK_LEAD *= *//p' $(ROS_LATE_CONFIG))
+ROS_ECO_LEAD_TOLERANCE := $(shell sed -n 's/^export ROS_RETAP_TOLERANCE *= *//p' $(ROS_LATE_CONFIG))
+
 $(eval $(call ROS_STAMP_RULE,eco,$(ROS_SCRIPTS)/eco.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_ROOT)/flow/eco_rounds.sh $(ROS_ROOT)/scripts/eco_left.py \
   $(ROS_LATE_DEPS) $(ROS_ROOT)/signoff/ros.toml $(ROS_ROOT)/signoff/ros.limits.toml $(ROS_SDC_DEPS)))
 
@@ -170,6 +175,7 @@ $(ROS_SIGNED)/6_final.odb: $(ROS_RESULTS)/6_final.gds $(ROS_STAMPS)/eco.md5
 	rm -rf $(ROS_VARIANTS)/eco_[0-9]* $(ROS_SIGNED)
 	ROS_ROOT=$(ROS_ROOT) ROS_VARIANTS=$(ROS_VARIANTS) ROS_RESULTS=$(ROS_RESULTS) SIGNOFF=$(SIGNOFF) \
 	  JOBS=$(JOBS) ROS_ECO_ROUNDS=$(ROS_ECO_ROUNDS) ROS_ECO_MARGINS="$(ROS_ECO_MARGINS)" \
+	  ROS_ECO_CLOCK_LIBS="$(ROS_MEASURE_LIBS_slow)" ROS_ECO_LEAD=$(ROS_ECO_LEAD) ROS_ECO_LEAD_TOLERANCE=$(ROS_ECO_LEAD_TOLERANCE) \
 	  $(ROS_ROOT)/flow/eco_rounds.sh
 
 eco: $(ROS_SIGNED)/6_final.odb
@@ -182,7 +188,8 @@ eco-round:
 	cp $(ROS_RESULTS)/1_2_yosys.v $(ROS_VARIANTS)/$(ROS_ECO_NAME)/
 	$(ROS_ORFS) FLOW_VARIANT=$(ROS_ECO_NAME) run RUN_SCRIPT=$(ROS_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ROS_ECO_SOURCE=$(ROS_ECO_FROM) ROS_ECO_REPORTS=$(ROS_ECO_MEASURE)/timing \
-	  ROS_ECO_SPEF="$(ROS_ECO_MEASURE)/parasitics/slow_1p08V_125C.spef $(ROS_ECO_MEASURE)/parasitics/fast_1p32V_m40C.spef"
+	  ROS_ECO_SPEF="$(ROS_ECO_MEASURE)/parasitics/slow_1p08V_125C.spef $(ROS_ECO_MEASURE)/parasitics/fast_1p32V_m40C.spef" \
+	  ROS_ECO_LEADS=$(ROS_ECO_LEADS)
 	cp $(ROS_VARIANTS)/$(ROS_ECO_NAME)/6_1_fill.sdc $(ROS_VARIANTS)/$(ROS_ECO_NAME)/6_final.sdc
 	$(ROS_ORFS) FLOW_VARIANT=$(ROS_ECO_NAME) do-6_report
 	$(ROS_ORFS) FLOW_VARIANT=$(ROS_ECO_NAME) do-gds

@@ -238,4 +238,13 @@ check-eco-left-selftest:
 	cat $(ROS_CHECKS)/eco_left_selftest.log; \
 	if [ $$status -ne 1 ]; then echo "selftest: the reader passed a hold slack under its margin"; exit 1; fi; \
 	grep -q "^ECO LEFT .* 1 items in margin hold_slack_ns" $(ROS_CHECKS)/eco_left_selftest.log || { echo "selftest: unexpected message"; exit 1; }
-	@echo "selftest: the reader failed on the miss, the lost margin and the missing report, as expected"
+	@status=0; python3 $(ROS_ROOT)/scripts/eco_left.py $(ROS_ROOT)/tests/cases/eco_left_margin.json \
+	  --leads $(ROS_ROOT)/tests/cases/eco_left_leads.tsv > $(ROS_CHECKS)/eco_left_selftest.log || status=$$?; \
+	cat $(ROS_CHECKS)/eco_left_selftest.log; \
+	if [ $$status -ne 3 ]; then echo "selftest: the reader passed an SRAM clock lead off the plan"; exit 1; fi; \
+	grep -q "^ECO LEFT .* 1 items in lead" $(ROS_CHECKS)/eco_left_selftest.log || { echo "selftest: unexpected message"; exit 1; }
+	@status=0; python3 $(ROS_ROOT)/scripts/eco_left.py $(ROS_ROOT)/tests/cases/eco_left_margin.json \
+	  --leads $(ROS_ROOT)/tests/cases/eco_left_leads_cut.tsv > $(ROS_CHECKS)/eco_left_selftest.log || status=$$?; \
+	cat $(ROS_CHECKS)/eco_left_selftest.log; \
+	if [ $$status -ne 2 ]; then echo "selftest: the reader did not fail on a cut clock trace"; exit 1; fi
+	@echo "selftest: the reader failed on the miss, the lost margin, the lead off the plan, the missing report and the cut trace, as expected"

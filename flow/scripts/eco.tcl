@@ -69,6 +69,12 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# SRAM clock taps off their planned lead
+if {[info exists ::env(ROS_ECO_LEADS)] && $::env(ROS_ECO_LEADS) ne ""} {
+    source $::env(ROS_ROOT)/flow/scripts/retap.tcl
+    ros_retap $::env(ROS_ECO_LEADS) $::env(ROS_MACRO_CLOCK_LEAD) $::env(ROS_RETAP_TOLERANCE) $::env(ROS_RETAP_REACH)
+}
+
 # Slew and load misses on extracted wires
 set violators $::env(RESULTS_DIR)/eco_violators.rpt
 report_check_types -max_slew -max_capacitance -violators > $violators
