@@ -12,21 +12,24 @@
 # clocks. Leaves take buf_2 or buf_4 and upper levels buf_8 or buf_16, each
 # the smallest that carries ROS_CLOCK_DRIVE_FF for each unit of drive 2
 # (about 0.11 ns of slew at the slow corner on the estimate, leaving room
-# for the routed wire). The clock gate, a drive 1, carries half that. The trunk gains a repeater while its worst input slew
-# on ROS_CLOCK_TRUNK_LAYER, at twice the width, is over ROS_CLOCK_TRUNK_SLEW.
-# A leaf cluster is also halved while the half perimeter of its box is over
-# ROS_CLOCK_LEAF_SPAN (um): the first routed trial, with clusters by count
+# for the routed wire). The clock gate, a drive 1, carries half that. The
+# trunk gains a repeater while its worst input slew on ROS_CLOCK_TRUNK_LAYER,
+# at twice the width, is over ROS_CLOCK_TRUNK_SLEW.
+# A leaf cluster whose box has a half perimeter over ROS_CLOCK_LEAF_SPAN
+# (um) is cut at its widest gap, and part-full leaves are then joined while
+# they stay within the span. The first routed trial, with clusters by count
 # alone and 45 fF a unit, had 79 register clock pins over the 150 ps slew
 # limit at the typical corner, at the ends of leaf nets up to 970 um long
-# among sparse registers (run record R15).
+# among sparse registers (run record R15). At 300 um the worst leaf reads
+# about 0.17 ns at the slow corner on the global route's estimate.
 # Each SRAM clock pin gets a tap buffer beside the macro, which joins the
 # ungated tree as a sibling of the leaf buffers (ROS_CLOCK_TAP_LEVEL), so it
 # leads the macro's capture registers by about one leaf stage. Every net of
-# the ungated tree keeps ROS_CLOCK_SPARE loads free, so that cts_post.tcl
-# can move a tap within the fanout limit.
+# the ungated tree above the leaves keeps ROS_CLOCK_SPARE loads free, so
+# that cts_post.tcl can move a tap within the fanout limit.
 export ROS_CLOCK_FANOUT       = 8
 export ROS_CLOCK_SPARE        = 1
-export ROS_CLOCK_LEAF_SPAN    = 250
+export ROS_CLOCK_LEAF_SPAN    = 300
 export ROS_CLOCK_TAP_BUFFER   = sg13g2_buf_8
 export ROS_CLOCK_TAP_LEVEL    = 1
 export ROS_CLOCK_LEAF_BUFFERS = sg13g2_buf_2 sg13g2_buf_4

@@ -47,20 +47,32 @@ proc clock_output {inst} {
 
 puts $report [format "%-9s %-8s %6s %7s %7s %9s %9s %9s %9s" clock sinks count lvl_min lvl_max ins_min ins_mean ins_max spread]
 set cells_by_clock {}
+set slews_by_clock {}
 foreach clock {clk_core clk_ddc} {
     set queue [list [list [$block findNet $clock] 0]]
     set sinks [dict create register {} macro {}]
     set cells [dict create]
     set dummies 0
     set gates 0
+    set widest {0 -}
+    set steepest {0 -}
     while {[llength $queue]} {
         set queue [lassign $queue entry]
         lassign $entry net depth
+        set loads [llength [lsearch -all [lmap iterm [$net getITerms] {$iterm getIoType}] INPUT]]
+        if {$loads > [lindex $widest 0]} {
+            set widest [list $loads [$net getName]]
+        }
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             set name [$inst getName]/[[$iterm getMTerm] getName]
             if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+            set pin [get_pins $name]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            if {$slew > [lindex $steepest 0]} {
+                set steepest [list $slew $name]
+            }
             if {[[$inst getMaster] isBlock]} {
                 dict lappend sinks macro [list $name $depth]
             } elseif {[is_kind $inst is_buffer] || [is_kind $inst is_inverter]} {
@@ -102,6 +114,21 @@ foreach clock {clk_core clk_ddc} {
             [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] $low $mean $high [expr {$high - $low}]]
     }
     lappend cells_by_clock $clock $cells $gates $dummies
+
+    set slews {}
+    foreach entry [dict get $sinks register] {
+        set pin [get_pins [lindex $entry 0]]
+        lappend slews [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}] \
+                            [lindex $entry 0]]
+    }
+    set slews [lsort -real -decreasing -index 0 $slews]
+    set over 0
+    foreach entry $slews {
+        if {[lindex $entry 0] > 0.2} {
+            incr over
+        }
+    }
+    lappend slews_by_clock $clock [lindex $slews 0] $over $widest $steepest
 }
 
 # =============================================================================
@@ -151,6 +178,20 @@ foreach {clock cells gates dummies} $cells_by_clock {
     puts $report [format "%-9s %-18s %6d" $clock "buffers, inverters" $total]
     puts $report [format "%-9s %-18s %6d" $clock "clock gates" $gates]
     puts $report [format "%-9s %-18s %6d" $clock "dummy loads" $dummies]
+}
+
+# =============================================================================
+# Register clock slew and tree fanout
+# =============================================================================
+
+# Worst slew at a register clock pin over the loaded corners, the number of
+# those pins over 0.2 ns, the tree net with the most loads, and the worst
+# slew at any input pin of the tree
+puts $report ""
+puts $report [format "%-9s %7s %8s %6s %-28s %s" clock slew_ns over_0.2 loads net pin]
+foreach {clock worst over widest steepest} $slews_by_clock {
+    puts $report [format "%-9s %7.3f %8d %6d %-28s %s" $clock [lindex $worst 0] $over {*}$widest [lindex $worst 1]]
+    puts $report [format "%-9s %7.3f %8s %6s %-28s %s" $clock [lindex $steepest 0] - - "tree pin" [lindex $steepest 1]]
 }
 
 # =============================================================================

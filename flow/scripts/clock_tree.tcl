@@ -88,27 +88,82 @@ proc ros_clock_point {x y} {
 # =============================================================================
 
 # Recursive bisection on the longer side into groups of at most size nodes,
-# with the cut placed so that every group comes out nearly full. A group
-# whose box has a half perimeter over span (um, 0 for none) is halved too.
-proc ros_clock_groups {nodes size {span 0}} {
+# with the cut placed so that every group comes out nearly full. A leaf
+# group that is too wide is cut at its widest gap along the longer side, so
+# that close registers stay together.
+proc ros_clock_groups {nodes size leaf} {
     set count [llength $nodes]
+    lassign [ros_clock_box $nodes] x0 y0 x1 y1
+    set width  [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    if {$count <= $size && ($count == 1 || !$leaf || ![ros_clock_wide $nodes])} {
+        return [list $nodes]
+    }
+    set axis   [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -real -index $axis $nodes]
+    if {$count > $size} {
+        set groups [expr {max(2, ($count + $size - 1) / $size)}]
+        set split  [expr {round($count * double($groups / 2) / $groups)}]
+    } else {
+        set split 1
+        set gap   -1
+        for {set index 1} {$index < $count} {incr index} {
+            set step [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+            if {$step > $gap} {
+                set gap   $step
+                set split $index
+            }
+        }
+    }
+    return [concat [ros_clock_groups [lrange $sorted 0 [expr {$split - 1}]] $size $leaf] \
+                   [ros_clock_groups [lrange $sorted $split end] $size $leaf]]
+}
+
+proc ros_clock_box {nodes} {
     set xs {}
     set ys {}
     foreach node $nodes {
         lappend xs [lindex $node 0]
         lappend ys [lindex $node 1]
     }
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set wide   [expr {$span > 0 && ($width + $height) / double($::ros_clock_dbu) > $span}]
-    if {$count <= $size && ($count == 1 || !$wide)} {
-        return [list $nodes]
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                 [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# A leaf is too wide when the half perimeter of its box is over
+# ROS_CLOCK_LEAF_SPAN (um).
+proc ros_clock_wide {nodes} {
+    lassign [ros_clock_box $nodes] x0 y0 x1 y1
+    return [expr {($x1 - $x0 + $y1 - $y0) / double($::ros_clock_dbu) > $::env(ROS_CLOCK_LEAF_SPAN)}]
+}
+
+# Leaves left part-full by the cuts are joined, closest pair first, while
+# the joined leaf holds at most size nodes and is not too wide.
+proc ros_clock_merge {groups size} {
+    while 1 {
+        set best {}
+        set count [llength $groups]
+        for {set i 0} {$i < $count} {incr i} {
+            set first [lindex $groups $i]
+            if {[llength $first] >= $size} continue
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                set second [lindex $groups $j]
+                if {[llength $first] + [llength $second] > $size} continue
+                set joined [concat $first $second]
+                lassign [ros_clock_box $joined] x0 y0 x1 y1
+                set extent [expr {$x1 - $x0 + $y1 - $y0}]
+                if {[llength $best] && $extent >= [lindex $best 0]} continue
+                if {[ros_clock_wide $joined]} continue
+                set best [list $extent $i $j]
+            }
+        }
+        if {![llength $best]} {
+            return $groups
+        }
+        lassign $best - i j
+        set joined [concat [lindex $groups $i] [lindex $groups $j]]
+        set groups [lreplace [lreplace $groups $j $j] $i $i $joined]
     }
-    set groups [expr {max(2, ($count + $size - 1) / $size)}]
-    set split  [expr {round($count * double($groups / 2) / $groups)}]
-    set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $nodes]
-    return [concat [ros_clock_groups [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
-                   [ros_clock_groups [lrange $sorted $split end] $size $span]]
 }
 
 proc ros_clock_centroid {nodes} {
@@ -165,8 +220,13 @@ proc ros_clock_level {name nodes masters {spare 0}} {
     set db    [ord::get_db]
     set index 0
     set result {}
-    set span  [expr {$masters eq $::env(ROS_CLOCK_LEAF_BUFFERS) ? $::env(ROS_CLOCK_LEAF_SPAN) : 0}]
-    foreach group [ros_clock_groups $nodes [expr {$::env(ROS_CLOCK_FANOUT) - $spare}] $span] {
+    set leaf   [expr {$masters eq $::env(ROS_CLOCK_LEAF_BUFFERS)}]
+    set size   [expr {$::env(ROS_CLOCK_FANOUT) - $spare}]
+    set groups [ros_clock_groups $nodes $size $leaf]
+    if {$leaf} {
+        set groups [ros_clock_merge $groups $size]
+    }
+    foreach group $groups {
         lassign [ros_clock_point {*}[ros_clock_centroid $group]] x y
         set master_name [ros_clock_master [ros_clock_load $x $y $group] $masters]
         set master [$db findMaster $master_name]
@@ -264,10 +324,15 @@ proc ros_clock_gate_tree {name gate} {
         set nodes [ros_clock_level ${name}_l[expr {$level + 1}] $nodes [ros_clock_masters $level]]
         incr level
     }
+    # The gate then moves to the centroid of the nodes that it drives. A
+    # single top buffer passes the load test wherever it lies, and one left
+    # 280 um from the gate gave 0.84 ns of slew at its input.
     if {$level > 0} {
         foreach node $nodes {
             [lindex $node 3] connect $net
         }
+        lassign [ros_clock_point {*}[ros_clock_centroid $nodes]] x y
+        $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     }
     return [expr {$level + 1}]
 }
@@ -453,7 +518,7 @@ proc ros_clock_tree {clock} {
         set pending $waiting
         if {[llength $nodes] <= $fanout && ![llength $pending]} break
         if {[llength $nodes]} {
-            set spare $::env(ROS_CLOCK_SPARE)
+            set spare [expr {$level > 0 ? $::env(ROS_CLOCK_SPARE) : 0}]
             set nodes [ros_clock_level ${clock}_l[expr {$level + 1}] $nodes [ros_clock_masters $level] $spare]
         }
         incr level

@@ -22,6 +22,27 @@ proc rise_arrival {pin_name} {
 # Register tree of clk_core
 # =============================================================================
 
+# A tap may join a net that drives only buffers and clock gates, whose
+# outputs are clock nets. Leaf nets keep no free load, and a tap hung on a
+# tap's own net would close a loop.
+proc tap_candidate {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set gate 0
+        foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                set gate 1
+            }
+        }
+        if {!$gate} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Nets of the ungated tree, found from the port through buffers only. A tap
 # behind a clock gate would gate the macro, so those nets are never used.
 set tree_nets {}
@@ -34,11 +55,13 @@ while {[llength $queue]} {
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm X] getNet]
         if {$output eq "NULL"} continue
-        lappend tree_nets [list $output "[$inst getName]/X"]
+        if {[tap_candidate $output]} {
+            lappend tree_nets [list $output "[$inst getName]/X"]
+        }
         lappend queue $output
     }
 }
-puts "cts_post: [llength $tree_nets] nets in the ungated clk_core tree"
+puts "cts_post: [llength $tree_nets] nets of the ungated clk_core tree can take a tap"
 
 # Driver arrival (slow corner) and pin points of each tree net
 set taps {}
