@@ -388,8 +388,12 @@ has little margin, so the macros are clocked early but never late. Each
 macro clock pin is fed through a buffer of its own from the free-running
 register tree, aimed at 0.2 ns ahead of its capture registers. The
 macros' write side allows a lead of up to 0.4 ns. In release 2.0 the tap
-buffer sits beside the macro and joins the tree as a sibling of the leaf
-buffers; the leads of the release database are given in the release note.
+buffer sits beside the macro and joins the tree one level above the leaf
+buffers, as a sibling of the buffers that drive them. The leads are
+trimmed twice: at the clock tree on the placement estimate, and on the
+routed database, where a pin whose lead on sign-off's parasitics is off by
+more than 0.05 ns has its tap buffer moved to the tree net that brings it
+closest. The leads of the release database are given in the release note.
 
 5.2 Resets
 ----------

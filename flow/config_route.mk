@@ -23,15 +23,16 @@
 # among sparse registers (run record R15). At 300 um the worst leaf reads
 # about 0.17 ns at the slow corner on the global route's estimate.
 # Each SRAM clock pin gets a tap buffer beside the macro, which joins the
-# ungated tree as a sibling of the leaf buffers (ROS_CLOCK_TAP_LEVEL), so it
-# leads the macro's capture registers by about one leaf stage. Every net of
-# the ungated tree above the leaves keeps ROS_CLOCK_SPARE loads free, so
-# that cts_post.tcl can move a tap within the fanout limit.
+# ungated tree at ROS_CLOCK_TAP_LEVEL, beside the buffers that drive the leaf
+# buffers. Beside the leaf buffers themselves (level 1) the routed leads were
+# -0.007 to +0.171 ns (R16), short of the plan; cts_post.tcl and the ECO
+# stage trim them. Every net of the ungated tree above the leaves keeps
+# ROS_CLOCK_SPARE loads free, so that a tap can move within the fanout limit.
 export ROS_CLOCK_FANOUT       = 8
 export ROS_CLOCK_SPARE        = 1
 export ROS_CLOCK_LEAF_SPAN    = 300
 export ROS_CLOCK_TAP_BUFFER   = sg13g2_buf_8
-export ROS_CLOCK_TAP_LEVEL    = 1
+export ROS_CLOCK_TAP_LEVEL    = 2
 export ROS_CLOCK_LEAF_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
 export ROS_CLOCK_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 export ROS_CLOCK_TRUNK_BUFFER = sg13g2_buf_16
@@ -70,6 +71,8 @@ export HOLD_SLACK_MARGIN      = 0.05
 # =============================================================================
 
 export FASTROUTE_TCL         = $(ROS_ROOT)/flow/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(ROS_ROOT)/flow/scripts/grt_pre.tcl
+export ROS_CLOCK_MIN_ROUTING_LAYER = Metal4
 export POST_GLOBAL_ROUTE_TCL = $(ROS_ROOT)/flow/scripts/grt_post.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(ROS_ROOT)/flow/scripts/route_pre.tcl
 export POST_DETAIL_ROUTE_TCL = $(ROS_ROOT)/flow/scripts/route_post.tcl

@@ -67,6 +67,7 @@ foreach net [$block getNets] {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # SRAM clock taps off their planned lead
