@@ -153,6 +153,14 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# The trunks carry a non-default rule, and the router's repair around a
+# changed cell can break them apart (DRT-0206 on clknet_clk_core_trunk_1
+# in a trial round), so they are routed again whole.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
 puts "eco: [llength [changed_insts $block $before_insts]] cells changed, [dict size $touched] nets routed again"
 dict for {name net} $touched {
     set wire [$net getWire]
