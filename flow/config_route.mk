@@ -54,11 +54,14 @@ export ROS_MACRO_CLOCK_LEAD = 0.2
 # branch is counted at ROS_RETAP_NS_PER_UM. Its reach is short, because on
 # the release 2.0 database branches of 510 to 890 um came out 0.25 to 0.3 ns
 # a millimetre and delayed the other sinks of their net by about 0.12 ns a
-# millimetre.
+# millimetre. The tap masters give steps finer than a tree level: on a
+# routed trial database buf_4 and buf_16 moved a pin by +0.035 and +0.003
+# ns against buf_8, and the delay cells by +0.13 and +0.22 ns (run record
+# R17).
 export ROS_RETAP_TOLERANCE = 0.05
 export ROS_RETAP_REACH     = 400
 export ROS_RETAP_NS_PER_UM = 0.00025
-export ROS_RETAP_MASTERS   = sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+export ROS_RETAP_MASTERS   = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 
 export PRE_CTS_TCL            = $(ROS_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(ROS_ROOT)/flow/scripts/cts_post.tcl
