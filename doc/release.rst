@@ -181,10 +181,13 @@ DRC markers, LVS                    0, pass
 6.1 Change
 ----------
 
-Release 2.0 is commit ba16488. One ``make signoff`` from a clean clone of
+Release 2.0 is commit 28d37f8. One ``make signoff`` from a clean clone of
 it with an empty build folder gave SIGNOFF PASS, and every own check
-passed (run record R16, run R16c). It carries release 1.1's function, with the
-profile gain folded into the RTL, the reference model, the vector
+passed (run record R17, run R17c). Release 2.0 was first signed off at
+commit ba16488 (run record R16); 28d37f8 carries the same RTL with a
+smaller clock tree, the upper tree on Metal4 and Metal5, and a re-tap of
+the SRAM clocks in the ECO stage. It carries release 1.1's function, with
+the profile gain folded into the RTL, the reference model, the vector
 generator, the testbench and ``design.json``, so that ``make signoff``
 builds it from its own sources. Every result beat and every pulse's cycle
 count equals release 1.1's: the testbench and the 34 vector files of
@@ -198,10 +201,14 @@ The changes recover power on the same ports, pins and outline:
   hold that nothing reads; 16 are power or unit-level gates on registers
   that had no hold. Every gate's test enable is ``scan_en``.
 - The twiddle memory is read only when the twiddle exponent changes.
-- The project's own clock tree (run record R15), with a ``sg13g2_buf_16``
-  trunk to a root at the sinks' centroid, clusters of at most 8 sinks and
-  250 um, sized drivers, no dummy loads, gates at their registers'
-  centroid and SRAM taps beside each macro.
+- The project's own clock tree (run records R15 and R17), with a
+  ``sg13g2_buf_16`` trunk to a root at the sinks' centroid, clusters of at
+  most 8 sinks within 300 um with part-full leaves joined, sized drivers,
+  no dummy loads, and gates at the centroid of the nodes they drive. The
+  trunks and the upper tree are routed on Metal4 and Metal5.
+- SRAM clock taps beside each macro, one level above the leaves, trimmed
+  at the tree and again in each ECO round on sign-off's parasitics, with
+  a delay cell where a finer step is needed (specification, section 5.1).
 - A second testbench (``tests/ros_extra_tb.sv``) with a drain-rate and a
   header-hold run, and the project's checks of the gates: enables stuck
   at 0 and 1, the scan capture case of a closed gate, and every enable
@@ -210,19 +217,19 @@ The changes recover power on the same ports, pins and outline:
 6.2 Figures
 -----------
 
-The figures of the release run (run record R16) are given below beside
-release 1.1's.
+The figures of the release run (run record R17, run R17c) are given below
+beside release 1.1's.
 
 =================================== ====================== ======================
-Figure                              Release 1.1 (R12)      Release 2.0 (R16)
+Figure                              Release 1.1 (R12)      Release 2.0 (R17c)
 =================================== ====================== ======================
-Setup slack, func, slow corner      +0.311 ns              +0.325 ns
-Hold slack, fast corner             +0.049 ns              +0.051 ns
+Setup slack, func, slow corner      +0.311 ns              +0.339 ns
+Hold slack, fast corner             +0.049 ns              +0.037 ns
 Pulse time, two iterations          16,447 cycles          16,447 cycles
 Logic cells, flip-flops             42,495, 4,500          40,913, 4,473
-Power, workload                     73.4 mW                61.4 mW
-Clock tree, flip-flops, macros      11.3, 17.8, 32.3 mW    5.2, 12.6, 31.3 mW
-Static IR drop (assumed feed)       0.13%                  0.25%
+Power, workload                     73.4 mW                60.9 mW
+Clock tree, flip-flops, macros      11.3, 17.8, 32.3 mW    4.81, 12.62, 31.31 mW
+Static IR drop (assumed feed)       0.13%                  0.08%
 DRC markers, LVS                    0, pass                0, pass
 Mutants, all and control            29 of 30, 17 of 20     30 of 30, 18 of 20
 =================================== ====================== ======================
@@ -235,34 +242,41 @@ below. The clock figures come from ``make clock-report`` on sign-off's
 parasitics.
 
 =================================== ====================== ======================
-Target                              Limit                  Release 2.0 (R16)
+Target                              Limit                  Release 2.0 (R17c)
 =================================== ====================== ======================
-Workload power                      at most 66.0 mW        61.4 mW, met
-Levels, pin to register or macro    at most 10             7 to 8, met
-Insertion, slow corner              at most 1.5 ns         1.41 to 1.98 ns, missed
-clk_core tree buffers               at most 700            788, missed
+Workload power                      at most 66.0 mW        60.9 mW, met
+Levels, pin to register or macro    at most 10             6 to 8, met
+Insertion, slow corner              at most 1.5 ns         1.32 to 2.00 ns, missed
+clk_core tree buffers               at most 700            688, met
 Dummy loads                         none                   none, met
-SRAM clock lead, slow corner        0.2 ns, within 0.05    -0.007 to +0.171 ns,
-                                                           missed on 10 of 12 pins
+SRAM clock lead, slow corner        0.2 ns, within 0.05    -0.046 to +0.248 ns,
+                                                           9 of 12 within
 Result beats and cycles             equal to release 1.1   equal, met
 =================================== ====================== ======================
 
-The three misses stand in ``signoff/pending``. The insertion was judged
-on the first trial tree and missed there too (2.57 ns at global route),
-because leaf nets among sparse registers and the gates' own delay add to
-the trunk and the levels. The tree buffers are over the target because
-those leaves are split to hold the 150 ps clock slew limit, which binds.
-The SRAM taps hang beside each macro as siblings of the leaf buffers; the
-re-tap of off-target macros on the routed database was not implemented.
-Sign-off's setup and hold pass with these leads.
+The two misses stand in ``signoff/pending``. The insertion was judged on
+the first trial tree and missed there too (2.57 ns at global route).
+Leaf nets among sparse registers and the gates' own delay add to the
+trunk and the levels, and moving the upper tree to Metal4 and Metal5
+lowered the estimate at global route by about 0.5 ns but the routed
+arrivals hardly at all (mean 1.717 to 1.702 ns, run record R17). The
+SRAM taps that lead too little (``u_engine_u.u_bank1`` port A, the
+replica and the twiddle memory) found no tree net one level up with a
+free load within reach of the re-tap. Sign-off's setup and hold pass with
+these leads.
 
 6.4 Known weaknesses
 --------------------
 
-- The misses of section 6.3.
+- The misses of section 6.3. The twiddle macro is clocked 0.046 ns
+  after its capture registers at the slow corner, against the
+  rule of specification section 5.1 that the macros are never clocked
+  late; its read path still meets setup and its data inputs meet hold.
+- Five SRAM clock pins are driven by delay cells (``sg13g2_dlygate4sd1_1``
+  or ``sg13g2_dlygate4sd2_1``) chosen by the re-tap. Sign-off's three
+  corners and 5% OCV are the only margin taken for them.
 - 25 gate enables stuck at 1 change no output (``tests/gate_stuck_listed.tsv``
   gives each reason), and control mutants 96 and 106 survive (README).
-- The trunk is routed on Metal2 to Metal4, not on an upper layer.
 - The restart bound after backpressure (interface specification, section
   3) is checked by the second testbench only, on the workload vectors.
 - In scan capture every gate follows its functional enable, so a pattern

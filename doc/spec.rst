@@ -392,8 +392,9 @@ buffer sits beside the macro and joins the tree one level above the leaf
 buffers, as a sibling of the buffers that drive them. The leads are
 trimmed twice: at the clock tree on the placement estimate, and on the
 routed database, where a pin whose lead on sign-off's parasitics is off by
-more than 0.05 ns has its tap buffer moved to the tree net that brings it
-closest. The leads of the release database are given in the release note.
+more than 0.05 ns has its tap moved to the tree net and master (a buffer
+or a delay cell) that bring it closest without clocking it late. The
+leads of the release database are given in the release note.
 
 5.2 Resets
 ----------

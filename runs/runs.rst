@@ -40,6 +40,9 @@ R15   147de39  tree trials  +0.009    0         +0.050    0         -     -
 R16a  b56ad4f  route        +0.315    0         +0.051    0         0     851,164 (54.5%)
 R16b  ba16488  final        +0.325    0         +0.051    -         0     851,231 (54.5%)
 R16c  ba16488  final        +0.325    0         +0.051    -         0     851,231 (54.5%)
+R17a  77b8138  ECO round 2  +0.280    0         +0.009    -         -     -
+R17b  28d37f8  final        +0.337    0         +0.036    0         0     849,923 (54.5%)
+R17c  28d37f8  final        +0.339    0         +0.037    0         0     849,923 (54.5%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -93,10 +96,20 @@ SIGNOFF PASS at 61.38 mW and the figures of release 2.0. R16c ran ``make
 signoff`` of ba16488 in one pass from another clean clone, with the same
 verdict and figures and a byte-equal signed database.
 
+R17 cut the clk_core tree to 688 cells, routed the upper tree and
+trunks on Metal4 and Metal5, put the SRAM taps one level up, and added
+the re-tap of the SRAM clocks to the ECO stage. R17a is a routed trial
+of the taps and the re-tap on the tree of ba16488 (trial T of its
+record), whose second ECO round was measured by sign-off's timing groups
+only. R17b is
+the run from a clean clone of c401e4f, into which the ECO stage's two
+later commits were pulled while it ran (SIGNOFF PASS at 60.88 mW), and
+R17c the one-pass run of 28d37f8 from another clean clone.
+
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
-drawn by ``make pictures`` from the R16b database and reduced with
+drawn by ``make pictures`` from the R17c database and reduced with
 ImageMagick (``convert -resize 1400x -colors 64``). ``congestion.png``
-is still R08's: in the R16b run the picture's global route left the
-heat map empty (GUI-0066). The picture ``gain.png`` was
+is still R08's: in the R16b and R17c runs the picture's global route left
+the heat map empty (GUI-0066). The picture ``gain.png`` was
 drawn by ``make gain-picture`` from the R12b database, with the 98 cells
 that the ECO added highlighted, and reduced the same way.
