@@ -208,8 +208,8 @@ reason, and the twiddle macro is clocked 0.048 ns after its capture
 registers. Sign-off's setup and hold pass with these leads.
 
 The trunk and the root net as routed (wire length in um by layer, read
-with an odb script from R17c's signed database; R17b's unrouted-again
-database gave the same)::
+with an odb script from R17c's signed database; R17b's routed database
+before its ECO rounds gave the same)::
 
     clknet_clk_core_trunk_0  Metal5 743  Metal4 20  Metal3 1
     clknet_clk_core_trunk_1  Metal5 525  Metal4 211
