@@ -27,7 +27,12 @@ proc ros_retap {leads_file lead tolerance reach} {
         error "retap: no SRAM lead in $leads_file"
     }
 
-    # Upper nets of the ungated clk_core tree
+    # Nets of the ungated clk_core tree, found from the port through its
+    # buffers, that drive only buffers, delay cells and clock gates: every
+    # load's own output carries a clock. These are the nets a tap may join,
+    # as at the tree stage (cts_post.tcl); leaf nets, whose loads are
+    # registers, keep no free load. The port net and the trunk nets, which
+    # carry a non-default rule, are left alone.
     set candidates {}
     set queue [list [$block findNet clk_core]]
     while {[llength $queue]} {
@@ -37,13 +42,21 @@ proc ros_retap {leads_file lead tolerance reach} {
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
             if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 lappend buffers $inst
-            } elseif {[$inst getMaster] ne "NULL" && [[$inst getMaster] getType] ne "CORE_ANTENNACELL"} {
+            }
+            set clock 0
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+                    set clock 1
+                }
+            }
+            if {!$clock} {
                 set upper 0
             }
         }
-        if {$upper && [$net getName] ne "clk_core"} {
+        if {$upper && [$net getName] ne "clk_core" && [$net getNonDefaultRule] eq "NULL"} {
             lappend candidates $net
         }
         foreach inst $buffers {
@@ -54,6 +67,7 @@ proc ros_retap {leads_file lead tolerance reach} {
             }
         }
     }
+    puts "retap: [llength $candidates] nets of the ungated clk_core tree can take a tap"
 
     # Arrival and location of every pin of the candidate nets
     set candidate_pins {}
@@ -107,7 +121,7 @@ proc ros_retap {leads_file lead tolerance reach} {
         set best {}
         foreach candidate [concat [list [list $source 0 [list [list $bx $by $now]]]] $candidate_pins] {
             lassign $candidate net loads points
-                    if {$net ne $source && $loads >= $::env(ROS_CLOCK_FANOUT)} continue
+            if {$net ne $source && $loads >= $::env(ROS_CLOCK_FANOUT)} continue
             set distance inf
             set arrival 0.0
             foreach point $points {
