@@ -57,11 +57,17 @@ export ROS_MACRO_CLOCK_LEAD = 0.2
 # millimetre. The tap masters give steps finer than a tree level: on a
 # routed trial database buf_4 and buf_16 moved a pin by +0.035 and +0.003
 # ns against buf_8, and the delay cells by +0.13 and +0.22 ns (run record
-# R17).
+# R17). In two further rounds on the R17c database, taps trimmed alone in
+# place landed within 0.001 to 0.006 ns of the estimate, and one whose
+# estimate was 0.045 ns off the plan landed 0.051 ns off (run record R18).
+# A move is therefore taken only where its estimate lands within the
+# tolerance less ROS_RETAP_MARGIN, or comes closer by that margin; buf_2
+# gives one more step among the buffers.
 export ROS_RETAP_TOLERANCE = 0.05
+export ROS_RETAP_MARGIN    = 0.015
 export ROS_RETAP_REACH     = 400
 export ROS_RETAP_NS_PER_UM = 0.00025
-export ROS_RETAP_MASTERS   = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+export ROS_RETAP_MASTERS   = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
 
 export PRE_CTS_TCL            = $(ROS_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(ROS_ROOT)/flow/scripts/cts_post.tcl

@@ -154,10 +154,13 @@ final: $(ROS_RESULTS)/6_final.gds
 # reports and is written as a flow variant of its own (eco_1, eco_2 and so
 # on), so that the database before it stays as it was. The variant that
 # measures clean is linked as "signed"; misses left after the last round
-# stop the stage.
+# stop the stage. A tap moved to another tree net lands within about 0.1 ns
+# of its estimate and is trimmed in place by the next round, whose moves
+# shift the capture registers of gates on the same net (run record R18),
+# hence a fourth round.
 ROS_VARIANTS   = $(ROS_WORK)/results/ihp-sg13g2/ros
 ROS_SIGNED     = $(ROS_VARIANTS)/signed
-ROS_ECO_ROUNDS = 3
+ROS_ECO_ROUNDS = 4
 
 # The stage also keeps the margins of the first signed-off database (R05),
 # setup at the slow corner and hold at the fast one.

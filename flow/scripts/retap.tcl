@@ -142,13 +142,14 @@ proc ros_retap {leads_file lead tolerance reach} {
             }
         }
 
-        # A move must land within the tolerance, or come closer without
+        # A move must land within the tolerance less ROS_RETAP_MARGIN, the
+        # error of the estimate, or come closer by that margin without
         # clocking the macro later than the tolerance allows.
         lassign $best - net master_name expect distance
         set error_now [expr {abs($time - $target)}]
         set error_new [expr {abs($expect - $target)}]
         if {($net eq $source && $master_name eq [$original getName]) ||
-            !($error_new <= $tolerance || ($error_new < $error_now - 0.02 && $expect <= $target + $tolerance))} {
+            !($error_new <= $tolerance - $::env(ROS_RETAP_MARGIN) || ($error_new < $error_now - $::env(ROS_RETAP_MARGIN) && $expect <= $target + $tolerance))} {
             puts [format "retap: %-40s lead %6.3f, no better tap" $pin [expr {$capture - $time}]]
             continue
         }
