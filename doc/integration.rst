@@ -272,12 +272,12 @@ outline (2,279.52 x 1,519.56 um), so sections 1, 2 and 6 and the port
 budgets of section 4 hold as they are, and a release 1.1 source and sink
 work unchanged. The budgets still count from the mean clock arrival at
 the port registers, which the new clock tree moves (figures
-``clock_arrival_<clock>_func_<corner>_ns`` of run R17c):
+``clock_arrival_<clock>_func_<corner>_ns`` of run R18c):
 
 ========== ========== ========== ========== ==========================
 Clock      Slow       Typical    Fast       Port register spread, slow
 ========== ========== ========== ========== ==========================
-clk_core   1.621 ns   1.043 ns   0.711 ns   0.279 ns
+clk_core   1.629 ns   1.048 ns   0.714 ns   0.260 ns
 clk_ddc    0.657 ns   0.415 ns   0.282 ns   0.015 ns
 ========== ========== ========== ========== ==========================
 
@@ -293,11 +293,11 @@ Clock gates         5, test enable ``test_mode``   39, test enable ``scan_en``: 
                     and opens the gates
 Scan chains         306, 598, 601, 595, 595, 598,  306, 593, 593, 594, 593, 594, 593, 594
                     595, 599
-clk_core insertion  2.30 to 2.74 ns (slow),        1.32 to 2.00 ns (slow), 0.85 to 1.33 ns (typ),
-                    1.43 to 1.71 ns (typ),         0.59 to 0.95 ns (fast)
+clk_core insertion  2.30 to 2.74 ns (slow),        1.32 to 1.99 ns (slow), 0.86 to 1.30 ns (typ),
+                    1.43 to 1.71 ns (typ),         0.59 to 0.91 ns (fast)
                     0.96 to 1.15 ns (fast)
 clk_ddc insertion   0.83 to 0.87 ns (slow)         0.67 to 0.70 ns (slow)
-SRAM clock pins     buffer taps                    buffer or delay-cell taps, leads -0.046 to +0.248 ns (slow)
+SRAM clock pins     buffer taps                    buffer or delay-cell taps, leads +0.146 to +0.246 ns (slow)
 Workload power      73.4 mW                        60.9 mW
 Static IR drop      0.13%                          0.08% (VDD, with the same assumed feed points)
 =================== ============================== ==============================================

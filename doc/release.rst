@@ -181,12 +181,14 @@ DRC markers, LVS                    0, pass
 6.1 Change
 ----------
 
-Release 2.0 is commit 28d37f8. One ``make signoff`` from a clean clone of
+Release 2.0 is commit 0e57d82. One ``make signoff`` from a clean clone of
 it with an empty build folder gave SIGNOFF PASS, and every own check
-passed (run record R17, run R17c). Release 2.0 was first signed off at
-commit ba16488 (run record R16); 28d37f8 carries the same RTL with a
-smaller clock tree, the upper tree on Metal4 and Metal5, and a re-tap of
-the SRAM clocks in the ECO stage. It carries release 1.1's function, with
+passed (run record R18, run R18c). Release 2.0 was first signed off at
+commit ba16488 (run record R16), and then at 28d37f8 with a smaller clock
+tree, the upper tree on Metal4 and Metal5 and a re-tap of the SRAM clocks
+in the ECO stage (run record R17). 0e57d82 carries the same RTL and tree;
+its re-tap may join any tree net whose loads all drive clocks, and its
+ECO stage runs up to four rounds. It carries release 1.1's function, with
 the profile gain folded into the RTL, the reference model, the vector
 generator, the testbench and ``design.json``, so that ``make signoff``
 builds it from its own sources. Every result beat and every pulse's cycle
@@ -207,8 +209,10 @@ The changes recover power on the same ports, pins and outline:
   no dummy loads, and gates at the centroid of the nodes they drive. The
   trunks and the upper tree are routed on Metal4 and Metal5.
 - SRAM clock taps beside each macro, one level above the leaves, trimmed
-  at the tree and again in each ECO round on sign-off's parasitics, with
-  a delay cell where a finer step is needed (specification, section 5.1).
+  at the tree and again in each ECO round on sign-off's parasitics. A tap
+  may move to a tree net within 400 um that drives only buffers, taps and
+  clock gates, with a delay cell where a finer step is needed
+  (specification, section 5.1).
 - A second testbench (``tests/ros_extra_tb.sv``) with a drain-rate and a
   header-hold run, and the project's checks of the gates: enables stuck
   at 0 and 1, the scan capture case of a closed gate, and every enable
@@ -217,18 +221,18 @@ The changes recover power on the same ports, pins and outline:
 6.2 Figures
 -----------
 
-The figures of the release run (run record R17, run R17c) are given below
+The figures of the release run (run record R18, run R18c) are given below
 beside release 1.1's.
 
 =================================== ====================== ======================
-Figure                              Release 1.1 (R12)      Release 2.0 (R17c)
+Figure                              Release 1.1 (R12)      Release 2.0 (R18c)
 =================================== ====================== ======================
-Setup slack, func, slow corner      +0.311 ns              +0.339 ns
-Hold slack, fast corner             +0.049 ns              +0.037 ns
+Setup slack, func, slow corner      +0.311 ns              +0.348 ns
+Hold slack, fast corner             +0.049 ns              +0.033 ns
 Pulse time, two iterations          16,447 cycles          16,447 cycles
 Logic cells, flip-flops             42,495, 4,500          40,913, 4,473
 Power, workload                     73.4 mW                60.9 mW
-Clock tree, flip-flops, macros      11.3, 17.8, 32.3 mW    4.81, 12.62, 31.31 mW
+Clock tree, flip-flops, macros      11.3, 17.8, 32.3 mW    4.82, 12.62, 31.31 mW
 Static IR drop (assumed feed)       0.13%                  0.08%
 DRC markers, LVS                    0, pass                0, pass
 Mutants, all and control            29 of 30, 17 of 20     30 of 30, 18 of 20
@@ -242,15 +246,15 @@ below. The clock figures come from ``make clock-report`` on sign-off's
 parasitics.
 
 =================================== ====================== ======================
-Target                              Limit                  Release 2.0 (R17c)
+Target                              Limit                  Release 2.0 (R18c)
 =================================== ====================== ======================
 Workload power                      at most 66.0 mW        60.9 mW, met
 Levels, pin to register or macro    at most 10             6 to 8, met
-Insertion, slow corner              at most 1.5 ns         1.32 to 2.00 ns, missed
+Insertion, slow corner              at most 1.5 ns         1.32 to 1.99 ns, missed
 clk_core tree buffers               at most 700            688, met
 Dummy loads                         none                   none, met
-SRAM clock lead, slow corner        0.2 ns, within 0.05    -0.046 to +0.248 ns,
-                                                           9 of 12 within
+SRAM clock lead, slow corner        0.2 ns, within 0.05    +0.146 to +0.246 ns,
+                                                           11 of 12 within
 Result beats and cycles             equal to release 1.1   equal, met
 =================================== ====================== ======================
 
@@ -259,22 +263,26 @@ the first trial tree and missed there too (2.57 ns at global route).
 Leaf nets among sparse registers and the gates' own delay add to the
 trunk and the levels, and moving the upper tree to Metal4 and Metal5
 lowered the estimate at global route by about 0.5 ns but the routed
-arrivals hardly at all (mean 1.717 to 1.702 ns, run record R17). The
-SRAM taps that lead too little (``u_engine_u.u_bank1`` port A, the
-replica and the twiddle memory) found no tree net one level up with a
-free load within reach of the re-tap. Sign-off's setup and hold pass with
-these leads.
+arrivals hardly at all (mean 1.717 to 1.702 ns, run record R17). Of the
+SRAM leads, three were off in R17c, where the re-tap took only nets that
+drove nothing but buffers. With the nets that also drive clock gates, two
+of them came within the plan. The replica leads by 0.146 ns, 4 ps short.
+On its tree net the buffers give 0.249 ns or more and the first delay
+cell 0.146 ns, and no other net with a free load within reach comes
+closer (run record R18). Sign-off's setup and hold pass with these
+leads.
 
 6.4 Known weaknesses
 --------------------
 
-- The misses of section 6.3. The twiddle macro is clocked 0.046 ns
-  after its capture registers at the slow corner, against the
-  rule of specification section 5.1 that the macros are never clocked
-  late; its read path still meets setup and its data inputs meet hold.
-- Five SRAM clock pins are driven by delay cells (``sg13g2_dlygate4sd1_1``
-  or ``sg13g2_dlygate4sd2_1``) chosen by the re-tap. Sign-off's three
-  corners and 5% OCV are the only margin taken for them.
+- The misses of section 6.3. Every macro is clocked ahead of its
+  capture registers (leads +0.146 to +0.246 ns at the slow corner).
+- Nine SRAM clock pins are driven by delay cells (seven
+  ``sg13g2_dlygate4sd1_1`` and two ``sg13g2_dlygate4sd2_1``) chosen by
+  the re-tap. Sign-off's three corners and 5% OCV are the only margin
+  taken for them.
+- The ECO stage's last round may find nothing to move and still run
+  whole (R18c round 4: about 10 minutes).
 - 25 gate enables stuck at 1 change no output (``tests/gate_stuck_listed.tsv``
   gives each reason), and control mutants 96 and 106 survive (README).
 - The restart bound after backpressure (interface specification, section

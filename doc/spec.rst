@@ -393,8 +393,10 @@ buffers, as a sibling of the buffers that drive them. The leads are
 trimmed twice: at the clock tree on the placement estimate, and on the
 routed database, where a pin whose lead on sign-off's parasitics is off by
 more than 0.05 ns has its tap moved to the tree net and master (a buffer
-or a delay cell) that bring it closest without clocking it late. The
-leads of the release database are given in the release note.
+or a delay cell) that bring it closest without clocking it late. Such a
+net lies within 400 um of the tap and drives only buffers, taps and
+clock gates. The leads of the release database are given in the release
+note.
 
 5.2 Resets
 ----------

@@ -43,6 +43,9 @@ R16c  ba16488  final        +0.325    0         +0.051    -         0     851,23
 R17a  77b8138  ECO round 2  +0.280    0         +0.009    -         -     -
 R17b  28d37f8  final        +0.337    0         +0.036    0         0     849,923 (54.5%)
 R17c  28d37f8  final        +0.339    0         +0.037    0         0     849,923 (54.5%)
+R18a  79ac4f0  ECO round 5  +0.351    0         +0.032    -         -     -
+R18b  0e57d82  ECO round 3  +0.348    0         +0.033    -         -     -
+R18c  0e57d82  final        +0.348    0         +0.033    0         0     850,121 (54.5%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -106,10 +109,18 @@ the run from a clean clone of c401e4f, into which the ECO stage's two
 later commits were pulled while it ran (SIGNOFF PASS at 60.88 mW), and
 R17c the one-pass run of 28d37f8 from another clean clone.
 
+R18 let the routed re-tap join any tree net whose loads all drive clocks
+(buffers, taps and clock gates), as the tree stage already did. R18a is
+two further ECO rounds on R17c's signed database. R18b is the ECO stage
+of 0e57d82 on a copy of R17c's routed database, stopped after its third
+round. R18c is the one-pass ``make signoff`` of 0e57d82 from a clean
+clone: SIGNOFF PASS at 60.90 mW, with 11 of 12 SRAM leads within the
+plan and every macro clocked ahead of its capture registers.
+
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
-drawn by ``make pictures`` from the R17c database and reduced with
+drawn by ``make pictures`` from the R18c database and reduced with
 ImageMagick (``convert -resize 1400x -colors 64``). ``congestion.png``
-is still R08's: in the R16b and R17c runs the picture's global route left
+is still R08's: in the R16b, R17c and R18c runs the picture's global route left
 the heat map empty (GUI-0066). The picture ``gain.png`` was
 drawn by ``make gain-picture`` from the R12b database, with the 98 cells
 that the ECO added highlighted, and reduced the same way.

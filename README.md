@@ -18,7 +18,7 @@ the command in the table below.
 |---|---|---|---|---|
 | 1.0 | 43f8b32 | first release | `make signoff` (about 90 minutes at 8 threads) | R08 |
 | 1.1 | 9456e82 | profile gain, made as a functional ECO on the signed 1.0 database | `make signoff-gain views-gain` (builds the 1.0 database first, about 2.3 hours) | R12 |
-| 2.0 | 28d37f8 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (130 minutes at 8 threads in R17c, beside another run) | R17 (first signed off at ba16488 in R16) |
+| 2.0 | 0e57d82 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (146 minutes at 8 threads in R18c, beside other runs) | R18 (first signed off at ba16488 in R16, then at 28d37f8 in R17) |
 
 As a new user would, the start of each older release was run again from
 a clean clone with an empty home folder and a bare environment: at
@@ -56,37 +56,38 @@ changes recover power on the same function, speed and outline
 - SRAM clock taps beside each macro, one level above the leaves, trimmed
   at the tree and again on the routed database: each ECO round measures
   the leads on sign-off's parasitics and moves every tap off 0.2 ns by
-  more than 0.05 ns to a nearby tree net and tap master, a delay cell
-  where a finer step is needed (`flow/scripts/retap.tcl`).
+  more than 0.05 ns to a nearby tree net (one whose loads are buffers,
+  taps and clock gates) and tap master, a delay cell where a finer step
+  is needed (`flow/scripts/retap.tcl`).
 
-Sign-off measures the workload power of release 2.0 at 60.88 mW, against
-73.39 mW for release 1.1 and the locked goal of 66.0 mW (run R17c). By
-kind, the clock tree fell from 11.35 to 4.81 mW, the flip-flops from
+Sign-off measures the workload power of release 2.0 at 60.90 mW, against
+73.39 mW for release 1.1 and the locked goal of 66.0 mW (run R18c). By
+kind, the clock tree fell from 11.35 to 4.82 mW, the flip-flops from
 17.80 to 12.62 mW and the SRAM macros from 32.31 to 31.31 mW; the 39
-gates take 0.11 mW (`make power-table`, run record R17).
+gates take 0.11 mW (`make power-table`, run record R18).
 
 ![release 2.0 clock tree: clock wiring, tree buffers and gates](runs/clocktree.png)
 
 ## Targets and results
 
-The release 2.0 column comes from run R17c (commit 28d37f8), the
+The release 2.0 column comes from run R18c (commit 0e57d82), the
 release 1.1 column from R12 (61762a0) and the release 1.0 column from R08
 (43f8b32). All three measure with the same locked limits; release 2.0 adds
 the locked goal on workload power.
 
-| Target | Specification | Release 1.0 (R08) | Release 1.1 (R12) | Release 2.0 (R17c) |
+| Target | Specification | Release 1.0 (R08) | Release 1.1 (R12) | Release 2.0 (R18c) |
 |---|---|---|---|---|
-| Setup, func, slow corner, 5% OCV | slack >= 0 | +0.311 ns | +0.311 ns | +0.339 ns |
-| Setup, func, typical and fast | slack >= 0 | +1.238, +1.769 ns | +1.239, +1.769 ns | +1.247, +1.736 ns |
-| Setup, shift, slow corner | slack >= 0 | +16.67 ns | +16.67 ns | +18.37 ns |
-| Hold, func, slow, typical and fast | slack >= 0 | +0.069, +0.065, +0.050 ns | +0.066, +0.063, +0.049 ns | +0.136, +0.090, +0.037 ns |
+| Setup, func, slow corner, 5% OCV | slack >= 0 | +0.311 ns | +0.311 ns | +0.348 ns |
+| Setup, func, typical and fast | slack >= 0 | +1.238, +1.769 ns | +1.239, +1.769 ns | +1.241, +1.732 ns |
+| Setup, shift, slow corner | slack >= 0 | +16.67 ns | +16.67 ns | +18.11 ns |
+| Hold, func, slow, typical and fast | slack >= 0 | +0.069, +0.065, +0.050 ns | +0.066, +0.063, +0.049 ns | +0.143, +0.085, +0.033 ns |
 | Port budgets, port skew | as specified | pass | pass | pass |
 | Pulse time, two iterations | <= 17,500 cycles | 16,447 | 16,447 | 16,447 |
 | Result beats and cycles | equal to release 1.1 | - | - | held bench and 34 vector files unchanged, all pass |
 | Butterfly read-to-write-back latency | <= 6 cycles | 6 | 6 | 6 |
 | Logic cells (buffers and ties aside) | planned 32,000 | 42,470 | 42,495 | 40,913 |
 | Flip-flops | none | 4,485 | 4,500 | 4,473 |
-| Off-list instances | 0 | 0 in 11 files | 0 in 5 files | 0 in 20 files |
+| Off-list instances | 0 | 0 in 11 files | 0 in 5 files | 0 in 23 files |
 | Die | at most 3,464,000 um2 | 3,463,867 um2 | unchanged | unchanged (2,279.52 x 1,519.56 um) |
 | Static IR drop, worst rail | <= 3% | 0.13% | 0.13% | 0.08% |
 | DRC and LVS | clean | 0, pass | 0, pass | 0, pass |
@@ -95,36 +96,38 @@ the locked goal on workload power.
 | Mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | 29 of 30 (corrected, below), 17 of 20 | 30 of 30, 18 of 20 |
 | Workload power | at most 66.0 mW (2.0) | 73.3 mW | 73.4 mW | 60.9 mW |
 | Clock levels, pin to register or macro | at most 10 (2.0) | 16 to 20 | 16 to 20 | 6 to 8 |
-| Clock insertion, slow corner | at most 1.5 ns (2.0) | - | 2.30 to 2.74 ns | 1.32 to 2.00 ns (missed) |
+| Clock insertion, slow corner | at most 1.5 ns (2.0) | - | 2.30 to 2.74 ns | 1.32 to 1.99 ns (missed) |
 | clk_core tree buffers | at most 700, no dummy loads (2.0) | - | 986 and 227 dummy loads | 688, no dummy loads |
-| SRAM clock lead, slow corner | 0.2 ns within 0.05 ns (2.0) | - | - | -0.046 to +0.248 ns, 9 of 12 within (missed on 3) |
+| SRAM clock lead, slow corner | 0.2 ns within 0.05 ns (2.0) | - | - | +0.146 to +0.246 ns, 11 of 12 within (missed on 1, by 4 ps) |
 | Clock gates, gated and ungated clk_core registers | none | 5 | 5; 2,377 and 1,810 | 39; 3,509 and 651 |
 | Scan chains | 8 | 306, 595 x 6, 596 | 306, 598, 601, 595, 595, 598, 595, 599 | 306, 593, 593, 594, 593, 594, 593, 594 |
 
 Clock figures of releases 1.1 and 2.0 come from `make clock-report` on
-sign-off's parasitics (run records R14 and R17). The own checks of R17c
-all pass: off-list in 20 netlists and databases, layers, scan flush with
+sign-off's parasitics (run records R14 and R18). The own checks of R18c
+all pass: off-list in 23 netlists and databases, layers, scan flush with
 the capture case of every closed gate, four-state with all 39 gate
 enables, latency, gate enables stuck at 0 and 1, and the read-back of
 the views.
 
 ## Status
 
-- Release 2.0 is signed off: the whole `signoff` run of R17c on
+- Release 2.0 is signed off: the whole `signoff` run of R18c on
   `build/flow/results/ihp-sg13g2/ros/signed` gives SIGNOFF PASS (29
   passed; frozen, rebuilt, levels, faults and record not applicable), with
-  the locked limits and the power goal, and the views read back. R17c is
-  one `make signoff` from a clean clone of 28d37f8 with an empty build
-  folder, 130 minutes at 8 threads beside another run. Release 2.0 was first signed off at
-  ba16488 (R16); 28d37f8 has the same RTL and a new clock tree and ECO
-  stage (run record R17).
+  the locked limits and the power goal, and the views read back. R18c is
+  one `make signoff` from a clean clone of 0e57d82 with an empty build
+  folder, 146 minutes at 8 threads beside other runs. Release 2.0 was
+  first signed off at ba16488 (R16), then at 28d37f8 with a new clock
+  tree (R17c); 0e57d82 has the same RTL and tree and a wider re-tap of
+  the SRAM clocks in the ECO stage (run record R18).
 - Two targets of the clock tree are open in `signoff/pending` (own keys):
-  insertion 2.00 ns at the slow corner against 1.5 ns, and the SRAM
-  clock leads, -0.046 to +0.248 ns with 9 of 12 within 0.05 ns of the
-  plan. No tree net one level up with a free load lies within reach of
-  the pins that lead too little, and the twiddle macro is clocked 0.046
-  ns after its capture registers. Sign-off's setup and hold pass with
-  these leads (run record R17).
+  insertion 1.99 ns at the slow corner against 1.5 ns, and the SRAM
+  clock leads, +0.146 to +0.246 ns with 11 of 12 within 0.05 ns of the
+  plan. The replica leads by 0.146 ns, 4 ps short: on its tree net the
+  buffers give 0.249 ns or more and the first delay cell 0.146 ns, and
+  no other net within reach comes closer. Every macro is clocked ahead
+  of its capture registers, and sign-off's setup and hold pass with
+  these leads (run record R18).
 - Releases 1.0 and 1.1 remain signed off by R08 and R12.
 
 Known gaps, none of them a sign-off miss:
@@ -135,20 +138,22 @@ Known gaps, none of them a sign-off miss:
 - The density rules of the kit's DRC were not run. The block carries no
   metal fill, which the chip adds.
 - The SRAM macros are black boxes in DRC and LVS.
+- Nine SRAM clock pins are driven by delay cells chosen by the re-tap;
+  sign-off's three corners and 5% OCV are their only margin.
 - The 13 first stages of the synchronizers are not scanned.
 - 710 of 15,787 RTL compare points rest on random simulation rather than
   proof (multipliers).
 - The stand-alone SDC views keep each port delay against a reference
   register pin rather than as a bare number (integration notes, section 8).
 - `res_ready` has the least setup margin at the typical and fast corners
-  (+1.247 ns and +1.736 ns in R17c, into `u_egress.skid_count`), and it
+  (+1.241 ns and +1.732 ns in R18c, into `u_egress.skid_count`), and it
   also feeds the output register's gate enable, which sign-off times.
 - The interface's restart bound of 8 cycles after backpressure is checked
   by the second bench only, with the workload vectors.
 
 ### Surviving mutants and gate enables of release 2.0
 
-The mutant checks of R16 and R17c draw from the 2.0 RTL and catch 30 of 30
+The mutant checks of R16, R17c and R18c draw from the 2.0 RTL and catch 30 of 30
 (all) and 18 of 20 (control). Its mutant 27 of the draw is set aside by
 sign-off's rule. Two control mutants survive, and no port-level test can
 see either.
@@ -165,7 +170,7 @@ engines' stage gates stuck at 1 as survivors, because no hold existed
 behind them and stuck at 1 only keeps the gate open.
 
 `make check-gate-stuck` forces every gate enable to 0 and to 1 against
-the held bench and the second bench. In R16 and R17c all 39 gates stuck at 0 fail
+the held bench and the second bench. In R16, R17c and R18c all 39 gates stuck at 0 fail
 the workload run, 14 stuck at 1 fail a run (two of them only in the
 second bench's `drain_rate` and `header_hold` runs), and 25 stuck at 1
 survive. Each survivor is listed with its reason in
@@ -237,7 +242,7 @@ Release 1.1's figures beside release 1.0's are below (R12 and R08).
 | `make check-gate-stuck` | every gate enable forced to 0 and to 1 against both benches; survivors must be listed in `tests/gate_stuck_listed.tsv` with their reason |
 | `make synth`, `make place` | the flow to synthesis and to detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with its repair round, fill and GDS |
-| `make eco` | the ECO stage: sign-off's timing groups measure the routed database, and rounds repair what they report (at most three); the clean database is linked as `signed` |
+| `make eco` | the ECO stage: sign-off's timing groups measure the routed database, and rounds repair what they report and tap SRAM clocks again (at most four); the clean database is linked as `signed` |
 | `make signoff` | everything from a clean checkout: flow, ECO stage, own checks, the whole `signoff` run, power table and clock report, and the views |
 | `make power-table`, `make clock-report` | sign-off's instance power by kind and by unit; clock levels, insertion at each corner, tree cells, gates and SRAM leads of the final database |
 | `make views`, `make views-check` | hand-off views in `build/views` and their read-back against sign-off |
