@@ -80,10 +80,12 @@ by 0.13 and 0.06 ns more than estimated. At the new place the twiddle
 tap's input arrived 0.043 ns after its net's driver (1.114 and 1.157
 ns), where the estimate had counted 0.08 ns of branch beyond the net's
 nearest pin, and the delay cell met a sharper input slew (0.18 against
-0.31 ns); the replica tap's input arrived 0.020 ns after its driver. The extra load on
-``clknet_clk_core_l3_1`` shifted the capture registers of
-``u_engine_u.u_bank0`` behind its gates. Port B's lead fell to 0.113 ns,
-and hold at its data inputs missed by 4 ps at the fast corner.
+0.31 ns); the replica tap's input arrived 0.020 ns after its driver.
+The replica's new ``buf_16`` tap loaded ``clknet_clk_core_l3_1``, which
+also drives the tap of ``u_engine_u.u_bank0`` port B. That pin came
+0.098 ns later and its capture registers 0.053 ns later, so its lead
+fell to 0.113 ns, and hold at its data inputs missed by 4 ps at the fast
+corner.
 
 Round 5 repaired that hold and trimmed four taps in place. Three landed
 within 0.001 to 0.006 ns of their estimates; the fourth,
