@@ -141,8 +141,8 @@ Known gaps, none of them a sign-off miss:
 - Nine SRAM clock pins are driven by delay cells chosen by the re-tap;
   sign-off's three corners and 5% OCV are their only margin.
 - The 13 first stages of the synchronizers are not scanned.
-- 710 of 15,787 RTL compare points rest on random simulation rather than
-  proof (multipliers).
+- 707 of 15,787 RTL compare points (R18c) rest on random simulation
+  rather than proof (multipliers).
 - The stand-alone SDC views keep each port delay against a reference
   register pin rather than as a bare number (integration notes, section 8).
 - `res_ready` has the least setup margin at the typical and fast corners
