@@ -22,7 +22,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
     {"port": "clk_ddc", "period_ns": 16.667, "target_ns": 16.667}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},

@@ -9,9 +9,9 @@ if {$ros_mode eq "shift"} {
     set core_setup_uncertainty 1.2
     set ddc_setup_uncertainty  1.2
 } else {
-    set core_period 8.333
+    set core_period 7.5
     set ddc_period  16.667
-    set core_setup_uncertainty 0.25
+    set core_setup_uncertainty 0.225
     set ddc_setup_uncertainty  0.5
 }
 

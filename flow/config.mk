@@ -92,7 +92,7 @@ override export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_2 A X
 
 export ABC_AREA               = 1
 export SYNTH_ARGS             = -booth
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1
 
 # =============================================================================

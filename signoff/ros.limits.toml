@@ -15,11 +15,12 @@ top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
 # clocks: setup uncertainty 3% of each period, hold 50 ps
+# release 3.0 grade: clk_core at 133.3 MHz (7.5 ns); clk_ddc and scan shift as before
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.333
-uncertainty_ns = [0.05, 0.25]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
 
 [[timing.clock]]
 name = "clk_ddc"
@@ -60,17 +61,18 @@ output_pct = [0.0, 40]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# one pulse of one polarization, two iterations: at most 17,500 clk_core cycles
+# one pulse of one polarization, two iterations: at most 17,500 clk_core cycles;
+# the 133.3 MHz grade holds a pulse to 125 us, 16,666 cycles
 [[goal]]
 figure = "bench_pulse_cycles"
-max = 17500
+max = 16666
 
 # outline of the frozen netlist: 1.5:1 at 52% starting utilization, 2,279.52 x 1,519.56 um
 [[goal]]
 figure = "die_area_um2"
 max = 3464000
 
-# workload power: at most 66.0 mW, 10% below release 1.1's 73.4 mW
+# workload power at 133.3 MHz: at most 72.8 mW, release 2.0's 66.0 mW at 120 MHz in energy per pulse (9.05 uJ)
 [[goal]]
 figure = "power_mw"
-max = 66.0
+max = 72.8

@@ -7,7 +7,7 @@ module fourstate_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_PERIOD      = 8.333;
+  localparam real CORE_PERIOD      = 7.5;
   localparam real DDC_PERIOD       = 16.667;
   localparam int  RESET_DDC_CYCLES = 4;
   localparam int  WATCH_CYCLES     = 800;

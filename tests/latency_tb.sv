@@ -50,7 +50,7 @@ module latency_tb;
     .scan_out   (scan_out)
   );
 
-  always #4.1665 clk_core = ~clk_core;
+  always #3.75 clk_core = ~clk_core;
 
   initial begin
     #3.1;
@@ -204,7 +204,7 @@ module latency_tb;
   end
 
   initial begin
-    #(CYCLE_LIMIT * 8.333);
+    #(CYCLE_LIMIT * 7.5);
     $display("LATENCY FAIL no result packet within %0d cycles", CYCLE_LIMIT);
     $finish;
   end
