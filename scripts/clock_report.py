@@ -9,7 +9,15 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 FIELDS = {"corner": 2, "sink": 9, "gate": 7, "tree": 6, "lead": 7, "end": 1}
-LEAD_CORNER = "slow"
+
+# Targets, judged at one corner
+TARGET_CORNER = "slow"
+LEAD_RANGE    = (0.4, 0.8)
+SPREAD_CLOCK  = "clk_core"
+SPREAD_LIMIT  = 0.4
+
+# Any clock tree master with this in its name is a delay cell
+DELAY_MARK = "dly"
 
 
 class Failure(Exception):
@@ -80,15 +88,26 @@ def main():
 
     try:
         traces = {name: read_trace(name, path) for name, path in arguments.corner}
-        if LEAD_CORNER not in traces:
-            raise Failure(f"no {LEAD_CORNER} corner, which the SRAM leads are measured at")
-        base = traces[LEAD_CORNER]
+        if TARGET_CORNER not in traces:
+            raise Failure(f"no {TARGET_CORNER} corner, which the SRAM leads and arrival spread are judged at")
+        base = traces[TARGET_CORNER]
         for name, trace in traces.items():
             if structure(trace) != structure(base):
-                raise Failure(f"the {name} trace differs in structure from the {LEAD_CORNER} trace")
+                raise Failure(f"the {name} trace differs in structure from the {TARGET_CORNER} trace")
         for clock in arguments.clocks:
             if not any(sink[0] == clock for sink in base["sinks"].values()):
                 raise Failure(f"no sink on clock {clock}")
+        if not any(sink[0] == SPREAD_CLOCK and sink[1] == "register" for sink in base["sinks"].values()):
+            raise Failure(f"no register on {SPREAD_CLOCK}")
+
+        # Fail on any delay cell, because its delay tracks supply and
+        # temperature unlike the buffers beside it and the flat OCV derate
+        # does not cover the difference.
+        tree_cells = {inst: value[1] for inst, value in [*base["tree"].items(), *base["gates"].items()]}
+        delays = sorted(inst for inst, master in tree_cells.items() if DELAY_MARK in master.lower())
+        if delays:
+            raise Failure(f"delay cells in clock paths ({len(delays)}): "
+                          + ", ".join(f"{inst} ({tree_cells[inst]})" for inst in delays))
     except (Failure, OSError) as error:
         print(f"clock_report: FAIL {error}")
         return 1
@@ -138,6 +157,40 @@ def main():
                      ("insertion", clock, "max", corner, f"{max(times):.4f}")]
         lines.append(f"{clock:10s} " + " ".join(cells))
 
+    # Register arrivals by top-level unit
+    # A register whose name has no hierarchy prefix is counted under top.
+    units = defaultdict(list)
+    for pin, sink in sinks.items():
+        if sink[0] == SPREAD_CLOCK and sink[1] == "register":
+            inst = pin.rsplit("/", 1)[0]
+            units[inst.split(".", 1)[0] if "." in inst else "top"].append(pin)
+    groups = [("all", [pin for pins in units.values() for pin in pins])] + sorted(units.items())
+
+    lines += ["", f"{SPREAD_CLOCK} register clock pin arrivals by unit, SRAM pins aside (latest rise, ns)", ""]
+    lines.append(f"{'unit':14s} {'registers':>10s} "
+                 + " ".join(f"{corner + ' min':>11s} {corner + ' max':>11s} {corner + ' spread':>11s}" for corner in corners))
+    for unit, pins in groups:
+        cells = []
+        for corner in corners:
+            times = [traces[corner]["sinks"][pin][6] for pin in pins]
+            low, high = min(times), max(times)
+            cells.append(f"{low:11.3f} {high:11.3f} {high - low:11.3f}")
+            rows += [("arrival_min", SPREAD_CLOCK, unit, corner, f"{low:.4f}"),
+                     ("arrival_max", SPREAD_CLOCK, unit, corner, f"{high:.4f}"),
+                     ("arrival_spread", SPREAD_CLOCK, unit, corner, f"{high - low:.4f}")]
+        rows.append(("arrival_registers", SPREAD_CLOCK, unit, "", len(pins)))
+        lines.append(f"{unit:14s} {len(pins):10d} " + " ".join(cells))
+
+    # Spread against its limit
+    # A spread over the limit is reported, not failed, because it is a design
+    # target and not a fault of the trace.
+    times = [base["sinks"][pin][6] for pin in groups[0][1]]
+    spread = max(times) - min(times)
+    within = "yes" if spread <= SPREAD_LIMIT else "no"
+    lines += ["", f"Spread at the {TARGET_CORNER} corner {spread:.3f} ns, limit {SPREAD_LIMIT:.3f} ns, within {within}"]
+    rows += [("arrival_limit", SPREAD_CLOCK, "all", TARGET_CORNER, f"{SPREAD_LIMIT:.4f}"),
+             ("arrival_within", SPREAD_CLOCK, "all", TARGET_CORNER, within)]
+
     # Tree cells by master
     lines += ["", "Clock tree cells by master (a dummy load drives no register, macro or gate)", ""]
     masters = sorted(set(value[1] for value in tree.values()))
@@ -176,18 +229,29 @@ def main():
                  ("registers", clock, "macro_pins", "", macros)]
 
     # SRAM leads
-    lines += ["", f"SRAM clock pin lead on its capture registers ({LEAD_CORNER} corner, ns)", ""]
-    lines.append(f"{'macro clock pin':40s} {'capture':>8s} {'pin':>8s} {'lead':>8s} {'registers':>10s}")
+    low, high = LEAD_RANGE
+    lines += ["", f"SRAM clock pin lead on its capture registers ({TARGET_CORNER} corner, ns, "
+                  f"within {low:g} to {high:g} ns)", ""]
+    lines.append(f"{'macro clock pin':40s} {'capture':>8s} {'pin':>8s} {'lead':>8s} {'registers':>10s} {'within':>7s}")
     leads = base["leads"]
     macro_pins = sorted(pin for pin, sink in sinks.items() if sink[1] == "macro")
     if sorted(leads) != macro_pins:
         print("clock_report: FAIL the leads do not cover every macro clock pin")
         return 1
+    inside = Counter()
     for pin in macro_pins:
-        _, capture, time, lead, registers = leads[pin]
-        lines.append(f"{pin:40s} {capture:8.3f} {time:8.3f} {lead:8.3f} {registers:10d}")
+        clock, capture, time, lead, registers = leads[pin]
+        within = "yes" if low <= lead <= high else "no"
+        inside[clock] += within == "yes"
+        lines.append(f"{pin:40s} {capture:8.3f} {time:8.3f} {lead:8.3f} {registers:10d} {within:>7s}")
         for corner in corners:
             rows.append(("lead", traces[corner]["leads"][pin][0], pin, corner, f"{traces[corner]['leads'][pin][3]:.4f}"))
+        rows.append(("lead_within", clock, pin, TARGET_CORNER, within))
+    lines += ["", f"{sum(inside.values())} of {len(macro_pins)} SRAM clock pins lead by {low:g} to {high:g} ns"]
+    for clock in arguments.clocks:
+        pins = sum(1 for pin in macro_pins if leads[pin][0] == clock)
+        rows += [("lead_count", clock, "within", TARGET_CORNER, inside[clock]),
+                 ("lead_count", clock, "pins", TARGET_CORNER, pins)]
 
     Path(arguments.text).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.text).write_text("\n".join(lines) + "\n")

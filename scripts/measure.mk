@@ -114,7 +114,7 @@ ROS_MEASURE_FORMAT   = $(PYTHON) scripts/clock_report.py --text $(ROS_MEASURE_TE
 check-measure-selftest:
 	rm -rf $(ROS_ROOT)/$(ROS_MEASURE_TEST)
 	mkdir -p $(ROS_ROOT)/$(ROS_MEASURE_TEST)
-	cd $(ROS_ROOT) && for name in tiny tiny_logic; do \
+	cd $(ROS_ROOT) && for name in tiny tiny_logic tiny_delay; do \
 	  printf '%s\n' "read_lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef" \
 	    "read_lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef" \
 	    "read_liberty $(ROS_MEASURE_TINY_LIB)" "read_verilog $(ROS_MEASURE_CASES)/measure_$$name.v" \
@@ -136,6 +136,8 @@ check-measure-selftest:
 	$(call ros_measure_fails,clock_file,$(call ros_tiny_trace,tiny,measure_absent.spef,clk_core clk_ddc,file),missing file)
 	$(call ros_measure_fails,clock_net,$(call ros_tiny_trace,tiny,measure_tiny.spef,clk_core clk_sys,net),no clock port net clk_sys)
 	$(call ros_measure_fails,clock_sink,$(call ros_tiny_trace,tiny_logic,measure_tiny.spef,clk_core clk_ddc,sink),no buffer$(ROS_COMMA) gate$(ROS_COMMA) register or macro)
+	cd $(ROS_ROOT) && $(call ros_tiny_trace,tiny_delay,measure_tiny.spef,clk_core clk_ddc,delay)
+	$(call ros_measure_fails,clock_delay,$(ROS_MEASURE_FORMAT) --corner slow $(ROS_MEASURE_TEST)/delay.tsv,delay cells in clock paths (1): clkbuf_leaf_0_gated)
 	cd $(ROS_ROOT) && sed -f $(ROS_MEASURE_CASES)/measure_clock_unparsed.sed $(ROS_MEASURE_TEST)/good.tsv > $(ROS_MEASURE_TEST)/unparsed.tsv
 	cd $(ROS_ROOT) && ! cmp -s $(ROS_MEASURE_TEST)/good.tsv $(ROS_MEASURE_TEST)/unparsed.tsv
 	$(call ros_measure_fails,clock_line,$(ROS_MEASURE_FORMAT) --corner slow $(ROS_MEASURE_TEST)/unparsed.tsv,unparsed line)
