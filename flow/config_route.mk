@@ -12,9 +12,14 @@
 # clocks. Leaves take buf_2 or buf_4 and upper levels buf_8 or buf_16, each
 # the smallest that carries ROS_CLOCK_DRIVE_FF for each unit of drive 2
 # (about 0.11 ns of slew at the slow corner on the estimate, leaving room
-# for the routed wire). The clock gate, a drive 1, carries half that. The
-# trunk gains a repeater while its worst input slew on ROS_CLOCK_TRUNK_LAYER,
-# at twice the width, is over ROS_CLOCK_TRUNK_SLEW.
+# for the routed wire). The clock gate, a drive 1, carries half that, or
+# up to ROS_CLOCK_GATE_DIRECT_FF where it has at most ROS_CLOCK_GATE_DIRECT
+# registers, which it then drives without a buffer level (sg13g2_slgcp_1
+# reaches the 150 ps clock slew limit at typical near 34 fF). The output
+# register's gates are split to that size, so that each is clocked one
+# gate delay ahead of its registers. The trunk gains a repeater while its
+# worst input slew on ROS_CLOCK_TRUNK_LAYER, at twice the width, is over
+# ROS_CLOCK_TRUNK_SLEW.
 # A leaf cluster whose box has a half perimeter over ROS_CLOCK_LEAF_SPAN
 # (um) is cut at its widest gap, and part-full leaves are then joined while
 # they stay within the span. The first routed trial, with clusters by count
@@ -23,21 +28,25 @@
 # among sparse registers (run record R15). At 300 um the worst leaf reads
 # about 0.17 ns at the slow corner on the global route's estimate.
 # Each SRAM clock pin gets a tap buffer beside the macro, which joins the
-# ungated tree at ROS_CLOCK_TAP_LEVEL, beside the buffers that drive the leaf
-# buffers. Beside the leaf buffers themselves (level 1) the routed leads were
-# -0.007 to +0.171 ns (R16), short of the plan; cts_post.tcl and the ECO
-# stage trim them. Every net of the ungated tree above the leaves keeps
-# ROS_CLOCK_SPARE loads free, so that a tap can move within the fanout limit.
+# ungated tree at ROS_CLOCK_TAP_LEVEL. Beside the leaf buffers (level 1) the
+# routed leads were -0.007 to +0.171 ns (R16), and one level higher 0.146 to
+# 0.246 ns with delay-cell trims (R18). A 7.5 ns read needs 0.4 to 0.8 ns,
+# so the tap joins two levels above the leaf buffers, and cts_post.tcl and
+# the ECO stage trim it among tree nets and buffer masters only. Every net of
+# the ungated tree above the leaves keeps ROS_CLOCK_SPARE loads free, so
+# that a tap can move within the fanout limit.
 export ROS_CLOCK_FANOUT       = 8
 export ROS_CLOCK_SPARE        = 1
 export ROS_CLOCK_LEAF_SPAN    = 300
 export ROS_CLOCK_TAP_BUFFER   = sg13g2_buf_8
-export ROS_CLOCK_TAP_LEVEL    = 2
+export ROS_CLOCK_TAP_LEVEL    = 3
 export ROS_CLOCK_LEAF_BUFFERS = sg13g2_buf_2 sg13g2_buf_4
 export ROS_CLOCK_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 export ROS_CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export ROS_CLOCK_DRIVE_FF     = 30
 export ROS_CLOCK_GATE_LOAD_FF = 22
+export ROS_CLOCK_GATE_DIRECT  = 7
+export ROS_CLOCK_GATE_DIRECT_FF = 30
 export ROS_CLOCK_TRUNK_LAYER  = Metal5
 export ROS_CLOCK_NDR_SCALE    = 2
 export ROS_CLOCK_TRUNK_SLEW   = 0.15
@@ -47,7 +56,7 @@ export ROS_CLOCK_TRUNK_SLEW   = 0.15
 export CTS_ARGS = -clk_nets "clk_core clk_ddc" -dont_use_dummy_load
 
 # The SRAM clocks lead their capture registers by this much (slow corner, ns)
-export ROS_MACRO_CLOCK_LEAD = 0.2
+export ROS_MACRO_CLOCK_LEAD = 0.6
 
 # The ECO stage taps an SRAM clock pin again when its lead, measured on
 # sign-off's parasitics, is off by more than the tolerance (retap.tcl). A new
@@ -62,18 +71,21 @@ export ROS_MACRO_CLOCK_LEAD = 0.2
 # estimate was 0.045 ns off the plan landed 0.051 ns off (run record R18).
 # A move is therefore taken only where its estimate lands within the
 # tolerance less ROS_RETAP_MARGIN, or comes closer by that margin; buf_2
-# gives one more step among the buffers.
-export ROS_RETAP_TOLERANCE = 0.05
+# gives one more step among the buffers. Delay cells are left out, because
+# their delay tracks supply and temperature apart from the buffers beside
+# them, which the flat 5% OCV does not cover.
+export ROS_RETAP_TOLERANCE = 0.2
 export ROS_RETAP_MARGIN    = 0.015
 export ROS_RETAP_REACH     = 400
 export ROS_RETAP_NS_PER_UM = 0.00025
-export ROS_RETAP_MASTERS   = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+export ROS_RETAP_MASTERS   = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_16
 
 export PRE_CTS_TCL            = $(ROS_ROOT)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(ROS_ROOT)/flow/scripts/cts_post.tcl
 export ROS_FLOW_SDC           = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
+export ROS_CHAIN_LENGTH       = 8
 
 # =============================================================================
 # Routing

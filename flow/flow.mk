@@ -61,8 +61,8 @@ ROS_LATE_DEPS = $(ROS_LATE_CONFIG) $(ROS_SCRIPTS)/rc_corners.tcl
 $(eval $(call ROS_STAMP_RULE,synth,$(ROS_CELLS)/dont_use.txt $(ROS_RTL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)))
 $(ROS_STAMPS)/synth.md5: | $(ROS_CELLS)/dont_use.txt
 $(eval $(call ROS_STAMP_RULE,place,$(ROS_TCL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)))
-$(eval $(call ROS_STAMP_RULE,cts,$(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/clock_tree.tcl $(ROS_SCRIPTS)/cts_post.tcl $(ROS_SDC_DEPS) $(ROS_LATE_DEPS)))
-$(eval $(call ROS_STAMP_RULE,grt,$(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_pre.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,cts,$(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/clock_tree.tcl $(ROS_SCRIPTS)/cts_post.tcl $(ROS_SCRIPTS)/chains.tcl $(ROS_SDC_DEPS) $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,grt,$(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_pre.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_SCRIPTS)/chains.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,route,$(ROS_SCRIPTS)/route_pre.tcl $(ROS_SCRIPTS)/route_post.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,fill,$(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,final,$(ROS_LATE_DEPS)))

@@ -317,7 +317,12 @@ proc ros_clock_gate_tree {name gate} {
     $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $gate setPlacementStatus PLACED
 
+    # A small group is driven straight from the gate, up to the load that
+    # keeps the gate's output within the clock slew limit at typical.
     set gate_load [expr {$::env(ROS_CLOCK_GATE_LOAD_FF) * 1e-3}]
+    if {[llength $nodes] <= $::env(ROS_CLOCK_GATE_DIRECT)} {
+        set gate_load [expr {$::env(ROS_CLOCK_GATE_DIRECT_FF) * 1e-3}]
+    }
     set level 0
     while {[llength $nodes] > $::env(ROS_CLOCK_FANOUT) || \
            ([llength $nodes] > 1 && [ros_clock_load $x $y $nodes] > $gate_load)} {

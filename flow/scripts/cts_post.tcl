@@ -79,10 +79,11 @@ foreach entry $tree_nets {
 # =============================================================================
 
 # Each macro clock pin has its own tap buffer from the tree builder. A tap
-# more than 50 ps off the mean arrival at the capture registers of its
-# port's read data, less the lead, moves to the tree net that brings it
-# closest. A net far from the pin costs 0.5 ns a millimetre, so that the tap
-# wire stays short and the net's other sinks keep their arrival.
+# more than ROS_RETAP_TOLERANCE off the mean arrival at the capture
+# registers of its port's read data, less the lead, moves to the tree net
+# that brings it closest. A net far from the pin costs 0.5 ns a
+# millimetre, so that the tap wire stays short and the net's other sinks
+# keep their arrival.
 # Registers within three gates of a read port's data outputs
 proc capture_arrival {macro port} {
     set frontier {}
@@ -181,13 +182,13 @@ foreach entry $::ros_macro_clock_pins {
 }
 estimate_parasitics -placement
 
-# A pin more than 50 ps off its target moves once, judged with the buffer
+# A pin more than the tolerance off its target moves once, judged with the buffer
 # and wire delay measured on the first net.
 set moved 0
 foreach tap $macro_taps {
     lassign $tap macro_name pin_name target point buffer driver
     set time [rise_arrival $macro_name/$pin_name]
-    if {abs($time - $target) <= 0.05} continue
+    if {abs($time - $target) <= $::env(ROS_RETAP_TOLERANCE)} continue
     set best [best_tap $taps $target $point [expr {$time - [rise_arrival $driver]}] [list $driver]]
     if {![llength $best] || [lindex $best 0] >= abs($time - $target)} continue
     set input [$buffer findITerm A]
@@ -222,7 +223,12 @@ source $::env(ROS_FLOW_SDC)
 
 report_worst_slack -max
 report_worst_slack -min
+source $::env(ROS_ROOT)/flow/scripts/chains.tcl
 repair_timing_helper
+if {[ros_remove_chains]} {
+    repair_timing_helper
+    ros_remove_chains
+}
 
 detailed_placement
 check_placement -verbose

@@ -11,7 +11,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
+source $::env(ROS_ROOT)/flow/scripts/chains.tcl
 repair_timing_helper -setup_margin 0.05
+if {[ros_remove_chains]} {
+    repair_timing_helper -setup_margin 0.05
+    ros_remove_chains
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 
