@@ -20,6 +20,13 @@
 # gate delay ahead of its registers. The trunk gains a repeater while its
 # worst input slew on ROS_CLOCK_TRUNK_LAYER, at twice the width, is over
 # ROS_CLOCK_TRUNK_SLEW.
+# A gated subtree is compact, while the ungated levels above it span up to
+# 1.7 mm among sparse registers, so a gate that joined the tree at its own
+# level was clocked 0.2 to 0.3 ns ahead of the ungated leaves. Each gate
+# therefore joins ROS_CLOCK_GATE_DROP levels lower, behind one more ungated
+# buffer. On the 7.5 ns trial placement, before repair, the register
+# arrivals spread over 0.90 ns with the gates at their own level, 0.60 ns
+# one level lower and 1.07 ns two levels lower (run record R19).
 # A leaf cluster whose box has a half perimeter over ROS_CLOCK_LEAF_SPAN
 # (um) is cut at its widest gap, and part-full leaves are then joined while
 # they stay within the span. The first routed trial, with clusters by count
@@ -45,6 +52,7 @@ export ROS_CLOCK_TREE_BUFFERS = sg13g2_buf_8 sg13g2_buf_16
 export ROS_CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export ROS_CLOCK_DRIVE_FF     = 30
 export ROS_CLOCK_GATE_LOAD_FF = 22
+export ROS_CLOCK_GATE_DROP    = 1
 export ROS_CLOCK_GATE_DIRECT  = 7
 export ROS_CLOCK_GATE_DIRECT_FF = 30
 export ROS_CLOCK_TRUNK_LAYER  = Metal5

@@ -486,13 +486,13 @@ proc ros_clock_tree {clock} {
         $iterm disconnect
     }
 
-    # Gated subtrees
+    # Gated subtrees, each joining ROS_CLOCK_GATE_DROP levels below its own
     set pending {}
     set index 0
     foreach iterm $gates {
         set gate  [$iterm getInst]
         set level [ros_clock_gate_tree ${clock}_g$index $gate]
-        lappend pending [list $level [ros_clock_node $iterm]]
+        lappend pending [list [expr {max(0, $level - $::env(ROS_CLOCK_GATE_DROP))}] [ros_clock_node $iterm]]
         puts [format "clock_tree: %s gate %s level %d" $clock [$gate getName] $level]
         incr index
     }
