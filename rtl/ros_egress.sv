@@ -60,6 +60,9 @@ module ros_egress (
   logic        skid_valid;
   logic        output_load;
   logic        output_change;
+  logic [63:0] output_data;
+  logic        output_last;
+  logic        data_top;
   logic        pop;
 
   logic        read_beat_load;
@@ -286,7 +289,34 @@ module ros_egress (
   // The gate also stays shut while the register and the skid buffer are both
   // empty, because a load would only write the zeros that the register holds.
   assign output_change = res_valid ? res_ready : skid_valid;
+  assign output_data   = skid_valid ? (skid_read_ptr ? skid_data1 : skid_data0) : '0;
+  assign output_last   = skid_valid & (skid_read_ptr ? skid_last1 : skid_last0);
 
+  // The enable comes from res_ready late in the period, so the register is
+  // split over ten gates of at most seven loads. Each gate can then sit at
+  // the last level of the clock tree and drive its registers directly.
+  for (genvar group = 0; group < 9; group++) begin : output_group
+    logic       group_clk;
+    logic [6:0] group_data;
+
+    ros_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (output_change),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n)
+        group_data <= '0;
+      else
+        group_data <= output_data[7 * group +: 7];
+    end
+
+    assign res_data[7 * group +: 7] = group_data;
+  end
+
+  // Valid, last and the top data bit
   ros_clock_gate u_gate_output (
     .clk         (clk),
     .enable      (output_change),
@@ -297,13 +327,15 @@ module ros_egress (
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_data  <= '0;
+      data_top  <= 1'b0;
       res_last  <= 1'b0;
     end else begin
       res_valid <= skid_valid;
-      res_data  <= skid_valid ? (skid_read_ptr ? skid_data1 : skid_data0) : '0;
-      res_last  <= skid_valid & (skid_read_ptr ? skid_last1 : skid_last0);
+      data_top  <= output_data[63];
+      res_last  <= output_last;
     end
   end
+
+  assign res_data[63] = data_top;
 
 endmodule
