@@ -137,6 +137,10 @@ $(ROS_RESULTS)/6_final.gds: $(ROS_RESULTS)/5_route.odb $(ROS_STAMPS)/final.md5
 figures-%:
 	$(call ROS_FIGURES,$*)
 
+# Failing clk_core setup endpoints of a saved stage by path class, e.g. classes-grt
+classes-%:
+	$(ROS_ORFS) run RUN_SCRIPT=$(ROS_SCRIPTS)/path_classes.tcl RUN_LOG_NAME_STEM=ros_$*_classes ROS_STAGE=$*
+
 cts: $(ROS_RESULTS)/4_cts.odb
 
 grt: $(ROS_RESULTS)/5_1_grt.odb
