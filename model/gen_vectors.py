@@ -6,6 +6,7 @@
 import argparse
 import sys
 from pathlib import Path
+from unittest import mock
 
 import numpy as np
 
@@ -210,7 +211,7 @@ class Report:
         points = ", ".join("U %d D %d" % (p["U"], p["D"]) for p in result.estimate_points) or "none"
         if any(p["U"] or p["D"] for p in result.estimate_points):
             self.estimate_seen = True
-        line = "  %-13s pulse %5d  N %d  G %3d  P %d  sat %d  err %d  estimate points [%s]" % (
+        line = "  %-14s pulse %5d  N %d  G %3d  P %d  sat %d  err %d  estimate points [%s]" % (
             case, pulse, header["iterations"], guard, header["gain"], result.saturation, header["decode_error"], points)
         if result.clipped_passes == {"replica"}:
             sys.exit("gen_vectors: pulse %d clips in the replica pass alone" % pulse)
@@ -226,12 +227,12 @@ class Report:
         after = residue_rms(result.first, reference.first, guard)
         self.cancel_gains.append(20 * np.log10(before / after))
         peak = np.hypot(uncancelled.second[0].astype(float), uncancelled.second[1].astype(float)).max()
-        print("  %-13s             second-trip peak %.0f LSB, residue in first trip %.2f -> %.2f LSB rms (%.1f dB)"
+        print("  %-14s             second-trip peak %.0f LSB, residue in first trip %.2f -> %.2f LSB rms (%.1f dB)"
               % ("", peak, before, after, 20 * np.log10(before / after)))
         if case == "guard":
             level = np.maximum(np.abs(uncancelled.second[0]), np.abs(uncancelled.second[1]))
             gate = int(np.argmax(level))
-            print("  %-13s             largest second-trip level %d LSB at gate %d, %d valid gates"
+            print("  %-14s             largest second-trip level %d LSB at gate %d, %d valid gates"
                   % ("", level[gate], gate, model.SIZE - guard))
 
 
@@ -556,10 +557,132 @@ def gain_restart_case():
     return case
 
 
+# -----------------------------------------------------------------------------
+# Threshold edge case
+# -----------------------------------------------------------------------------
+
+EDGE_SCENE = dict(
+    first=[Target(30, 24000, 0.6, 0.2), Target(95, 9000, -1.3, 0.0), Target(170, 17000, 2.4, -0.3),
+           Target(240, 6000, 0.1, 0.5), Target(315, 21000, -2.2, 0.1), Target(400, 12000, 1.7, -0.4)],
+    second=[Target(60, 19000, -0.8, 0.3), Target(135, 26000, 1.2, -0.1), Target(210, 8000, -2.7, 0.2),
+            Target(280, 15000, 0.4, -0.5), Target(360, 23000, 2.9, 0.0), Target(430, 11000, -0.2, 0.4)])
+EDGE_GUARD = 63
+EDGE_OFFSETS = (-1, 0, 1)
+TOP_GROUP_BITS = {"U": 13, "D": 12}
+
+# bank of each storage address (parity of its bits)
+BANK = np.array([bin(address).count("1") & 1 for address in range(model.SIZE)])
+
+
+def estimator_inputs(window, code, iterations, threshold_u, threshold_d, guard, flip=None):
+    """Result of one pulse and every (I, Q, T) that reaches the estimator.
+
+    The inputs come in the model's order, engine D's profile before engine U's
+    in each iteration. flip = (input, storage address) inverts that one keep
+    decision.
+    """
+    inputs = []
+    estimate = model.estimate
+
+    def traced(y_re, y_im, threshold, guard):
+        e_re, e_im, count = estimate(y_re, y_im, threshold, guard)
+        if flip is not None and flip[0] == len(inputs):
+            address = flip[1]
+            level = max(abs(y_re[address]), abs(y_im[address]))
+            kept = level >= threshold and model.BITREV9[address] < model.SIZE - guard
+            e_re = e_re.copy()
+            e_im = e_im.copy()
+            e_re[address] = 0 if kept else y_re[address]
+            e_im[address] = 0 if kept else y_im[address]
+        inputs.append((y_re.copy(), y_im.copy(), threshold))
+        return e_re, e_im, count
+
+    with mock.patch.object(model, "estimate", traced):
+        result = model.process_window(window, code, iterations, threshold_u, threshold_d, guard,
+                                      REPLICAS[UP], REPLICAS[DOWN])
+    return result, inputs
+
+
+def edge_points(re, im, threshold, guard):
+    """Storage addresses of points with one part at +-(T - 1), +-T or +-(T + 1).
+
+    Keyed by part, sign, offset from T and bank. The other part stays below T,
+    so the decision rests on the listed part alone.
+    """
+    inside = model.BITREV9 < model.SIZE - guard
+    points = {}
+    for part, value, other in (("I", re, im), ("Q", im, re)):
+        for sign in (1, -1):
+            for offset in EDGE_OFFSETS:
+                match = inside & (value == sign * (threshold + offset)) & (np.abs(other) < threshold)
+                for bank in (0, 1):
+                    points[(part, sign, offset, bank)] = np.flatnonzero(match & (BANK == bank))
+    return points
+
+
+def top_group_points(re, im, magnitude, guard):
+    """Storage addresses of points with one part of ones' complement magnitude m.
+
+    The compare takes a negative part as |value| - 1, so that part is +m or
+    -(m + 1). Against T = 2^b + m, with b in the top 4-bit group, such a part
+    differs from T in bit b alone and must fail.
+    """
+    inside = model.BITREV9 < model.SIZE - guard
+    points = {}
+    for part, value in (("I", re), ("Q", im)):
+        for sign, target in ((1, magnitude), (-1, -magnitude - 1)):
+            for bank in (0, 1):
+                points[(part, sign, bank)] = np.flatnonzero(inside & (value == target) & (BANK == bank))
+    return points
+
+
+def threshold_points(re, im, threshold, guard):
+    if threshold >= 1 << 12:
+        return top_group_points(re, im, threshold & 0xFFF, guard)
+    return edge_points(re, im, threshold, guard)
+
+
+def fullest_level(re, im, guard, find):
+    """Highest level at which every key of find() has a point."""
+    top = int(np.maximum(np.abs(re), np.abs(im)).max())
+    levels = [level for level in range(1, top + 1)
+              if all(len(addresses) for addresses in find(re, im, level, guard).values())]
+    if not levels:
+        sys.exit("gen_vectors: threshold_edge finds no level with a point of every part, sign and bank")
+    return levels[-1]
+
+
+def threshold_edge_case():
+    case = Case("threshold_edge")
+    scene = Scene(16, **EDGE_SCENE)
+    top_window, _ = scene.window(UP, 0, H)
+    edge_window, edge_first_only = scene.window(DOWN, 1, V)
+
+    # Each T is 2^b plus a level that the profile holds in every part, sign
+    # and bank, so a compare that loses bit b keeps points that must drop.
+    # Intermediate profiles stay at a few hundred LSB, so no part reaches
+    # T + 4096 or -32768.
+    _, inputs = estimator_inputs(top_window, UP, 1, 0xFFFF, 0xFFFF, EDGE_GUARD)
+    profiles = {"D": inputs[0][:2], "U": inputs[1][:2]}
+    thresholds = {engine: 1 << TOP_GROUP_BITS[engine] | fullest_level(*profile, EDGE_GUARD, top_group_points)
+                  for engine, profile in profiles.items()}
+    case.add(setup_beats(thresholds["U"], thresholds["D"], 1, EDGE_GUARD))
+    case.add_pulse(901, UP, H, top_window)
+
+    # points at T - 1, T and T + 1
+    _, inputs = estimator_inputs(edge_window, DOWN, 1, 0xFFFF, 0xFFFF, EDGE_GUARD)
+    profiles = {"D": inputs[0][:2], "U": inputs[1][:2]}
+    thresholds = {engine: fullest_level(*profile, EDGE_GUARD, edge_points) for engine, profile in profiles.items()}
+    case.add([threshold_beat(thresholds["U"], thresholds["D"]), control_beat(2, EDGE_GUARD)])
+    case.add_pulse(902, DOWN, V, edge_window, edge_first_only)
+    return case
+
+
 CASES = [workload_case, mixed_case, config_case, errors_case, fullscale_case,
          replica_case, guard_case, restart_case, resume_case,
          gain_control_case, gain_scale_case, gain_headroom_case, gain_clip_case,
-         gain_last_case, gain_timing_case, gain_keep_case, gain_restart_case]
+         gain_last_case, gain_timing_case, gain_keep_case, gain_restart_case,
+         threshold_edge_case]
 
 # -----------------------------------------------------------------------------
 # Expected outcomes
@@ -584,6 +707,7 @@ EXPECTED = {
     "gain_timing": [(1501, 0, 0), (1502, 0, 0), (1503, 0, 0), (1504, 0, 0)],
     "gain_keep": [(1601, 0, 0), (1602, 1, 0)],
     "gain_restart": [(1701, 0, 0)],
+    "threshold_edge": [(901, 0, 0), (902, 0, 0)],
 }
 
 # P and N in each header
@@ -621,6 +745,8 @@ def check_case(case):
         sys.exit("gen_vectors: the full-scale pulse does not clip in forward 0")
     if case.name in EXPECTED_GAIN:
         check_gain_case(case)
+    if case.name == "threshold_edge":
+        check_threshold_edge(case)
 
 
 def check_gain_case(case):
@@ -690,6 +816,33 @@ def check_gain_case(case):
         gates = case.packets[0][0] >> 32 & 0x3FF
         if gates != model.SIZE or np.array_equal(before.first[0], results[0].first[0]):
             sys.exit("gen_vectors: the gain_restart pulse does not show the reset configuration")
+
+
+def check_threshold_edge(case):
+    """Each listed point, kept instead of dropped or the reverse, must change the range beats.
+
+    The first iteration must hold every key. Later iterations are checked on
+    the points that they hold.
+    """
+    for header, result in case.separator.results[-len(case.packets):]:
+        window = case.windows[header["pulse"]][0]
+        pulse = (window, header["code"], header["iterations"], header["threshold_u"], header["threshold_d"],
+                 header["guard"])
+        _, inputs = estimator_inputs(*pulse)
+        for index, (re, im, threshold) in enumerate(inputs):
+            for key, addresses in threshold_points(re, im, threshold, header["guard"]).items():
+                if index < 2 and not len(addresses):
+                    sys.exit("gen_vectors: pulse %d has no point %s against T = %d" % (header["pulse"], key, threshold))
+                for address in addresses:
+                    flipped, _ = estimator_inputs(*pulse, flip=(index, address))
+                    if same_profiles(flipped, result):
+                        sys.exit("gen_vectors: pulse %d point %s at address %d against T = %d changes no range beat"
+                                 % (header["pulse"], key, address, threshold))
+
+
+def same_profiles(result, reference):
+    return all(np.array_equal(value, expected) for value, expected in
+               zip(result.first + result.second, reference.first + reference.second))
 
 
 def case_results(case):

@@ -55,7 +55,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 top      = "ros_extra_tb"
 files    = ["tests/ros_extra_tb.sv"]
 plusargs = ["+test=drain_rate +seed=1",
-            "+test=header_hold"]
+            "+test=header_hold",
+            "+test=whole_case +case=threshold_edge"]
 
 # =============================================================================
 # Scan

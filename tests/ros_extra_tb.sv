@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// ros_extra_tb.sv  Second testbench: drain rate and held result header
+// ros_extra_tb.sv  Second testbench: drain rate, held header, whole cases
 // -----------------------------------------------------------------------------
 
 module ros_extra_tb;
@@ -441,6 +441,17 @@ module ros_extra_tb;
     finish_test();
   endtask
 
+  // Every beat of the case, one packet per pulse header, sink always ready
+  task automatic run_whole_case();
+    sink_mode = SINK_ALWAYS;
+    load_case(case_name);
+    if (header_total == 0)
+      report_error($sformatf("case %s has no pulse", case_name));
+    packets_expected = header_total;
+    reset_and_start(beat_total);
+    finish_test();
+  endtask
+
   initial begin : main
     read_options();
     fork
@@ -452,6 +463,7 @@ module ros_extra_tb;
     case (test_name)
       "drain_rate":  run_drain_rate();
       "header_hold": run_header_hold();
+      "whole_case":  run_whole_case();
       default:       report_error($sformatf("unknown test %s", test_name));
     endcase
     end_run();
