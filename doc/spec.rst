@@ -347,7 +347,7 @@ Cycle   Step
 ======= ===============================================================
 0       address register drives the SRAM, which samples it at edge 0
 1       SRAM data captured beside the macro pins
-2, 3    complex multiply: partial products, then final adds
+2, 3    complex multiply: carry-save reduction, then the final add
 4       add and subtract
 5       round, scale and saturate into the write register
 6       write register drives port B, the SRAM writes at edge 6
@@ -522,7 +522,7 @@ sequencer   ``u_fill_gate``       twiddle fill index and data         table fill
 butterfly   ``u_gate_stage``      butterfly stages (256)              engine pass active
 canceller   ``u_gate``            lanes, valid pipeline, flag         cancel pass active
 estimator   ``u_gate``            estimate pipeline                   estimate pass active
-butterfly   ``u_gate_product``    partial products (192)              valid multiply item
+butterfly   ``u_gate_product``    carry-save sum and carry (130)      valid multiply item
 butterfly   ``u_gate_operand_b``  operand b (32)                      valid bypass item
 trip buffer ``u_gate_rdata``      read capture (32)                   read in the cycle before
 replica     ``u_gate_rdata``      read capture (64)                   read in the cycle before

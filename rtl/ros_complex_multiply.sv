@@ -11,63 +11,123 @@ module ros_complex_multiply #(
   output logic signed [32:0] product_im
 );
 
-  logic signed [15:0] operand_re;
-  logic signed [15:0] operand_im;
-  logic signed [7:0]  coef_re_high;
-  logic signed [7:0]  coef_im_high;
-  logic signed [8:0]  coef_re_low;
-  logic signed [8:0]  coef_im_low;
+  localparam int DIGITS = 8;
+  localparam int ROWS   = 2 * (DIGITS + 1) + 1;
+  localparam int WORDS  = 3 * ROWS - 4;
 
-  assign operand_re   = operand[31:16];
-  assign operand_im   = operand[15:0];
-  assign coef_re_high = coefficient[31:24];
-  assign coef_im_high = coefficient[15:8];
-  assign coef_re_low  = {1'b0, coefficient[23:16]};
-  assign coef_im_low  = {1'b0, coefficient[7:0]};
+  // Every row carries its sign bit inverted, and one constant (-2^16 at the
+  // weight of each of the 16 rows) replaces their sign extensions.
+  localparam logic [32:0] SIGN_CORRECTION = 33'h1_5556_0000;
 
-  // partial products
-  // The coefficient is split into a signed high byte and an unsigned low
-  // byte, so each real product is two 16x8 products in the first cycle and
-  // one add in the second.
-  logic signed [23:0] re_re_high;
-  logic signed [23:0] re_re_low;
-  logic signed [23:0] im_im_high;
-  logic signed [23:0] im_im_low;
-  logic signed [23:0] re_im_high;
-  logic signed [23:0] re_im_low;
-  logic signed [23:0] im_re_high;
-  logic signed [23:0] im_re_low;
+  // ---------------------------------------------------------------------------
+  // Booth radix-4 rows
+  // ---------------------------------------------------------------------------
+  // The coefficient is padded because it comes straight from a register,
+  // while the operand arrives late through the bank select. A negative digit
+  // inverts the multiplicand and adds its one in the free bit of the next row,
+  // or of the ninth word for the last digit.
+  function automatic logic [DIGITS:0][32:0] booth_rows(
+    input logic [15:0] multiplicand,
+    input logic [15:0] multiplier,
+    input logic        subtract
+  );
+    logic [16:0] single_term;
+    logic [16:0] double_term;
+    logic [16:0] selected;
+    logic [16:0] padded;
+    logic [2:0]  group;
+    logic        single;
+    logic        double;
+    logic        negative;
 
-  always_ff @(posedge clk) begin
-    re_re_high <= 24'(operand_re) * 24'(coef_re_high);
-    re_re_low  <= 24'(operand_re) * 24'(coef_re_low);
-    im_im_high <= 24'(operand_im) * 24'(coef_im_high);
-    im_im_low  <= 24'(operand_im) * 24'(coef_im_low);
-    re_im_high <= 24'(operand_re) * 24'(coef_im_high);
-    re_im_low  <= 24'(operand_re) * 24'(coef_im_low);
-    im_re_high <= 24'(operand_im) * 24'(coef_re_high);
-    im_re_low  <= 24'(operand_im) * 24'(coef_re_low);
-  end
+    single_term = {multiplicand[15], multiplicand};
+    double_term = {multiplicand, 1'b0};
+    padded      = {multiplier, 1'b0};
+    booth_rows  = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      group    = padded[2*digit +: 3];
+      single   = group[1] ^ group[0];
+      double   = (group[2] & ~group[1] & ~group[0]) | (~group[2] & group[1] & group[0]);
+      negative = group[2] ^ subtract;
+      selected = (({17{single}} & single_term) | ({17{double}} & double_term)) ^ {17{negative}};
 
-  // final adds
-  logic signed [32:0] re_re;
-  logic signed [32:0] im_im;
-  logic signed [32:0] re_im;
-  logic signed [32:0] im_re;
+      booth_rows[digit][2*digit +: 17] = {~selected[16], selected[15:0]};
+      booth_rows[digit+1][2*digit]     = negative;
+    end
+  endfunction
 
-  assign re_re = (33'(re_re_high) <<< 8) + 33'(re_re_low);
-  assign im_im = (33'(im_im_high) <<< 8) + 33'(im_im_low);
-  assign re_im = (33'(re_im_high) <<< 8) + 33'(re_im_low);
-  assign im_re = (33'(im_re_high) <<< 8) + 33'(im_re_low);
+  // ---------------------------------------------------------------------------
+  // Carry-save reduction
+  // ---------------------------------------------------------------------------
+  // Full adders take the words three at a time, which gives six levels for
+  // 19 rows. The carry out of bit 32 is dropped, because the result is
+  // modulo 2^33.
+  function automatic logic [1:0][32:0] carry_save(input logic [ROWS-1:0][32:0] rows);
+    logic [WORDS-1:0][32:0] words;
+    logic [32:0]            first;
+    logic [32:0]            second;
+    logic [32:0]            third;
+
+    words           = '0;
+    words[ROWS-1:0] = rows;
+    for (int adder = 0; adder < ROWS - 2; adder++) begin
+      first  = words[3*adder];
+      second = words[3*adder+1];
+      third  = words[3*adder+2];
+
+      words[ROWS+2*adder]   = first ^ second ^ third;
+      words[ROWS+2*adder+1] = {(first[31:0] & second[31:0]) | (first[31:0] & third[31:0]) | (second[31:0] & third[31:0]), 1'b0};
+    end
+    carry_save = words[WORDS-1:WORDS-2];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cycle 1: rows and reduction to sum and carry
+  // ---------------------------------------------------------------------------
+  logic [15:0]            operand_re;
+  logic [15:0]            operand_im;
+  logic [15:0]            coef_re;
+  logic [15:0]            coef_im;
+  logic [ROWS-1:0][32:0]  rows_re;
+  logic [ROWS-1:0][32:0]  rows_im;
+  logic [1:0][32:0]       reduced_re;
+  logic [1:0][32:0]       reduced_im;
+
+  assign operand_re = operand[31:16];
+  assign operand_im = operand[15:0];
+  assign coef_re    = coefficient[31:16];
+  assign coef_im    = coefficient[15:0];
 
   generate
     if (CONJUGATE) begin : g_conjugate
-      assign product_re = re_re + im_im;
-      assign product_im = im_re - re_im;
+      assign rows_re = {SIGN_CORRECTION, booth_rows(operand_im, coef_im, 1'b0), booth_rows(operand_re, coef_re, 1'b0)};
+      assign rows_im = {SIGN_CORRECTION, booth_rows(operand_re, coef_im, 1'b1), booth_rows(operand_im, coef_re, 1'b0)};
     end else begin : g_direct
-      assign product_re = re_re - im_im;
-      assign product_im = re_im + im_re;
+      assign rows_re = {SIGN_CORRECTION, booth_rows(operand_im, coef_im, 1'b1), booth_rows(operand_re, coef_re, 1'b0)};
+      assign rows_im = {SIGN_CORRECTION, booth_rows(operand_im, coef_re, 1'b0), booth_rows(operand_re, coef_im, 1'b0)};
     end
   endgenerate
+
+  assign reduced_re = carry_save(rows_re);
+  assign reduced_im = carry_save(rows_im);
+
+  // Bit 0 of each carry word is always zero and is not registered.
+  logic [32:0] sum_re;
+  logic [32:1] carry_re;
+  logic [32:0] sum_im;
+  logic [32:1] carry_im;
+
+  always_ff @(posedge clk) begin
+    sum_re   <= reduced_re[0];
+    carry_re <= reduced_re[1][32:1];
+    sum_im   <= reduced_im[0];
+    carry_im <= reduced_im[1][32:1];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cycle 2: carry-propagate adds
+  // ---------------------------------------------------------------------------
+  assign product_re = sum_re + {carry_re, 1'b0};
+  assign product_im = sum_im + {carry_im, 1'b0};
 
 endmodule
