@@ -18,7 +18,16 @@ if {[ros_remove_chains]} {
     ros_remove_chains
 }
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+
+# On a 7.5 ns trial the incremental routes took ten read-data nets of the
+# replica straight over the macro and stopped with overflow (GRT-0116),
+# where the first global route had found the way round it. Every net is
+# then routed again.
+if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt} message]} {
+    puts "grt_post: incremental routes left overflow ($message), every net routed again"
+    global_route -congestion_iterations 30 -congestion_report_iter_step 5 \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_reroute.rpt
+}
 
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement -verbose
