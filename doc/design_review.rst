@@ -306,3 +306,89 @@ kit's Liberty. P1 and P2 are serious and P3 to P5 minor.
        R14).
      - the clock report on the release 1.1 and 2.0 databases (run records
        R14 and the release 2.0 run)
+
+5 Release 3.0: 133 MHz grade
+============================
+
+The plan of release 3.0 (clk_core at 133.3 MHz on release 2.0's function,
+ports and outline) was read against the requirements by working the
+cases below through it, with the budgets, limits and mode changes of the
+faster grade recomputed. G1 and G2 are serious and G3 and G4 minor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - G1
+     - The grade is wanted so that every pulse of one polarization ends
+       within 125 us, and the plan put a pulse at 123 us. The sample
+       stream paces the load at 8.53 us whatever the core clock, so at
+       7.5 ns the load takes 1,138 cycles instead of 1,024 and a pulse
+       about 16,561 cycles, 124.2 us. The only pulse limit was still
+       17,500 cycles, 131.25 us at this period, so a build at 16,700
+       cycles (125.25 us) would have passed every target while missing
+       the need.
+     - serious
+     - The pulse limit is 16,666 cycles, 125 us at 7.5 ns, and cycles
+       added by any stage count against it. The testbench runs at the
+       period of the SDC (specification, section 3.3).
+     - ``bench_pulse_cycles`` from the workload run at 7.5 ns, in
+       sign-off's ``bench`` check on the RTL and its ``gatesim`` check on
+       the netlists
+   * - G2
+     - The cancel pass reads both ports of bank c[0] in cycle c and
+       writes each result L cycles later on port B of bank (c - L)[0].
+       With L = 9 the write goes to the other bank, whose port B is
+       idle. One register added to the canceller's multiply to meet
+       7.5 ns makes L = 10, and every one of the 512 write-backs of each
+       cancel pass then meets a read of E on the same port B.
+     - serious
+     - The cancel latency stays odd, so a stage added on that path
+       replaces one of its stages or comes with a second one
+       (specification, section 4). The carry-save multiplier keeps its
+       two cycles, so no stage was added and the latency stays 9 cycles.
+     - the held bench's workload vectors on the 3.0 RTL, each pulse with
+       two cancel passes, bit-exact and under the sequencer's assertion
+       of one port B use per bank and cycle
+   * - G3
+     - Release 2.0's goal of 66.0 mW over a 137.05 us pulse is 9.05 uJ
+       per pulse. Scaled with the clock to 73.3 mW, the goal keeps the
+       energy per cycle, but a 3.0 pulse lasts 124.2 us, so the same
+       energy per pulse is 72.8 mW. The clk_ddc side and leakage do not
+       grow with clk_core, so 73.3 mW was about 0.5 mW looser than
+       release 2.0's goal.
+     - minor
+     - The locked power goal is 72.8 mW at 133.3 MHz (specification,
+       section 1).
+     - sign-off's ``power_mw`` on the 3.0 database, with the workload run
+       at the SDC's period of 7.5 ns
+   * - G4
+     - The output register holds 66 registers behind one gate. With the
+       clock fanout limit of 8, one buffer level under a gate reaches 64
+       registers, so 66 need two, and one ``sg13g2_slgcp_1`` reaches the
+       150 ps clock slew limit at typical near 7 register loads. The gate
+       then sits two levels above its registers and sees its clock
+       1.03 ns ahead of them, while its enable comes late from
+       ``res_ready``. At 7.5 ns the gating check on the release 2.0
+       database failed by 0.04 ns.
+     - minor
+     - The register is split over ten gates of at most 7 registers
+       (``output_group[0..8].u_gate`` and ``u_gate_output``), each driving
+       its registers from the last tree level about one gate delay
+       (0.35 ns) ahead of them (specification, section 5.4).
+     - sign-off's gating check on the ten output gates at the slow
+       corner; the held bench's ``backpressure`` and ``lazy_sink`` runs;
+       the gate stuck-at sweep, in which each of the ten gates stuck at 0
+       fails the workload run and stuck at 1 the backpressure run with
+       seed 3
+
+The register arrival spread of 0.4 ns and the SRAM leads of 0.4 to
+0.8 ns must both come from the clock tree's structure, without delay
+cells or dummy loads (specification, section 5.1). Every class of path
+that failed at 7.5 ns depends on them, so both are judged on the first
+trial tree, before routing, with the project's clock report.

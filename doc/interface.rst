@@ -7,9 +7,12 @@
 Crosby-ROS Interface Specification
 ==========================================
 
-This interface specification describes release 1.1, which adds the
-profile gain exponent P to the control word and to the result header.
-Everything else is as in release 1.0.
+This interface specification describes release 3.0. The beats and rules
+are those of release 1.1, which adds the profile gain exponent P to the
+control word and to the result header and is otherwise release 1.0. From
+release 2.0 ``scan_en`` also opens every clock gate. Release 3.0 runs
+clk_core at 133.3 MHz in place of 120 MHz, and the port budgets that
+follow from its period are given in section 7.
 
 1 Ports
 =======
@@ -24,9 +27,9 @@ Edge       Port           Dir   Width  Clock      Use
 West       ``smp_valid``  in    1      clk_ddc    sample stream valid
 West       ``smp_ready``  out   1      clk_ddc    sample stream ready, from a register
 West       ``smp_data``   in    36     clk_ddc    bits 35:32 beat type, bits 31:0 payload
-West       ``clk_ddc``    in    1      -          down-converter clock, 60 MHz
+West       ``clk_ddc``    in    1      -          down-converter clock, 60 MHz (16.667 ns)
 West       ``rst_ddc_n``  in    1      -          clk_ddc domain reset, active low
-West       ``clk_core``   in    1      -          core clock, 120 MHz
+West       ``clk_core``   in    1      -          core clock, 133.3 MHz (7.5 ns)
 West       ``rst_core_n`` in    1      -          clk_core domain reset, active low
 East       ``res_valid``  out   1      clk_core   result stream valid, from a register
 East       ``res_ready``  in    1      clk_core   result stream ready
@@ -210,3 +213,49 @@ Reset             Port behaviour
 A transfer is never accepted while the logic behind the port is in reset.
 A beat offered in the first cycle after a reset ends waits for
 ``smp_ready`` and is then processed normally.
+
+7 Port timing
+=============
+
+Each stream and test port is timed against the clock named in section 1.
+The clocks of the two timed modes are given below. Setup uncertainty is
+3% of each period and hold uncertainty 50 ps.
+
+========== ============================== ==============================
+Clock      ``func``                       ``shift``
+========== ============================== ==============================
+clk_core   133.3 MHz (7.5 ns), 0.225 ns   25 MHz (40 ns), 1.2 ns
+clk_ddc    60 MHz (16.667 ns), 0.5 ns     25 MHz (40 ns), 1.2 ns
+========== ============================== ==============================
+
+The external delays below count from the mean arrival of the clock at the
+block's port registers, and every minimum delay is 0. Outside the block
+the result stream takes 65% of the clk_core period, because the moment
+estimator sits across the die. The sample stream keeps its 7.5 ns on
+clk_ddc, and the scan and test pins take 40% of the period of their
+clock. In ``shift`` every
+stream and test port has 40% of the 40 ns shift period.
+
+===================================== ========== ======================= ================
+Ports                                 Clock      ``func``                ``shift``
+===================================== ========== ======================= ================
+``smp_valid``, ``smp_data``           clk_ddc    7.5 ns input            16.0 ns input
+``smp_ready``                         clk_ddc    7.5 ns output           16.0 ns output
+``res_ready``                         clk_core   4.875 ns input          16.0 ns input
+``res_valid``, ``res_data``,          clk_core   4.875 ns output         16.0 ns output
+``res_last``
+``scan_en``, ``test_mode``            both       3.0 ns on clk_core,     16.0 ns input
+                                                 6.667 ns on clk_ddc
+``scan_in[0]``, ``scan_out[0]``       clk_ddc    6.667 ns                16.0 ns
+``scan_in[7:1]``, ``scan_out[7:1]``   clk_core   3.0 ns                  16.0 ns
+===================================== ========== ======================= ================
+
+Release 2.0 gave the result stream 5.4 ns and the clk_core test pins
+3.33 ns, at 8.333 ns. Case analysis holds ``scan_en`` and ``test_mode``
+at 0 in ``func`` and ``test_mode`` at 1 in ``shift``, so of the two only
+``scan_en`` is timed, in ``shift``. Inputs are driven by ``sg13g2_buf_4``
+and outputs see 10 fF.
+
+``rst_core_n`` and ``rst_ddc_n`` are asynchronous. Each is bounded to one
+clk_core period (7.5 ns) from the pin to its first register and has no
+hold check.

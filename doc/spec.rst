@@ -19,17 +19,29 @@ and the second-trip echo in the previous one. One instance serves both
 polarizations, one pulse after the other.
 
 The block is one hardened level, ``ros``, built flat on IHP SG13G2 with
-eight SRAM macros. ``clk_core`` runs at 120 MHz and clocks every unit.
-``clk_ddc`` runs at 60 MHz and clocks only the write side of the sample
-FIFO.
+eight SRAM macros. ``clk_core`` runs at 133.3 MHz (7.5 ns) and clocks
+every unit. ``clk_ddc`` runs at 60 MHz and clocks only the write side of
+the sample FIFO.
 
-This specification describes release 2.0. Release 1.1 added the profile
-gain of section 2.7 and is otherwise release 1.0: with the gain exponent
-P = 0 every result beat equals release 1.0's bit for bit. Release 2.0
-carries release 1.1's function unchanged, every result beat and the cycle
-count of every pulse included, and recovers power by clock gating, fewer
-memory reads and a rebuilt clock tree (sections 5.1 and 5.4). Text that
-holds for one release only says so.
+This specification describes release 3.0, the 133.3 MHz grade of the
+block. Release 1.1 added the profile gain of section 2.7 and is otherwise
+release 1.0: with the gain exponent P = 0 every result beat equals release
+1.0's bit for bit. Release 2.0 carries release 1.1's function unchanged,
+every result beat and the cycle count of every pulse included, and
+recovers power by clock gating, fewer memory reads and a rebuilt clock
+tree (sections 5.1 and 5.4). Text that holds for one release only says
+so.
+
+Release 3.0 runs clk_core at 7.5 ns in place of 8.333 ns, so that one
+pulse of one polarization completes within 125 us (section 3.3). Its
+function, ports, pins, outline, memories, clk_ddc and scan mode are those
+of release 2.0, and every result beat equals release 2.0's. For the
+shorter period the multiplier and the estimator's threshold compare are
+rebuilt without long carry chains (section 4), the output register is
+split over ten clock gates (section 5.4), and the clock tree gives the
+SRAMs a larger lead (section 5.1). The workload power limit is 72.8 mW at
+133.3 MHz, which is the energy per pulse (9.05 uJ) of release 2.0's limit
+of 66.0 mW at 120 MHz. Release 2.0 remains the 120 MHz grade.
 
 The port list, beat formats and ordering rules are given in the interface
 specification (Crosby-ROS Interface Specification). This document gives the
@@ -283,7 +295,7 @@ except in the cancel pass, where port B also reads.
 ============= =============================== =============================== ========
 Pass          Port A                          Port B                          Cycles
 ============= =============================== =============================== ========
-Load          copy-out read of slot B         sample write to slot A          1,024
+Load          copy-out read of slot B         sample write to slot A          1,138
 Forward 0     read slot A                     write slot A                    2,310
 Replica       read slot A                     write slot A                    518
 Inverse 0     read slot A (stage 0), slot B   write slot B                    2,310
@@ -294,10 +306,12 @@ Inverse i     read slot B                     write slot B                    2,
 Copy-out      read slot B                     none                            512
 ============= =============================== =============================== ========
 
-The load runs at the rate of the sample stream (one beat every clk_ddc
-cycle, two clk_core cycles). The cancel pass visits cycle c (0 to 511) at bank c[0], row c[8:1], which
-holds spectrum index k = {c[8:1], c[0] XOR parity(c[8:1])}. The replica
-pass runs k = 0 to 511 through the butterfly with a = 0, W = R and s = 15.
+The load runs at the rate of the sample stream, one beat every clk_ddc
+cycle. Its 512 beats take 8.53 us, which is 1,138 clk_core cycles at 7.5
+ns (1,024 at release 2.0's 8.333 ns). The cancel pass visits cycle c (0 to
+511) at bank c[0], row c[8:1], which holds spectrum index k = {c[8:1],
+c[0] XOR parity(c[8:1])}. The replica pass runs k = 0 to 511 through the
+butterfly with a = 0, W = R and s = 15.
 
 The butterfly passes issue one pair per cycle
 and end when the last write has landed (256 x 9 + 6 cycles). The replica
@@ -315,12 +329,23 @@ written. The testbench asserts both rules.
 3.3 Cycle budget
 ----------------
 
-One pulse with two iterations takes 1,024 + 2,310 + 518 + 2,310 +
-2 x (2,310 + 521 + 2,310) = 16,444 cycles plus the pass changes, against
-the specification's limit of 17,500 clk_core cycles. The figure is measured
-by the testbench as the largest interval between successive ``res_last``
-beats in the sustained workload (four or more pulses, both polarizations,
-two iterations, a beat every clk_ddc cycle, ``res_ready`` high).
+One pulse with two iterations takes 1,138 + 2,310 + 518 + 2,310 +
+2 x (2,310 + 521 + 2,310) = 16,558 cycles at 7.5 ns, or 124.2 us. The
+figure is measured by the testbench as the largest interval between
+successive ``res_last`` beats in the sustained workload (four or more
+pulses, both polarizations, two iterations, a beat every clk_ddc cycle,
+``res_ready`` high). On the release 3.0 RTL at 7.5 ns it measures 16,558
+cycles (release 2.0: 16,447 cycles, 137.05 us at 8.333 ns).
+
+The specification's limit is 16,666 clk_core cycles, which is 125 us at
+7.5 ns. The limit follows the radar's higher pulse-repetition modes, for
+which release 3.0 is built and which need every pulse of one polarization
+within 125 us. The earlier limit of 17,500 cycles would allow 131.25 us at
+this period and would pass a block that misses that need. The load keeps
+its 8.53 us at any clk_core period, because the sample stream paces it,
+so the pulse leaves only 108 cycles (0.81 us) under the limit. A stage
+added to a pass lengthens every pass of that kind, and the added cycles
+count against the limit.
 
 3.4 Overlap of pulses
 ---------------------
@@ -353,14 +378,34 @@ Cycle   Step
 6       write register drives port B, the SRAM writes at edge 6
 ======= ===============================================================
 
+In the butterfly and the canceller lanes the complex multiplier takes
+cycles 2 and 3. Cycle 2 reduces the Booth rows of each output part to a
+sum word and a carry word, which are registered (130 registers), and
+cycle 3 adds them into the exact 33-bit product, so no carry chain crosses
+the first register (unit interfaces, section 6). Release 2.0 registered
+the partial products (192 registers) and added them in cycle 3, with the
+same latency.
+
 In stage 0 the multiplier is bypassed. The estimator's operand, which
 crosses the die from the opposite engine's banks, therefore has cycles 2
-and 3 for transport and thresholding. Twiddle and replica reads are issued
-ahead of the pair that uses them and travel in their own pipeline.
+and 3 for thresholding and transport. The threshold compare and the guard
+check take cycle 2, from the capture registers of both engines to the
+estimate registers, and cycle 3 carries the estimates to the butterflies.
+The compare has no carry chain. Each 16-bit part is compared with T in
+ones' complement through a tree of 4-bit groups, a negative part whose
+magnitude equals T is found by a bit-by-bit test, and only the pass bits
+follow the bank swap (unit interfaces, section 7). Twiddle and replica
+reads are issued ahead of the pair that uses them and travel in their
+own pipeline.
 
 The cancel pass has a latency of 9 cycles: address, capture, two cycles of
 E K' multiply, subtract, round and saturate, and three register stages that
-carry the result to the write port of the bank.
+carry the result to the write port of the bank. The latency must stay odd,
+so that each write-back lands on the bank whose port B is not being read
+in that cycle (section 3.2). A stage added on the cancel path therefore
+replaces one of these stages or comes in a pair. The carry-save multiplier
+of release 3.0 keeps its two cycles, so the latency is 9 cycles as in
+release 2.0.
 
 5 Clocks, resets and modes
 ==========================
@@ -368,43 +413,84 @@ carry the result to the write port of the bank.
 5.1 Clocks
 ----------
 
-============ =========== ======================================================
-Clock        Period (ns) Use
-============ =========== ======================================================
-clk_core     8.333       every unit; read side of the sample FIFO
-clk_ddc      16.667      write side of the sample FIFO, ``smp_ready``
-============ =========== ======================================================
+The clocks of the functional mode are given below. Setup uncertainty is
+3% of each period and hold uncertainty 50 ps. Timing is checked at the
+slow corner (1.08 V, 125 C) and the fast corner, with every cell and net
+delay derated by 5% for on-chip variation.
+
+============ =========== ========== ================= =============================================
+Clock        Frequency   Period     Setup uncertainty Use
+============ =========== ========== ================= =============================================
+clk_core     133.3 MHz   7.5 ns     0.225 ns          every unit; read side of the sample FIFO
+clk_ddc      60 MHz      16.667 ns  0.5 ns            write side of the sample FIFO, ``smp_ready``
+============ =========== ========== ================= =============================================
+
+Release 2.0 ran clk_core at 120 MHz (8.333 ns) with 0.25 ns setup
+uncertainty. In scan shift both clocks run at 25 MHz (section 5.3).
 
 The clocks are asynchronous. The only data crossing is the sample FIFO,
 whose pointers cross in Gray code through two-flop synchronizers. Its
 reset handshake (section 5.2) crosses through two-flop synchronizers as
-well.
+well. Every path between the clocks is bounded to one clk_core period
+(7.5 ns), so that a pointer's bits and the FIFO words reach the far side
+within one sampling edge.
+
+The result stream's output delay and ready input delay are 65% of the
+clk_core period, 4.875 ns, because the moment estimator sits across the
+die. A path from ``res_ready`` or to a result port therefore has
+7.5 - 4.875 - 0.225 = 2.4 ns inside the block (2.68 ns in release 2.0),
+and the output stage sits at the east pins. The budgets of every port are
+given in the interface specification, section 7.
 
 Registers that hold their value are clocked through clock gates (section
 5.4).
 
+clk_core register arrivals must lie within 0.4 ns of each other at the
+slow corner, SRAM clock pins aside, because a register clocked late
+takes the difference out of the period of every path that it launches.
+Deliberate skew beyond that is allowed only as a listed, scripted
+exception with the path that needs it. Each clock gate joins the ungated
+tree one level below its own, behind one more ungated buffer. A gated
+subtree is compact, while the ungated levels above the leaves span up to
+1.7 mm among sparse registers, so a gate at its own level would be clocked
+ahead of the ungated leaves. A gate of at most 7 registers drives them
+directly from the last tree level, within the clock fanout limit of 8 and
+the clock slew limit of 150 ps at the typical corner.
+
 Every SRAM read path ends at a capture register beside the macro pins and
 has little margin, so the macros are clocked early but never late. Each
-macro clock pin is fed through a buffer of its own from the free-running
-register tree, aimed at 0.2 ns ahead of its capture registers. The
-macros' write side allows a lead of up to 0.4 ns. In release 2.0 the tap
-buffer sits beside the macro and joins the tree one level above the leaf
-buffers, as a sibling of the buffers that drive them. The leads are
-trimmed twice: at the clock tree on the placement estimate, and on the
-routed database, where a pin whose lead on sign-off's parasitics is off by
-more than 0.05 ns has its tap moved to the tree net and master (a buffer
-or a delay cell) that bring it closest without clocking it late. Such a
-net lies within 400 um of the tap and drives only buffers, taps and
-clock gates. The leads of the release database are given in the release
-note.
+macro clock pin leads its capture registers by 0.4 to 0.8 ns at the slow
+corner, aimed at 0.6 ns. The read needs at least 0.1 ns of lead, because
+the worst access of 7.04 ns with the late derate, the scan flip-flop's
+setup of 0.33 ns and the uncertainty of 0.225 ns add up to 7.595 ns. The
+lower bound of 0.4 ns leaves 0.3 ns above that need for wire and estimate
+error. The macro's input side allows
+more than the upper bound, because its address and data setup times are
+negative (-0.2 to -0.74 ns) and the registers that drive them sit beside
+the macro. The lead also helps hold at the macro inputs, which need 0.1
+to 0.4 ns at the fast corner.
+
+Each macro clock pin is fed through a tap buffer of its own beside the
+macro, which joins the free-running tree two levels above the leaf
+buffers, so that the lead comes from the tree's own levels. No delay cell
+is used in any clock path, because the delay of such a cell tracks supply
+and temperature differently from the buffers beside it, which sign-off's
+flat 5% derate does not cover. The leads are trimmed twice: at the clock
+tree on the placement estimate, and on the routed database, where a pin
+whose lead on sign-off's parasitics lies outside 0.4 to 0.8 ns has its tap
+moved to the tree net and buffer master that bring it closest to 0.6 ns.
+Such a net lies within 400 um of the tap and drives only buffers, taps and
+clock gates. Release 2.0 aimed at 0.2 ns, joined the tree one level above
+the leaf buffers and also trimmed with delay cells. The leads of each
+release database are given in the release note.
 
 5.2 Resets
 ----------
 
 Each domain has its own active-low reset. Both must be held low for at
-least 4 periods of clk_ddc (66.7 ns, 8 periods of clk_core) with both
-clocks running. The length covers the synchronizer of either reset into
-the other domain and one clock of margin.
+least 4 periods of clk_ddc (66.7 ns, almost 9 periods of clk_core) with
+both clocks running. The length covers the synchronizer of either reset
+into the other domain and one clock of margin.
 
 ``rst_core_n`` is asserted asynchronously and released through
 ``ros_reset_sync``. It clears every clk_core register, the FIFO read
@@ -461,15 +547,21 @@ sg13g2_slgcp_1) in place of a hold multiplexer. The gate's enable is the
 complete load condition of the group: for a stage that can stall, its
 valid bit and not stalled, and for a register with a synchronous clear,
 the load condition or the clear. Such an enable is function, not a power
-hint. Registers with the same condition share one gate, and every gate
-sits on the free-running clock, never behind another gate. Enables come
-from registers or a few gate levels, because a gate sees its clock
-earlier than its registers do, and every enable is known after reset.
-clk_ddc has no gates.
+hint. Registers with the same condition share one gate, except the
+output register, and every gate sits on the free-running clock, never
+behind another gate. Enables come from registers or a few gate levels,
+because a gate sees its clock earlier than its registers do, and every
+enable is known after reset. clk_ddc has no gates.
+
+The design has 48 clock gates (39 in release 2.0): 23 on holds that are
+read, 9 on holds that nothing reads and 16 power gates, listed in the
+three tables below.
 
 The gates whose hold is read are listed below by unit, with the first
 run that fails when the enable is stuck at 1. Stuck at 0, each fails the
-workload run.
+held testbench's workload run. Both figures come from the gate stuck-at
+sweep (``make check-gate-stuck``), which runs the held testbench and the
+second testbench with each enable held at 0 and at 1.
 
 ========= ================================== ==================================== ========================================== =========================
 Unit      Gate                               Registers                            Enable                                     Stuck at 1 fails
@@ -486,7 +578,9 @@ egress    ``u_gate_read_beat``               drain read beat (10)               
 egress    ``u_gate_expect_beat``             expected beat (10)                   copy-out done or skid push                 workload
 egress    ``u_gate_header``                  result header (35)                   copy-out done                              second bench, header hold
 egress    ``u_gate_skid0``, ``u_gate_skid1`` one skid entry each (65)             push into that entry                       backpressure
-egress    ``u_gate_output``                  output register (66)                 ``res_ready`` while valid, else skid valid backpressure
+egress    ``output_group[0..8].u_gate``      ``res_data[62:0]``, 7 each (63)      ``res_ready`` while valid, else skid valid backpressure, seed 3
+egress    ``u_gate_output``                  ``res_valid``, ``res_last``,         ``res_ready`` while valid, else skid valid backpressure, seed 3
+                                             ``res_data[63]`` (3)
 ========= ================================== ==================================== ========================================== =========================
 
 The output register's enable is ``res_ready`` while ``res_valid`` is
@@ -494,6 +588,17 @@ high and the skid buffer's valid otherwise. It loads whenever the
 register is empty or taken, as the interface requires, and stays shut
 while both the register and the skid buffer are empty, where a load
 would only write the zeros that it holds.
+
+The output register is split over ten gates that share this enable.
+``output_group[i].u_gate`` clocks ``res_data`` bits 7i to 7i + 6, for i =
+0 to 8, and ``u_gate_output`` clocks ``res_valid``, ``res_last`` and
+``res_data[63]``. The enable comes from the ``res_ready`` port after its
+4.875 ns input budget, so it arrives late in the period, and the gating
+check must hold with the gate clocked ahead of its registers. With at most
+7 registers each gate drives them directly from the last tree level, about
+one gate delay (0.35 ns) ahead of them (section 5.1). In release 2.0 one
+gate clocked all 66 registers through two buffer levels and led them by
+1.03 ns, which missed the gating check at 7.5 ns.
 
 The gates below replaced a hold that nothing reads. Each value is used
 only in the cycle after it loads, by a strobe or a macro enable that is
@@ -557,15 +662,15 @@ memories  read-capture enable registers                       4     drive the ca
 
 Each bank's read captures stay on the free-running clock, because each
 macro clock pin is tapped from the free-running tree beside the macro to
-lead its capture registers by 0.2 ns (section 5.1), which a capture behind
-a gate of its own does not allow.
+lead its capture registers by 0.4 to 0.8 ns (section 5.1), which a
+capture behind a gate of its own does not allow.
 
 The SRAM enables are asserted only in cycles whose access is used. The
 banks are idle between passes and in flush, and the trip buffers do not
 read during copy-out writes. The twiddle memory is read only when the
 twiddle exponent changes, and its output and capture register hold the
 word in between, which takes 4,614 reads out of each pulse (73,728 to
-46,044 reads on the workload run).
+46,044 reads on the workload run of release 2.0).
 
 6 Size and floorplan
 ====================
@@ -574,9 +679,10 @@ word in between, which takes 4,614 reads out of each pulse (73,728 to
 --------
 
 The design is planned at 32,000 logic cells, counted without buffers and
-tie cells. Synthesis with the approved list and Booth-mapped multipliers
-gives the size below (run record R01, figure ``logic_cells`` of the sign-off
-size check).
+tie cells. The first synthesis of release 1.0, with the approved list and
+Booth-mapped multipliers, gave the size below (run record R01, figure
+``logic_cells`` of the sign-off size check). The size of each release
+database is given in the release note.
 
 =================================== =============
 Figure                              Value
@@ -586,10 +692,10 @@ Registers                           4,491
 Complex multipliers                 5 (2 butterflies, K, 2 canceller lanes)
 =================================== =============
 
-The count lies below the switch point of 48,000 logic cells (1.5 times the
-plan), so the canceller keeps its own lanes and each engine keeps its own
-butterfly. Folding the canceller lanes into the butterflies is the first
-step if the count rises above the switch point.
+That count lies below the switch point of 48,000 logic cells (1.5 times
+the plan), so the canceller keeps its own lanes and each engine keeps its
+own butterfly. Folding the canceller lanes into the butterflies is the
+first step if the count rises above the switch point.
 
 6.2 Outline
 -----------
@@ -598,7 +704,8 @@ The outline is a rectangle of 1.5 to 1 (east-west), sized for 52%
 utilization counting cells and macros over the core. The floorplan script
 counts every flip-flop at the area of its scan twin and every tied pin at
 the area of a tie cell, and leaves out the buffers that synthesis inserts.
-The table gives the result for the current netlist.
+The core was sized on the release 1.0 netlist, whose figures the table
+gives, and every later release holds that core and die.
 
 =================================== ==========================
 Figure                              Value

@@ -141,3 +141,102 @@ instantiates sg13g2_slgcp_1 (CLK, GATE, SCE, GCLK). ``test_enable`` is
 ``scan_en`` from release 2.0 (``test_mode`` before), and every unit that holds a gate takes ``scan_en`` from the top. ``ros_sync`` has a WIDTH parameter and the ports clk,
 rst_n, d and q (two stages, cleared by rst_n). ``ros_reset_sync`` has
 the ports clk, rst_n, test_mode and rst_n_out.
+
+6 Complex multiplier
+====================
+
+``ros_complex_multiply`` gives the exact product of two complex words, or
+of ``operand`` and the conjugate of ``coefficient`` when CONJUGATE is 1.
+Each input holds I in bits 31:16 and Q in bits 15:0, and ``product_re``
+and ``product_im`` are signed 33-bit values. The five instances are
+listed below.
+
+===================================== ========= ============= ================== ==================
+Instance                              CONJUGATE Operand       Coefficient        Clock
+===================================== ========= ============= ================== ==================
+``u_engine_u.u_butterfly.u_multiply`` 0         point b       twiddle or replica ``u_gate_product``
+``u_engine_d.u_butterfly.u_multiply`` 0         point b       twiddle or replica ``u_gate_product``
+``u_canceller.u_multiply_k``          1         R_U           R_D                ``u_gate``
+``u_canceller.u_multiply_u``          0         E of engine U K                  ``u_gate``
+``u_canceller.u_multiply_d``          1         E of engine D K                  ``u_gate``
+===================================== ========= ============= ================== ==================
+
+A product takes two cycles. In the first, Booth radix-4 digits are
+recoded from the coefficient, which comes straight from a register, and
+the operand, which in the butterflies and the lanes arrives late through
+the bank select, only selects and inverts the rows. Each of the two
+products of an output part gives eight Booth rows and one row for the
+last digit's increment, and one constant replaces the sign extensions of
+the 16 Booth rows, so 19 rows are summed. Full adders reduce them three
+words at a time, in six levels, to a sum word and a carry word, and these
+are registered at the end of the cycle (130 registers, because bit 0 of
+each carry word is always 0 and is not kept). In the second cycle one
+carry-propagate add per part gives the product, without a register of its
+own. The unit that uses the product registers it at the end of that
+cycle. No carry chain crosses the first register. The carry out of bit 32
+is dropped, because the exact product fits in 33 bits.
+
+7 Overlay estimator
+===================
+
+``ros_estimator`` thresholds and guards the opposite engine's profile for
+stage 0 of every forward i pass. It takes the port A capture words of both
+banks of both engines (``u_rdata0``, ``u_rdata1``, ``d_rdata0``,
+``d_rdata1``), the pair index, T_U, T_D and the guard length G. It
+registers four estimate words: ``estimate_u_a`` and ``estimate_u_b`` from
+engine D's profile against T_D, and ``estimate_d_a`` and ``estimate_d_b``
+from engine U's profile against T_U. A word that fails the threshold or
+lies in the guard gates is replaced by 0. Its registers sit behind
+``u_gate``, which ``enable`` opens while stage-0 items of a forward i pass
+are issued or in flight.
+
+The pair index arrives one cycle ahead of the words and is registered
+beside the compare. Point a of pair j is in bank parity(j) and has range
+gate bitrev8(j), and point b has range gate 256 + bitrev8(j). Each gate is
+kept only below 512 - G.
+
+The eight 16-bit parts (I and Q of the four words) are compared with
+their engine's threshold as the words leave the capture registers, and
+only the eight pass bits follow the bank swap. The compare of a part v
+against T has no carry chain and is built from the terms below.
+
+================ ==================================================================
+Term             Value
+================ ==================================================================
+ones             v XOR 16 copies of its sign bit, which is v for v >= 0 and
+                 abs(v) - 1 for v < 0
+greater, equal   per bit, ones AND NOT T and ones XNOR T
+group            the (greater, equal) pair of each 4-bit group, merged as a tree
+word             the four group pairs merged in the same way, giving ones > T
+                 and ones = T
+zero sum         v + T = 0 modulo 2^16, with every sum bit tested on its own and
+                 the carry into bit i taken as v[i-1] OR T[i-1], which holds
+                 while every lower sum bit is 0
+pass             word greater OR word equal OR (v < 0 AND zero sum)
+================ ==================================================================
+
+A point passes when its I or its Q part passes. The group results carry
+a keep attribute, because area mapping in synthesis otherwise folds the
+tree back into a chain.
+
+8 Output register
+=================
+
+The result streamer's output register drives ``res_valid``, ``res_data``
+and ``res_last`` straight to the pins. It loads the oldest skid entry, or
+zeros when the skid buffer is empty, while ``res_ready`` is high with
+``res_valid`` high, or while the skid buffer holds a beat with
+``res_valid`` low. Every register of it is cleared by ``rst_n``.
+
+The register is split over the ten clock gates below, which share that
+enable and take ``scan_en`` as their test enable. Each gate has at most 7
+loads, so the clock tree places it at its last level, driving its
+registers directly.
+
+============================= ==================================================
+Gate                          Registers
+============================= ==================================================
+``output_group[i].u_gate``    7 registers driving ``res_data`` bits 7i to
+                              7i + 6, for i = 0 to 8
+``u_gate_output``             ``res_valid``, ``res_last`` and ``res_data[63]``
+============================= ==================================================
