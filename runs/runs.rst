@@ -46,6 +46,10 @@ R17c  28d37f8  final        +0.339    0         +0.037    0         0     849,92
 R18a  79ac4f0  ECO round 5  +0.351    0         +0.032    -         -     -
 R18b  0e57d82  ECO round 3  +0.348    0         +0.033    -         -     -
 R18c  0e57d82  final        +0.348    0         +0.033    0         0     850,121 (54.5%)
+R19a  cc00fcd  clock tree   -0.224    -0.84     +0.050    -         -     879,490 (55.4%)
+R19b  cc00fcd+ clock tree   -0.869    -5.52     +0.050    -         -     882,510 (55.5%)
+R19c  0ec1ce7  placement    -1.571    -126.76   -0.230    -         -     853,323 (54.6%)
+R19d  11f791f  global route +0.056    0         +0.050    0         -     755,133 (51.6%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -116,6 +120,15 @@ of 0e57d82 on a copy of R17c's routed database, stopped after its third
 round. R18c is the one-pass ``make signoff`` of 0e57d82 from a clean
 clone: SIGNOFF PASS at 60.90 mW, with 11 of 12 SRAM leads within the
 plan and every macro clocked ahead of its capture registers.
+
+R19 holds the release 3.0 trials at 7.5 ns, judged at the tree stage and
+global route with the flow's estimate. R19a is the release 2.0 RTL and
+flow at 7.5 ns. R19b is the tree stage of a working copy of the 7.5 ns
+tree settings on R19a's placement (taps two levels up, leaves cut at 150
+um, no removal of rebuffer runs), from which 25c6eca kept the taps. R19c
+added the estimator tree, the split output gate and the gate join level
+to the release 2.0 multiplier and was stopped at the tree stage. R19d is
+the release 3.0 RTL and flow, with no failing endpoint at global route.
 
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
 drawn by ``make pictures`` from the R18c database and reduced with
