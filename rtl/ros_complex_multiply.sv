@@ -51,8 +51,8 @@ module ros_complex_multiply #(
       negative = group[2] ^ subtract;
       selected = (({17{single}} & single_term) | ({17{double}} & double_term)) ^ {17{negative}};
 
-      booth_rows[digit][2*digit +: 17] = {~selected[16], selected[15:0]};
-      booth_rows[digit+1][2*digit]     = negative;
+      booth_rows[digit]   = booth_rows[digit] | (33'({~selected[16], selected[15:0]}) << (2*digit));
+      booth_rows[digit+1] = booth_rows[digit+1] | (33'(negative) << (2*digit));
     end
   endfunction
 
