@@ -22,9 +22,12 @@ Stage           WNS (ns)  SRAM read        Multiplier       Estimator        Out
 =============== ========= ================ ================ ================ ================
 placement       -0.557    18, -0.097       46, -0.557       0                0
 clock tree      -0.224    0                15, -0.224       0                1, -0.126
+global route    -0.528    0                113, -0.528      0                1, -0.123
 =============== ========= ================ ================ ================ ================
 
-Each cell gives the failing endpoints and the worst slack of the class. At
+Each cell gives the failing endpoints and the worst slack of the class.
+Four more endpoints failed at global route outside these classes (worst
+-0.243 ns, TNS -0.71 ns). At
 placement the clocks are ideal, so the multiplier's first cycle misses on
 its logic alone: the worst path runs from a bank capture register
 (clock to output 0.80 ns at drive 1) through the Booth rows and their
@@ -43,7 +46,13 @@ the macro (285 GCells of zero capacity); the stage stopped::
 
 The first global route of the same stage had found the way round the
 macro with no overflow. ``grt_post.tcl`` (11f791f) now routes every net
-again when its incremental routes leave overflow.
+again when its incremental routes leave overflow. The stage was run again
+from the saved tree database with that change alone (4 threads): the
+incremental routes failed in the same way, the full route that followed
+left no overflow, and the stage ended at -0.528 ns (TNS -16.68 ns, hold
+-0.030 ns at the fast corner, 59,424 cells). The SRAM reads passed with
++0.075 to +0.255 ns at leads of 0.115 to 0.392 ns, and the register
+arrivals spread over 0.467 ns (1.438 to 1.905 ns) on the estimate.
 
 2 Clock tree trials on the same placement (R19b)
 ================================================
@@ -124,7 +133,9 @@ the tree stage and 0.445 to 0.733 ns at global route, all 12 within 0.4 to
 0.8 ns, with no delay cell in the tree. The read paths had +0.31 to +0.78
 ns of slack at global route. The register arrivals spread over 0.585 ns at
 the tree stage (1.921 to 2.507 ns) and 0.515 ns at global route (1.380 to
-1.895 ns), on the flow's estimate at the slow corner.
+1.895 ns), on the flow's estimate at the slow corner. At global route
+that is wider than R19a's 0.467 ns, so the gate join level narrowed the
+spread before repair (section 2) but not after it.
 
 4 Not checked
 =============

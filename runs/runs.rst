@@ -46,7 +46,7 @@ R17c  28d37f8  final        +0.339    0         +0.037    0         0     849,92
 R18a  79ac4f0  ECO round 5  +0.351    0         +0.032    -         -     -
 R18b  0e57d82  ECO round 3  +0.348    0         +0.033    -         -     -
 R18c  0e57d82  final        +0.348    0         +0.033    0         0     850,121 (54.5%)
-R19a  cc00fcd  clock tree   -0.224    -0.84     +0.050    -         -     879,490 (55.4%)
+R19a  cc00fcd  global route -0.528    -16.68    -0.030    0         -     897,246 (55.9%)
 R19b  cc00fcd+ clock tree   -0.869    -5.52     +0.050    -         -     882,510 (55.5%)
 R19c  0ec1ce7  placement    -1.571    -126.76   -0.230    -         -     853,323 (54.6%)
 R19d  11f791f  global route +0.056    0         +0.050    0         -     755,133 (51.6%)
