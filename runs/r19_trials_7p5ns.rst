@@ -134,8 +134,9 @@ the tree stage and 0.445 to 0.733 ns at global route, all 12 within 0.4 to
 ns of slack at global route. The register arrivals spread over 0.585 ns at
 the tree stage (1.921 to 2.507 ns) and 0.515 ns at global route (1.380 to
 1.895 ns), on the flow's estimate at the slow corner. At global route
-that is wider than R19a's 0.467 ns, so the gate join level narrowed the
-spread before repair (section 2) but not after it.
+that is wider than R19a's 0.467 ns. The two runs differ in RTL and taps
+as well, so the gate join level's effect after repair and routing is not
+isolated.
 
 4 Not checked
 =============
