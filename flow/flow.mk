@@ -269,6 +269,7 @@ check-floorplan-selftest:
 	  cat $(ROS_WORK)/check_floorplan_selftest.log; echo "selftest: the check passed a swapped aspect"; exit 1; fi
 	@grep "FAIL" $(ROS_WORK)/check_floorplan_selftest.log
 	@grep -q "FAIL aspect" $(ROS_WORK)/check_floorplan_selftest.log || { echo "selftest: unexpected message"; exit 1; }
-	@echo "selftest: the check failed on the swapped aspect, as expected"
+	@grep -q "FAIL outline" $(ROS_WORK)/check_floorplan_selftest.log || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on the swapped aspect and outline, as expected"
 
 include $(ROS_ROOT)/flow/views.mk

@@ -6,9 +6,11 @@
 # Targets
 # =============================================================================
 
-# ROS_CHECK_ASPECT swaps the expected aspect, so the check can be seen to fail
+# ROS_CHECK_ASPECT swaps the expected aspect and outline, so the check can be
+# seen to fail
 set target(utilization)  52.0
 set target(util_margin)  1.0
+set target(outline)      {2279.52 1519.56}
 set target(aspect)       [expr {[info exists ::env(ROS_CHECK_ASPECT)] ? $::env(ROS_CHECK_ASPECT) : 1.5}]
 set target(aspect_margin) 0.01
 set target(halo)         40.0
@@ -91,10 +93,13 @@ if {[catch {odb::read_db $floorplan_db $::env(ROS_FLOORPLAN_ODB)} message] || [$
     puts "FLOORPLAN CHECK FAIL"
     exit 1
 }
+# The outline was sized for 52% by release 1.0's netlist and is kept, so a
+# smaller netlist starts lower (release 3.0: about 49%) and a larger one
+# must still fit within the margin.
 set start_utilization [utilization [[$floorplan_db getChip] getBlock]]
-report [expr {abs($start_utilization - $target(utilization)) <= $target(util_margin)}] utilization \
-    [format "%.2f%% at floorplan, target %.0f%% within %.1f points" \
-        $start_utilization $target(utilization) $target(util_margin)]
+report [expr {$start_utilization <= $target(utilization) + $target(util_margin)}] utilization \
+    [format "%.2f%% at floorplan in the kept outline, sized for %.0f%%, at most %.0f%%" \
+        $start_utilization $target(utilization) [expr {$target(utilization) + $target(util_margin)}]]
 report [expr {$settings(ROS_CORE_UTILIZATION) == $target(utilization)}] utilization_setting \
     "flow sizes the core for $settings(ROS_CORE_UTILIZATION)%"
 odb::dbDatabase_destroy $floorplan_db
@@ -114,6 +119,12 @@ puts [format "info: placed utilization %.2f%%" [utilization $block]]
 # Outline
 # =============================================================================
 
+lassign $target(outline) outline_x outline_y
+if {[info exists ::env(ROS_CHECK_ASPECT)]} {
+    lassign [list $outline_y $outline_x] outline_x outline_y
+}
+report [expr {abs([um [$die dx]] - $outline_x) < 0.01 && abs([um [$die dy]] - $outline_y) < 0.01}] outline \
+    [format "die %.2f x %.2f um, kept outline %.2f x %.2f um" [um [$die dx]] [um [$die dy]] $outline_x $outline_y]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 report [expr {abs($aspect - $target(aspect)) <= $target(aspect_margin)}] aspect \
     [format "die %.2f x %.2f um, %.4f:1, target %.3f:1" [um [$die dx]] [um [$die dy]] $aspect $target(aspect)]
