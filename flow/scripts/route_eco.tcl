@@ -57,6 +57,17 @@ foreach line [split [read $report] \n] {
     }
 }
 close $report
+
+# The trunks carry a non-default rule, and the router's repair around the
+# changed cells can leave them open without an error: in the first release
+# 3.0 run clknet_clk_core_trunk_1 and clknet_clk_ddc_trunk_0 came out of
+# this round in two pieces each, which sign-off's parasitics check found.
+# They are routed again whole, as in the ECO rounds.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set nets [$net getName] $net
+    }
+}
 puts "route_eco: [dict size $nets] nets routed again"
 dict for {name net} $nets {
     set wire [$net getWire]
