@@ -107,7 +107,7 @@ views-check-selftest:
 	mkdir -p $(ROS_VIEW_SELFTEST)
 	for file in source.txt ros.v ros_slow_1p08V_125C.spef ros_slow_1p08V_125C.lib; do \
 	  ln -s $(abspath $(ROS_VIEWS))/$$file $(ROS_VIEW_SELFTEST)/$$file; done
-	sed 's/^set_clock_uncertainty -setup 0.250000 clk_core$$/set_clock_uncertainty -setup 0.300000 clk_core/' \
+	awk '$$1 == "set_clock_uncertainty" && $$2 == "-setup" && $$4 == "clk_core" { $$3 = sprintf("%.6f", $$3 + 0.05) } { print }' \
 	  $(ROS_VIEWS)/ros_func_slow_1p08V_125C.sdc > $(ROS_VIEW_SELFTEST)/ros_func_slow_1p08V_125C.sdc
 	@if cmp -s $(ROS_VIEWS)/ros_func_slow_1p08V_125C.sdc $(ROS_VIEW_SELFTEST)/ros_func_slow_1p08V_125C.sdc; then \
 	  echo "selftest: the edit left the SDC unchanged"; exit 1; fi
