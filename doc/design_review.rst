@@ -339,7 +339,7 @@ faster grade recomputed. G1 and G2 are serious and G3 and G4 minor.
        period of the SDC (specification, section 3.3).
      - ``bench_pulse_cycles`` from the workload run at 7.5 ns, in
        sign-off's ``bench`` check on the RTL and its ``gatesim`` check on
-       the netlists
+       the netlists (run R20b: 16,558 cycles)
    * - G2
      - The cancel pass reads both ports of bank c[0] in cycle c and
        writes each result L cycles later on port B of bank (c - L)[0].
@@ -366,7 +366,7 @@ faster grade recomputed. G1 and G2 are serious and G3 and G4 minor.
      - The locked power goal is 72.8 mW at 133.3 MHz (specification,
        section 1).
      - sign-off's ``power_mw`` on the 3.0 database, with the workload run
-       at the SDC's period of 7.5 ns
+       at the SDC's period of 7.5 ns (run R20b: 64.07 mW)
    * - G4
      - The output register holds 66 registers behind one gate. With the
        clock fanout limit of 8, one buffer level under a gate reaches 64
@@ -382,7 +382,7 @@ faster grade recomputed. G1 and G2 are serious and G3 and G4 minor.
        its registers from the last tree level about one gate delay
        (0.35 ns) ahead of them (specification, section 5.4).
      - sign-off's gating check on the ten output gates at the slow
-       corner; the held bench's ``backpressure`` and ``lazy_sink`` runs;
+       corner (run R20b: +0.775 to +1.003 ns); the held bench's ``backpressure`` and ``lazy_sink`` runs;
        the gate stuck-at sweep, in which each of the ten gates stuck at 0
        fails the workload run and stuck at 1 the backpressure run with
        seed 3

@@ -321,3 +321,71 @@ In a capture cycle (``scan_en`` low) every gate follows its functional
 enable, so a pattern generator must model the gates: a register behind a
 gate whose enable is low holds its value. The gates are the kit's
 sg13g2_slgcp_1, and their latch is not scanned.
+
+11 Release 3.0
+==============
+
+Release 3.0 is the 133.3 MHz grade of release 2.0. Its ports, pins, pin
+order, outline and supplies are those of release 2.0, so sections 1, 2
+and 6 hold as they are. clk_core runs at 7.5 ns, so the period-based
+budgets of section 4 shrink, as given below. The clk_ddc budgets and
+every budget in ``shift`` are unchanged.
+
+===================================== ========== =============== ===============
+Ports                                 Clock      Release 2.0     Release 3.0
+===================================== ========== =============== ===============
+``res_ready``                         clk_core   5.4 ns input    4.875 ns input
+``res_valid``, ``res_data``,          clk_core   5.4 ns output   4.875 ns output
+``res_last``
+``scan_en``, ``test_mode``            clk_core   3.3 ns          3.0 ns
+``scan_in[7:1]``, ``scan_out[7:1]``   clk_core   3.3 ns          3.0 ns
+===================================== ========== =============== ===============
+
+The budgets count from the mean clock arrival at the port registers
+(figures ``clock_arrival_<clock>_func_<corner>_ns`` of run R20b):
+
+========== ========== ========== ========== ==========================
+Clock      Slow       Typical    Fast       Port register spread, slow
+========== ========== ========== ========== ==========================
+clk_core   1.645 ns   1.064 ns   0.730 ns   0.215 ns
+clk_ddc    0.683 ns   0.433 ns   0.294 ns   0.035 ns
+========== ========== ========== ========== ==========================
+
+The block was built again from its RTL, so every cell's place differs.
+The changes that the chip sees are listed below.
+
+=================== ============================== ==============================================
+Item                Release 2.0                    Release 3.0
+=================== ============================== ==============================================
+clk_core period     8.333 ns (120 MHz)             7.5 ns (133.3 MHz)
+Pulse time          16,447 cycles, 137.05 us       16,558 cycles, 124.2 us
+Clock gates         39                             48, the output register behind ten of them
+Scan chains         306, 593, 593, 594, 593, 594,  306, 544 x 7
+                    593, 594
+clk_core insertion  1.32 to 1.99 ns (slow)         1.05 to 2.10 ns (slow), 0.68 to 1.38 ns (typ), 0.48 to 0.97 ns (fast)
+clk_core register   1.50 to 1.99 ns (slow)         1.44 to 2.10 ns (slow)
+arrivals
+SRAM clock pins     buffer or delay-cell taps,     buffer taps only, leads +0.421 to +0.710 ns (slow)
+                    leads +0.146 to +0.246 ns
+Workload power      60.9 mW at 120 MHz             64.1 mW at 133.3 MHz
+Static IR drop      0.08%                          0.08% (VDD, with the same assumed feed points)
+=================== ============================== ==============================================
+
+The views of section 8 (``make views``) carry the new period and
+arrivals. The chain lengths are given below.
+
+====== ========= ============ ============
+Chain  Clock     Release 2.0  Release 3.0
+====== ========= ============ ============
+0      clk_ddc   306          306
+1      clk_core  593          544
+2      clk_core  593          544
+3      clk_core  594          544
+4      clk_core  593          544
+5      clk_core  594          544
+6      clk_core  593          544
+7      clk_core  594          544
+====== ========= ============ ============
+
+As in release 2.0, a pattern generator must model the gates in a capture
+cycle.

@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   release.rst  Release notes of Crosby-ROS 1.0, 1.1 and 2.0
+   release.rst  Release notes of Crosby-ROS 1.0 to 3.0
    ----------------------------------------------------------------------------
 
 ==============================
@@ -291,3 +291,117 @@ leads.
   generator must model the gates (integration notes, section 10).
 - The weaknesses of releases 1.0 and 1.1 (sections 4 and 5.3) hold,
   except the fixed scaling, which the gain answers.
+
+7 Release 3.0
+=============
+
+7.1 Change
+----------
+
+Release 3.0 is commit 3d35295, the 133.3 MHz grade of release 2.0. One
+``make signoff`` from a clean clone of it with an empty build folder gave
+SIGNOFF PASS at the locked 7.5 ns limits, and every own check passed (run
+record R20, run R20b). It keeps release 2.0's function, ports, pins,
+outline, memories, converter clock and scan mode. Every result beat
+equals release 2.0's: the held testbench and its 34 vector files are
+unchanged and pass, and a pulse takes 16,558 cycles (124.2 us) against
+the specification's 16,666. The release 2.0 RTL timed at 7.5 ns missed
+setup in four classes of path (run record R19), which the changes below
+close:
+
+- The complex multipliers' first cycle ends on carry-save words and the
+  carry-propagate add moves to the second cycle (specification, section
+  4). The two-cycle latency, the six-cycle butterfly loop and the
+  nine-cycle cancel path are kept.
+- The estimator's threshold compare is a carry-free tree.
+- The output register sits behind ten clock gates of at most seven
+  registers, each clocked one gate delay ahead of its registers.
+- The SRAM clock taps join the tree two levels above the leaf buffers,
+  aimed at a lead of 0.6 ns, and the re-tap uses buffer masters only, so
+  no delay cell is left in any clock path. Each gate joins the tree one
+  level below its own.
+- The flow removes runs of rebuffer cells after repair, routes every net
+  again when incremental global routes leave overflow, and routes the
+  clock trunks again whole in the routed repair round.
+- The second testbench gains a case at the edges of the estimator's
+  threshold compare (``+test=whole_case +case=threshold_edge``).
+
+7.2 Figures
+-----------
+
+The figures of the release run are given below beside release 2.0's.
+
+=================================== ====================== ======================
+Figure                              Release 2.0 (R18c)     Release 3.0 (R20b)
+=================================== ====================== ======================
+clk_core period                     8.333 ns               7.5 ns
+Setup slack, func, slow corner      +0.348 ns              +0.126 ns
+Hold slack, fast corner             +0.033 ns              +0.051 ns
+Pulse time, two iterations          16,447 cycles          16,558 cycles
+Logic cells, flip-flops             40,913, 4,473          36,277, 4,127
+Power, workload                     60.9 mW at 120 MHz     64.1 mW at 133.3 MHz
+Clock tree, flip-flops, macros      4.82, 12.62, 31.31 mW  5.09, 12.93, 34.14 mW
+Static IR drop (assumed feed)       0.08%                  0.08%
+DRC markers, LVS                    0, pass                0, pass
+Mutants, all and control            30 of 30, 18 of 20     30 of 30, 18 of 20
+=================================== ====================== ======================
+
+7.3 Targets of the release
+--------------------------
+
+Release 3.0 keeps every locked limit of release 2.0 and changes those tied
+to the clk_core period. The plan's clock targets are measured by ``make
+clock-report`` on sign-off's parasitics.
+
+=================================== ====================== ======================
+Target                              Limit                  Release 3.0 (R20b)
+=================================== ====================== ======================
+Setup and hold, every mode, corner  slack >= 0 at 7.5 ns   +0.126, +0.051 ns, met
+Workload power at 133.3 MHz         at most 72.8 mW        64.1 mW, met
+Pulse time, two iterations          at most 16,666 cycles  16,558 cycles, met
+Result beats                        equal to release 2.0   equal, met
+SRAM clock lead, slow corner        0.4 to 0.8 ns          +0.421 to +0.710 ns,
+                                                           12 of 12, met
+Delay cells in clock paths          none                   none, met
+Register arrivals, slow corner      within 0.4 ns          1.442 to 2.097 ns
+                                                           (0.655 ns), missed
+Output register gates               at least 10 of at      10, of 7 or 3
+                                    most 7 registers       registers, met
+Insertion, slow corner (2.0)        at most 1.5 ns         2.10 ns, missed
+=================================== ====================== ======================
+
+The two misses stand in ``signoff/pending``. The ungated registers are
+now the earliest and three deep gated groups the latest. Four ways to
+narrow the spread were tried on the trial placement (run record R19):
+shorter leaves, late leaves moved up, early gates moved down, and gates
+joined one level below their own. The last narrowed the tree before
+repair from 0.90 to 0.60 ns and was kept, but the routed spread came out
+at 0.655 ns, against 0.485 ns for release 2.0's tree. It also raised the
+insertion by a buffer for every gated register. Sign-off's setup and hold
+pass with this spread, and the port registers lie within 0.22 ns of their
+mean arrival at the slow corner.
+
+7.4 Known weaknesses
+--------------------
+
+- The misses of section 7.3.
+- 32 of the canceller's 64 replica registers drive more than four loads,
+  26 of them at drive 1, and one starts the worst setup path (+0.126 ns
+  at the slow corner). The plan asks for such flops to be sized or
+  duplicated.
+- The carry-save multiplier was compared with the release 2.0 multiplier
+  by simulation only: 10 million random and corner vectors, and an
+  exhaustive sweep of each product with the other held at zero. A formal
+  proof did not finish in 25 minutes. The block's own netlist against
+  its RTL is sign-off's equivalence item, which passed.
+- By the held testbench alone, 29 of 30 mutants are caught. The estimator
+  compare's edge is caught only by the second testbench's
+  ``threshold_edge`` case, and that case reaches one top-nibble bit of
+  the threshold for each engine.
+- The first release run of 3.0 (R20a) showed that the router's repair can
+  leave a non-default-rule net open without an error. The trunks are now
+  routed again whole in every repair round, and sign-off's routing and
+  LVS items judge the result, but the flow has no connectivity check of
+  its own.
+- The weaknesses of release 2.0 (section 6.4) hold, except the delay-cell
+  taps, which are gone.

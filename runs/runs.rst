@@ -50,6 +50,8 @@ R19a  cc00fcd  global route -0.528    -16.68    -0.030    0         -     897,24
 R19b  cc00fcd+ clock tree   -0.869    -5.52     +0.050    -         -     882,510 (55.5%)
 R19c  0ec1ce7  placement    -1.571    -126.76   -0.230    -         -     853,323 (54.6%)
 R19d  11f791f  global route +0.056    0         +0.050    0         -     755,133 (51.6%)
+R20a  59091a4  final        +0.126    0         +0.051    0         -     747,894 (51.4%)
+R20b  3d35295  final        +0.126    0         +0.051    0         0     747,894 (51.4%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -130,10 +132,18 @@ added the estimator tree, the split output gate and the gate join level
 to the release 2.0 multiplier and was stopped at the tree stage. R19d is
 the release 3.0 RTL and flow, with no failing endpoint at global route.
 
+R20 is the release 3.0 sign-off at 7.5 ns. R20a, a clean clone of
+59091a4, closed timing without an ECO round but left two clock trunks
+open after the routed repair round (sign-off's parasitics, routing and
+LVS items failed). R20b, a clean clone of 3d35295, which routes the
+trunks again whole in that round, gave SIGNOFF PASS at 64.07 mW with every
+own check passing and the views read back; its last step, the views'
+self-test, stopped on a literal of the 8.333 ns grade, fixed in b8bd719.
+
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
-drawn by ``make pictures`` from the R18c database and reduced with
+drawn by ``make pictures`` from the R20b database and reduced with
 ImageMagick (``convert -resize 1400x -colors 64``). ``congestion.png``
 is still R08's: in the R16b, R17c and R18c runs the picture's global route left
-the heat map empty (GUI-0066). The picture ``gain.png`` was
+the heat map empty (GUI-0066), and R20b's was not looked at. The picture ``gain.png`` was
 drawn by ``make gain-picture`` from the R12b database, with the 98 cells
 that the ECO added highlighted, and reduced the same way.

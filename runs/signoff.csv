@@ -1,18 +1,18 @@
 name,figure,value
-ros,bench_pulse_cycles,16447
-ros,cell_area_um2,850121
+ros,bench_pulse_cycles,16558
+ros,cell_area_um2,747894
 ros,core_area_um2,3.32507e+06
 ros,die_area_um2,3.46387e+06
-ros,excepted_endpoints,10134
+ros,excepted_endpoints,9474
 ros,exceptions,9
-ros,hold_slack_ns,0.032661
-ros,max_delays_ns,48.333
-ros,period_ns,8.333
-ros,power_mw,60.8973
-ros,setup_slack_ns,0.348238
-ros,synth_cells,83958
-ros,timed_endpoints,24453
-ros,wire_length_um,2.88367e+06
+ros,hold_slack_ns,0.050693
+ros,max_delays_ns,47.5
+ros,period_ns,7.5
+ros,power_mw,64.0706
+ros,setup_slack_ns,0.126374
+ros,synth_cells,74373
+ros,timed_endpoints,22757
+ros,wire_length_um,2.68683e+06
 ros-gain,bench_pulse_cycles,16447
 ros-gain,cell_area_um2,878242
 ros-gain,core_area_um2,3.32507e+06

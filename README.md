@@ -4,10 +4,11 @@ Crosby-ROS is the range-overlay separator of a dual-polarization weather
 radar processor. It compresses each 512-sample receive window against the
 up- and down-chirp replicas and separates the first-trip echo from the
 second-trip echo by iterative cancellation. The block `ros` is built flat on
-IHP SG13G2 at 120 MHz with eight SRAM macros, using only the yield-approved
-cell list.
+IHP SG13G2 with eight SRAM macros, using only the yield-approved cell list.
+Release 3.0 runs clk_core at 133.3 MHz (7.5 ns). Release 2.0 is the 120 MHz
+grade of the same block and is rebuilt from its own commit.
 
-![release 2.0 layout](runs/layout.png)
+![release 3.0 layout](runs/layout.png)
 
 ## Releases
 
@@ -19,16 +20,60 @@ the command in the table below.
 | 1.0 | 43f8b32 | first release | `make signoff` (about 90 minutes at 8 threads) | R08 |
 | 1.1 | 9456e82 | profile gain, made as a functional ECO on the signed 1.0 database | `make signoff-gain views-gain` (builds the 1.0 database first, about 2.3 hours) | R12 |
 | 2.0 | 0e57d82 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (146 minutes at 8 threads in R18c, beside other runs) | R18 (first signed off at ba16488 in R16, then at 28d37f8 in R17) |
+| 3.0 | 3d35295 | release 2.0's function at 133.3 MHz: carry-save multipliers, estimator compare tree, output register behind ten gates, SRAM taps two levels up | `make signoff` (87 minutes at 8 threads in R20b; its last step, the views' self-test, needs b8bd719) | R20 (trials R19) |
 
 As a new user would, the start of each older release was run again from
 a clean clone with an empty home folder and a bare environment: at
 43f8b32 `make test` and `make bench` passed (bench_pulse_cycles 16,447),
 and at 9456e82 `make gain-src` and `make function-gain` passed (lock not
 applicable outside this machine's project folder; design, bench,
-coverage and mutants passed). The whole rebuilds were not repeated for
-this release. Their clean-clone runs are R08 (1.0) and R12 (1.1, at
-61762a0; the later 1.1 commits change documents, CI defaults and the
-read-back of the views).
+coverage and mutants passed). At 0e57d82 `make test` and `make bench`
+passed in 16 and 19 seconds (bench_pulse_cycles 16,447 at 8.333 ns, lock
+not applicable outside the project folder). Inside the project folder,
+where the lock holds the 3.0 limits, release 2.0's lock item fails on
+`signoff/ros.limits.toml` alone, because its file carries the 120 MHz
+limits; its other items are those of R18c. The whole rebuilds were not
+repeated for this release. Their clean-clone runs are R08 (1.0), R12
+(1.1, at 61762a0; the later 1.1 commits change documents, CI defaults and
+the read-back of the views) and R18c (2.0).
+
+## Release 3.0
+
+Release 3.0 is the 133.3 MHz grade of release 2.0: the same function,
+ports, pins, outline, eight macros, converter clock and scan mode, with
+clk_core at 7.5 ns and its setup uncertainty at 0.225 ns. Every result
+beat equals release 2.0's (the held testbench and its 34 vector files are
+unchanged), and a pulse takes 16,558 cycles, 124.2 us, against the
+specification's 16,666 cycles (125 us). Timed at 7.5 ns, the release 2.0
+RTL missed setup in four path classes (run record R19). The changes that
+close them (specification, sections 4, 5.1 and 5.4):
+
+- Each complex multiplier's first cycle ends on carry-save words (Booth
+  radix-4 rows reduced by full adders), and the carry-propagate add moves
+  to the second cycle. The latency stays at two cycles, so the butterfly
+  loop stays at six cycles and the cancel path at nine. The first cycle
+  holds 130 registers in place of 192 for each multiplier.
+- The estimator's threshold compare is a carry-free tree.
+- The output register sits behind ten clock gates of at most seven
+  registers (48 gates in all), each driving its registers directly.
+- The SRAM clock taps join the tree two levels above the leaf buffers,
+  for a lead of 0.4 to 0.8 ns, and no delay cell is used in any clock
+  path. Each gate joins the tree one level below its own.
+- The flow removes runs of more than eight rebuffer cells after each
+  repair, routes every net again when the incremental global routes
+  leave overflow, and routes the trunk nets again whole in the routed
+  repair round.
+
+Sign-off runs the workload at the SDC's period and measures release 3.0
+at 64.07 mW at 133.3 MHz, against the locked 72.8 mW (run R20b), or 7.96
+uJ a pulse against release 2.0's 8.35 uJ. By kind, the SRAM macros take
+34.14 mW, the flip-flops 12.93 mW, the clock tree 5.09 mW, the 48 gates
+0.14 mW and other logic 11.71 mW (`make power-table`, run record R20).
+Scaled by frequency, release 2.0 would take 67.6 mW at 133.3 MHz: the
+smaller multipliers save more than the added gates and compare logic
+cost.
+
+![release 3.0 clock tree: clock wiring, tree buffers and gates](runs/clocktree.png)
 
 ## Release 2.0
 
@@ -66,90 +111,118 @@ kind, the clock tree fell from 11.35 to 4.82 mW, the flip-flops from
 17.80 to 12.62 mW and the SRAM macros from 32.31 to 31.31 mW; the 39
 gates take 0.11 mW (`make power-table`, run record R18).
 
-![release 2.0 clock tree: clock wiring, tree buffers and gates](runs/clocktree.png)
-
 ## Targets and results
 
-The release 2.0 column comes from run R18c (commit 0e57d82), the
-release 1.1 column from R12 (61762a0) and the release 1.0 column from R08
-(43f8b32). All three measure with the same locked limits; release 2.0 adds
-the locked goal on workload power.
+The release 3.0 column comes from run R20b (commit 3d35295), the release
+2.0 column from R18c (0e57d82), the release 1.1 column from R12 (61762a0)
+and the release 1.0 column from R08 (43f8b32). Release 3.0 is measured
+with the locked limits of the 7.5 ns grade, and the earlier releases with
+those in force at their own commits (clk_core at 8.333 ns).
 
-| Target | Specification | Release 1.0 (R08) | Release 1.1 (R12) | Release 2.0 (R18c) |
-|---|---|---|---|---|
-| Setup, func, slow corner, 5% OCV | slack >= 0 | +0.311 ns | +0.311 ns | +0.348 ns |
-| Setup, func, typical and fast | slack >= 0 | +1.238, +1.769 ns | +1.239, +1.769 ns | +1.241, +1.732 ns |
-| Setup, shift, slow corner | slack >= 0 | +16.67 ns | +16.67 ns | +18.11 ns |
-| Hold, func, slow, typical and fast | slack >= 0 | +0.069, +0.065, +0.050 ns | +0.066, +0.063, +0.049 ns | +0.143, +0.085, +0.033 ns |
-| Port budgets, port skew | as specified | pass | pass | pass |
-| Pulse time, two iterations | <= 17,500 cycles | 16,447 | 16,447 | 16,447 |
-| Result beats and cycles | equal to release 1.1 | - | - | held bench and 34 vector files unchanged, all pass |
-| Butterfly read-to-write-back latency | <= 6 cycles | 6 | 6 | 6 |
-| Logic cells (buffers and ties aside) | planned 32,000 | 42,470 | 42,495 | 40,913 |
-| Flip-flops | none | 4,485 | 4,500 | 4,473 |
-| Off-list instances | 0 | 0 in 11 files | 0 in 5 files | 0 in 23 files |
-| Die | at most 3,464,000 um2 | 3,463,867 um2 | unchanged | unchanged (2,279.52 x 1,519.56 um) |
-| Static IR drop, worst rail | <= 3% | 0.13% | 0.13% | 0.08% |
-| DRC and LVS | clean | 0, pass | 0, pass | 0, pass |
-| Clock slew at typical | <= 150 ps | 111 ps | 111 ps | 102 ps |
-| Coverage, lines and branches | 90% | 98.9%, 98.7% | 99.2%, 98.9% | 99.2%, 98.9% |
-| Mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | 29 of 30 (corrected, below), 17 of 20 | 30 of 30, 18 of 20 |
-| Workload power | at most 66.0 mW (2.0) | 73.3 mW | 73.4 mW | 60.9 mW |
-| Clock levels, pin to register or macro | at most 10 (2.0) | 16 to 20 | 16 to 20 | 6 to 8 |
-| Clock insertion, slow corner | at most 1.5 ns (2.0) | - | 2.30 to 2.74 ns | 1.32 to 1.99 ns (missed) |
-| clk_core tree buffers | at most 700, no dummy loads (2.0) | - | 986 and 227 dummy loads | 688, no dummy loads |
-| SRAM clock lead, slow corner | 0.2 ns within 0.05 ns (2.0) | - | - | +0.146 to +0.246 ns, 11 of 12 within (missed on 1, by 4 ps) |
-| Clock gates, gated and ungated clk_core registers | none | 5 | 5; 2,377 and 1,810 | 39; 3,509 and 651 |
-| Scan chains | 8 | 306, 595 x 6, 596 | 306, 598, 601, 595, 595, 598, 595, 599 | 306, 593, 593, 594, 593, 594, 593, 594 |
+| Target | Specification (3.0) | Release 1.0 (R08) | Release 1.1 (R12) | Release 2.0 (R18c) | Release 3.0 (R20b) |
+|---|---|---|---|---|---|
+| clk_core period | 7.5 ns (8.333 ns up to 2.0) | 8.333 ns | 8.333 ns | 8.333 ns | 7.5 ns |
+| Setup, func, slow corner, 5% OCV | slack >= 0 | +0.311 ns | +0.311 ns | +0.348 ns | +0.126 ns |
+| Setup, func, typical and fast | slack >= 0 | +1.238, +1.769 ns | +1.239, +1.769 ns | +1.241, +1.732 ns | +1.277, +1.651 ns |
+| Setup, shift, slow corner | slack >= 0 | +16.67 ns | +16.67 ns | +18.11 ns | +18.88 ns |
+| Hold, func, slow, typical and fast | slack >= 0 | +0.069, +0.065, +0.050 ns | +0.066, +0.063, +0.049 ns | +0.143, +0.085, +0.033 ns | +0.116, +0.096, +0.051 ns |
+| Port budgets, port skew | as specified | pass | pass | pass | pass |
+| Pulse time, two iterations | <= 16,666 cycles (17,500 up to 2.0) | 16,447 | 16,447 | 16,447 | 16,558 (124.2 us) |
+| Result beats and cycles | equal to release 2.0 | - | - | held bench and 34 vector files unchanged, all pass | held bench and 34 vector files unchanged, all pass |
+| Butterfly read-to-write-back latency | <= 6 cycles | 6 | 6 | 6 | 6 |
+| Logic cells (buffers and ties aside) | planned 32,000 | 42,470 | 42,495 | 40,913 | 36,277 |
+| Flip-flops | none | 4,485 | 4,500 | 4,473 | 4,127 |
+| Off-list instances | 0 | 0 in 11 files | 0 in 5 files | 0 in 23 files | 0 in 11 files |
+| Die | at most 3,464,000 um2 | 3,463,867 um2 | unchanged | unchanged (2,279.52 x 1,519.56 um) | unchanged |
+| Static IR drop, worst rail | <= 3% | 0.13% | 0.13% | 0.08% | 0.08% |
+| DRC and LVS | clean | 0, pass | 0, pass | 0, pass | 0, pass |
+| Clock slew at typical | <= 150 ps | 111 ps | 111 ps | 102 ps | 96 ps |
+| Coverage, lines and branches | 90% | 98.9%, 98.7% | 99.2%, 98.9% | 99.2%, 98.9% | 99.2%, 98.9% |
+| Mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | 29 of 30 (corrected, below), 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Workload power | at most 72.8 mW at 133.3 MHz (66.0 mW at 120 MHz in 2.0) | 73.3 mW | 73.4 mW | 60.9 mW | 64.1 mW |
+| Clock levels, pin to register or macro | at most 10 (2.0) | 16 to 20 | 16 to 20 | 6 to 8 | 5 to 8 |
+| Clock insertion, slow corner | at most 1.5 ns (2.0) | - | 2.30 to 2.74 ns | 1.32 to 1.99 ns (missed) | 1.05 to 2.10 ns (missed) |
+| clk_core register arrivals, slow corner | within 0.4 ns, SRAM pins aside (3.0) | - | - | 1.50 to 1.99 ns (0.49 ns) | 1.44 to 2.10 ns (0.66 ns, missed) |
+| clk_core tree buffers | at most 700, no dummy loads (2.0) | - | 986 and 227 dummy loads | 688, no dummy loads | 643, no dummy loads |
+| SRAM clock lead, slow corner | 0.4 to 0.8 ns, no delay cell in a clock path (3.0; 0.2 ns within 0.05 ns in 2.0) | - | - | +0.146 to +0.246 ns, 9 delay-cell taps | +0.421 to +0.710 ns, 12 of 12 within, no delay cell |
+| Clock gates, gated and ungated clk_core registers | none | 5 | 5; 2,377 and 1,810 | 39; 3,509 and 651 | 48; 3,163 and 651 |
+| Scan chains | 8 | 306, 595 x 6, 596 | 306, 598, 601, 595, 595, 598, 595, 599 | 306, 593, 593, 594, 593, 594, 593, 594 | 306, 544 x 7 |
 
-Clock figures of releases 1.1 and 2.0 come from `make clock-report` on
-sign-off's parasitics (run records R14 and R18). The own checks of R18c
-all pass: off-list in 23 netlists and databases, layers, scan flush with
-the capture case of every closed gate, four-state with all 39 gate
-enables, latency, gate enables stuck at 0 and 1, and the read-back of
-the views.
+Clock figures of releases 1.1, 2.0 and 3.0 come from `make clock-report`
+on sign-off's parasitics (run records R14, R18 and R20). The own checks
+of R20b all pass: off-list in the 11 netlists and databases of the flow,
+layers, scan flush with the capture case of every closed gate, four-state
+with all 48 gate enables, latency, gate enables stuck at 0 and 1, the
+power table, the clock report and the read-back of the views.
 
 ## Status
 
-- Release 2.0 is signed off: the whole `signoff` run of R18c on
+- Release 3.0 is signed off at 7.5 ns: the whole `signoff` run of R20b on
   `build/flow/results/ihp-sg13g2/ros/signed` gives SIGNOFF PASS (29
-  passed; frozen, rebuilt, levels, faults and record not applicable), with
-  the locked limits and the power goal, and the views read back. R18c is
-  one `make signoff` from a clean clone of 0e57d82 with an empty build
-  folder, 146 minutes at 8 threads beside other runs. Release 2.0 was
-  first signed off at ba16488 (R16), then at 28d37f8 with a new clock
-  tree (R17c); 0e57d82 has the same RTL and tree and a wider re-tap of
-  the SRAM clocks in the ECO stage (run record R18).
-- Two targets of the clock tree are open in `signoff/pending` (own keys):
-  insertion 1.99 ns at the slow corner against 1.5 ns, and the SRAM
-  clock leads, +0.146 to +0.246 ns with 11 of 12 within 0.05 ns of the
-  plan. The replica leads by 0.146 ns, 4 ps short: on its tree net the
-  buffers give 0.249 ns or more and the first delay cell 0.146 ns, and
-  no other net within reach comes closer. Every macro is clocked ahead
-  of its capture registers, and sign-off's setup and hold pass with
-  these leads (run record R18).
-- Releases 1.0 and 1.1 remain signed off by R08 and R12.
+  passed; frozen, rebuilt, levels, faults and record not applicable) with
+  the locked limits of the 7.5 ns grade, every own check passes, and the
+  views are built and read back. R20b is one `make signoff` from a clean
+  clone of 3d35295 with an empty build folder, 87 minutes at 8 threads.
+  Its last step, the self-test of the views' read-back, stopped on a
+  literal of the 8.333 ns grade (the doctored SDC came out unchanged),
+  which b8bd719 fixes; the self-test then passed in the same clone. A
+  first clean run of 59091a4 (R20a) left two clock trunks open, which
+  3d35295 fixes (run record R20).
+- Two clock targets are open in `signoff/pending` (own keys): the
+  clk_core register arrivals spread over 0.655 ns at the slow corner
+  against 0.4 ns, and the insertion reaches 2.10 ns against release 2.0's
+  1.5 ns. Four ways to narrow the spread were tried (run record R19);
+  joining every gate one level lower narrowed the tree before repair but
+  not the routed spread. Sign-off's setup and hold pass with this spread.
+- All 12 SRAM clock pins lead their capture registers by 0.421 to 0.710
+  ns at the slow corner, within the plan's 0.4 to 0.8 ns, with buffer
+  taps only.
+- Release 2.0 stays signed off at 120 MHz by R18c (0e57d82), and releases
+  1.0 and 1.1 by R08 and R12.
 
 Known gaps, none of them a sign-off miss:
 
+- 32 of the canceller's 64 replica registers (`u_canceller.replica_q`)
+  drive more than four loads, 26 of them at drive 1, and one starts the
+  worst setup path (+0.126 ns). The plan asks for such flops to be sized
+  or duplicated; the repair left them.
 - The IR-drop figure rests on assumed chip feed points (TopMetal2 straps at
   151.2 um for each net). The integration notes give the drop for coarser
   feeds of release 1.0 (run record R10).
 - The density rules of the kit's DRC were not run. The block carries no
   metal fill, which the chip adds.
 - The SRAM macros are black boxes in DRC and LVS.
-- Nine SRAM clock pins are driven by delay cells chosen by the re-tap;
-  sign-off's three corners and 5% OCV are their only margin.
 - The 13 first stages of the synchronizers are not scanned.
-- 707 of 15,787 RTL compare points (R18c) rest on random simulation
-  rather than proof (multipliers).
+- Part of the RTL compare points rest on random simulation rather than
+  proof in sign-off's equivalence (707 of 15,787 in R18c; not counted
+  for R20b).
 - The stand-alone SDC views keep each port delay against a reference
   register pin rather than as a bare number (integration notes, section 8).
-- `res_ready` has the least setup margin at the typical and fast corners
-  (+1.241 ns and +1.732 ns in R18c, into `u_egress.skid_count`), and it
-  also feeds the output register's gate enable, which sign-off times.
 - The interface's restart bound of 8 cycles after backpressure is checked
   by the second bench only, with the workload vectors.
+- The new estimator compare was proved equal to the old one by Yosys
+  (286 points), and the carry-save multiplier equal to its first
+  carry-save form (1,646 points); that form was compared with the release
+  2.0 multiplier by simulation only (10 million random and corner vectors,
+  and exhaustive sweeps of each product alone), because the formal proof
+  did not finish in 25 minutes.
+
+### Surviving mutants and gate enables of release 3.0
+
+The mutant checks of R20b draw from the 3.0 RTL and catch 30 of 30 (all)
+and 18 of 20 (control), with control mutants 90 and 102 set aside by
+sign-off's rule. Mutant 2 of the draw, one bit of the estimator compare's
+all-equal term stuck at 1, is caught only by the second bench's new
+`threshold_edge` case; by the held bench alone the count is 29 of 30,
+96.7%, which sign-off notes as the figure that binds at a release (at
+least 85%). The two control survivors are those of release 2.0 (table
+below), numbered 96 and 105 in this draw.
+
+`make check-gate-stuck` forces every gate enable to 0 and to 1 against
+both benches. In R20b all 48 gates stuck at 0 fail the workload run, 23
+stuck at 1 fail a run, and the 25 listed survivors of release 2.0 still
+survive. The ten output-register gates stuck at 1 fail the backpressure
+run (seed 3).
 
 ### Surviving mutants and gate enables of release 2.0
 
@@ -238,13 +311,14 @@ Release 1.1's figures beside release 1.0's are below (R12 and R08).
 |---|---|
 | `make test` | the test command: model checks, off-list, four-state (outputs and every gate enable), latency, layer, ECO reader and measurement checks, with their self-tests |
 | `make bench` | `signoff` on the testbench: lock, design, bench |
-| `make function` | the same with coverage and mutants (the held bench and the second bench `tests/ros_extra_tb.sv`) |
+| `make function` | the same with coverage and mutants (the held bench and the second bench `tests/ros_extra_tb.sv`, whose runs are the drain rate, the held header and the threshold-edge case) |
 | `make check-gate-stuck` | every gate enable forced to 0 and to 1 against both benches; survivors must be listed in `tests/gate_stuck_listed.tsv` with their reason |
 | `make synth`, `make place` | the flow to synthesis and to detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with its repair round, fill and GDS |
 | `make eco` | the ECO stage: sign-off's timing groups measure the routed database, and rounds repair what they report and tap SRAM clocks again (at most four); the clean database is linked as `signed` |
 | `make signoff` | everything from a clean checkout: flow, ECO stage, own checks, the whole `signoff` run, power table and clock report, and the views |
-| `make power-table`, `make clock-report` | sign-off's instance power by kind and by unit; clock levels, insertion at each corner, tree cells, gates and SRAM leads of the final database |
+| `make power-table`, `make clock-report` | sign-off's instance power by kind and by unit; clock levels, insertion at each corner, register arrivals by unit, tree cells, gates and SRAM leads of the final database (the clock report fails on a delay cell in a clock path) |
+| `make classes-STAGE` | failing clk_core setup endpoints of a saved stage by path class (SRAM read, multiplier, estimator, output gate, other) |
 | `make views`, `make views-check` | hand-off views in `build/views` and their read-back against sign-off |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-offlist-all`, `check-floorplan`, `check-scan`, `check-layers` | the project's own checks on the flow's databases (`check-scan` flushes all 8 chains and runs the capture case of a closed gate) |
