@@ -69,9 +69,9 @@ at 64.07 mW at 133.3 MHz, against the locked 72.8 mW (run R20b), or 7.96
 uJ a pulse against release 2.0's 8.35 uJ. By kind, the SRAM macros take
 34.14 mW, the flip-flops 12.93 mW, the clock tree 5.09 mW, the 48 gates
 0.14 mW and other logic 11.71 mW (`make power-table`, run record R20).
-Scaled by frequency, release 2.0 would take 67.6 mW at 133.3 MHz: the
-smaller multipliers save more than the added gates and compare logic
-cost.
+Release 2.0's dynamic power scaled by frequency, an estimate and not a
+run, gives 67.6 mW at 133.3 MHz: the smaller multipliers save more than
+the added gates and compare logic cost.
 
 ![release 3.0 clock tree: clock wiring, tree buffers and gates](runs/clocktree.png)
 
