@@ -54,7 +54,7 @@ its pin, and each input enters a buffer there.
 Both clocks enter on the west edge. The mean clock arrival at the port
 registers, which is the reference of every port budget, is given below
 (figures ``clock_arrival_<clock>_func_<corner>_ns`` of R08, releases 1.0
-and 1.1; release 2.0 in section 10).
+and 1.1; release 2.0 in section 10 and release 3.0 in section 11).
 
 ========== ========== ========== ========== ==========================
 Clock      Slow       Typical    Fast       Port register spread, slow
