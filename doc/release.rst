@@ -301,7 +301,10 @@ leads.
 Release 3.0 is commit 3d35295, the 133.3 MHz grade of release 2.0. One
 ``make signoff`` from a clean clone of it with an empty build folder gave
 SIGNOFF PASS at the locked 7.5 ns limits, and every own check passed (run
-record R20, run R20b). It keeps release 2.0's function, ports, pins,
+record R20, run R20b). Its last step, the self-test of the views'
+read-back, stopped on a literal of the 8.333 ns grade. Commit b8bd719
+fixes that self-test alone, and a clean clone of it ran ``make signoff``
+from start to end with exit 0 and the same figures (run R20c). It keeps release 2.0's function, ports, pins,
 outline, memories, converter clock and scan mode. Every result beat
 equals release 2.0's: the held testbench and its 34 vector files are
 unchanged and pass, and a pulse takes 16,558 cycles (124.2 us) against

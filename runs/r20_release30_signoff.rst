@@ -84,6 +84,15 @@ register ``u_canceller.replica_q[32]`` into ``u_multiply_k.sum_im[17]``
 typical and fast corners (+1.277 and +1.651 ns). The gating checks of
 the ten output-register gates have +0.775 to +1.003 ns at the slow corner.
 
+A third clean clone, of b8bd719 (R20c), then ran the same command from
+start to end. It exited 0 after 84.3 minutes with SIGNOFF PASS (29
+passed), the same figures (setup +0.126 ns, hold +0.051 ns, 64.071 mW,
+16,558 cycles), every own check passing, the views read back and their
+self-test failing the doctored SDC and the missing report as expected.
+Its signed ``6_final.odb`` has the same MD5 as R20b's (``87bb886f...``);
+the GDS files differ in their header only by the time they were written
+(not compared further). Its ``runs/signoff.csv`` is byte-equal to R20b's.
+
 3 Figures against release 2.0
 =============================
 

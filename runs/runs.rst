@@ -52,6 +52,7 @@ R19c  0ec1ce7  placement    -1.571    -126.76   -0.230    -         -     853,32
 R19d  11f791f  global route +0.056    0         +0.050    0         -     755,133 (51.6%)
 R20a  59091a4  final        +0.126    0         +0.051    0         -     747,894 (51.4%)
 R20b  3d35295  final        +0.126    0         +0.051    0         0     747,894 (51.4%)
+R20c  b8bd719  final        +0.126    0         +0.051    0         0     747,894 (51.4%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -139,6 +140,9 @@ LVS items failed). R20b, a clean clone of 3d35295, which routes the
 trunks again whole in that round, gave SIGNOFF PASS at 64.07 mW with every
 own check passing and the views read back; its last step, the views'
 self-test, stopped on a literal of the 8.333 ns grade, fixed in b8bd719.
+R20c, a clean clone of b8bd719, ran ``make signoff`` from start to end
+with exit 0: SIGNOFF PASS with the same figures and a signed database
+byte-equal to R20b's.
 
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
 drawn by ``make pictures`` from the R20b database and reduced with

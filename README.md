@@ -20,7 +20,7 @@ the command in the table below.
 | 1.0 | 43f8b32 | first release | `make signoff` (about 90 minutes at 8 threads) | R08 |
 | 1.1 | 9456e82 | profile gain, made as a functional ECO on the signed 1.0 database | `make signoff-gain views-gain` (builds the 1.0 database first, about 2.3 hours) | R12 |
 | 2.0 | 0e57d82 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (146 minutes at 8 threads in R18c, beside other runs) | R18 (first signed off at ba16488 in R16, then at 28d37f8 in R17) |
-| 3.0 | 3d35295 | release 2.0's function at 133.3 MHz: carry-save multipliers, estimator compare tree, output register behind ten gates, SRAM taps two levels up | `make signoff` (87 minutes at 8 threads in R20b; its last step, the views' self-test, needs b8bd719) | R20 (trials R19) |
+| 3.0 | 3d35295 | release 2.0's function at 133.3 MHz: carry-save multipliers, estimator compare tree, output register behind ten gates, SRAM taps two levels up | `make signoff` (84 minutes at 8 threads from b8bd719 in R20c, exit 0; 87 minutes from 3d35295 in R20b, whose last step, the views' self-test, needed b8bd719) | R20 (trials R19) |
 
 As a new user would, the start of each older release was run again from
 a clean clone with an empty home folder and a bare environment: at
@@ -165,9 +165,13 @@ power table, the clock report and the read-back of the views.
   clone of 3d35295 with an empty build folder, 87 minutes at 8 threads.
   Its last step, the self-test of the views' read-back, stopped on a
   literal of the 8.333 ns grade (the doctored SDC came out unchanged),
-  which b8bd719 fixes; the self-test then passed in the same clone. A
-  first clean run of 59091a4 (R20a) left two clock trunks open, which
-  3d35295 fixes (run record R20).
+  which b8bd719 fixes; the self-test then passed in the same clone. One
+  `make signoff` from a clean clone of b8bd719 (R20c) then ran from start
+  to end with exit 0 in 84 minutes: SIGNOFF PASS with the same figures,
+  every own check passing, the views read back and their self-test
+  passing, and a signed database byte-equal to R20b's. A first clean run
+  of 59091a4 (R20a) left two clock trunks open, which 3d35295 fixes (run
+  record R20).
 - Two clock targets are open in `signoff/pending` (own keys): the
   clk_core register arrivals spread over 0.655 ns at the slow corner
   against 0.4 ns, and the insertion reaches 2.10 ns against release 2.0's
