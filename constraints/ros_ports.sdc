@@ -8,6 +8,12 @@ source /opt/signoff/sdc.tcl
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Transitions
+# The library allows 2.5 ns, which let a high-fanout register at drive 1 stand
+# on a critical path. 1.0 ns, about 13% of the clk_core period, makes repair
+# size or split such nets.
+set_max_transition 1.0 [current_design]
+
 set core [at_mean_arrival clk_core]
 set ddc  [at_mean_arrival clk_ddc]
 
@@ -55,12 +61,23 @@ set_output_delay {*}$ddc -max $ddc_test_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$ddc -min 0.0              [get_ports {scan_out[0]}]
 
 # Asynchronous resets, west edge
-# Both resets are asserted asynchronously and released through synchronizers.
 # A delay of 0 on each pin's own clock only gives its paths a start. The
 # pin-to-register delay is bounded to one clk_core period, which also keeps
 # the test-mode bypass tree short.
 set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$ddc  0.0 [get_ports rst_ddc_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ddc_n}]
-# A reset pin's release is synchronized, so it has no hold check.
-set_false_path -hold -from [get_ports {rst_core_n rst_ddc_n}]
+# rst_ddc_n only feeds a two-flop synchronizer in either mode, so it has no
+# hold check.
+set_false_path -hold -from [get_ports rst_ddc_n]
+if {$ros_mode eq "shift"} {
+    # In test mode rst_core_n clears the registers of both clocks directly.
+    # The tester changes it only while both clocks are stopped (integration
+    # notes, section 5), so no release meets an edge and removal is not
+    # checked. Recovery stays timed.
+    set_false_path -hold -from [get_ports rst_core_n]
+} else {
+    # In functional mode rst_core_n is released through the reset
+    # synchronizer of each clock, so it has no hold check.
+    set_false_path -hold -from [get_ports rst_core_n]
+}
