@@ -7,7 +7,7 @@ source constraints/ros_clocks.sdc
 
 # Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# Reset synchronizers and clock gates work from their own logic, not the pins.
+# Reset synchronizers release the resets, not the pin.
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ros_ports.sdc

@@ -98,15 +98,24 @@ check.
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through a synchronizer. Both resets must be held low for at
-least 4 periods of clk_ddc (66.7 ns, 8 periods of clk_core) with both
-clocks running. What each reset clears is given in the specification,
-section 5.2.
+least 4 periods of clk_ddc (66.7 ns, almost 9 periods of clk_core) with
+both clocks running. What each reset clears is given in the
+specification, section 5.2.
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. In
 shift mode ``test_mode`` is held at 1, ``scan_en`` selects shift, both
-clocks run at 25 MHz and the reset synchronizers are bypassed. From
-release 2.0 ``scan_en`` opens every clock gate, so a gate is open while
-the chains shift and follows its functional enable in a capture cycle. The chains never mix clocks, so they carry no lockup latch.
+clocks run at 25 MHz and the reset synchronizers are bypassed. ``scan_en``
+opens every clock gate, so a gate is open while the chains shift and
+follows its functional enable in a capture cycle. The chains never mix
+clocks, so they carry no lockup latch.
+
+With ``test_mode`` at 1, ``rst_core_n`` clears every reset register of
+both clocks directly, and its release is not synchronized. The tester
+must therefore hold both resets steady while either clock runs. A test
+that changes a reset stops both clocks first, and gives the next clock
+edge no sooner than one shift period (40 ns) after the change. The shift
+mode's constraints rest on this rule: the release of ``rst_core_n`` has
+no removal check there, and its recovery is timed.
 
 ====== ========= ============ ========================================
 Chain  Clock     Flip-flops   Ports

@@ -98,7 +98,7 @@ reason = "four-phase flush request and acknowledgement, each held until the othe
 scheme = "other"
 from   = ["rst_core_n"]
 modes  = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the pin clears the registers directly and is driven by the tester like the other test pins"
+reason = "test mode bypasses the reset synchronizers, so the pin clears the registers directly; the tester changes it only while both clocks are stopped (integration notes, section 5)"
 
 [[crossing]]
 scheme = "reset"
