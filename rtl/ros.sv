@@ -33,6 +33,7 @@ module ros (
   logic        fifo_ready;
   logic [35:0] fifo_data;
   logic        ddc_flush;
+  logic        decoder_stalled;
 
   // Decoder to sequencer
   logic        hdr_valid;
@@ -143,20 +144,21 @@ module ros (
   );
 
   ros_ingress u_ingress (
-    .clk_ddc    (clk_ddc),
-    .rst_ddc_n  (rst_ddc_n),
-    .clk_core   (clk_core),
-    .rst_core_n (rst_core_n),
-    .core_rst_n (core_rst_n),
-    .test_mode  (test_mode),
-    .scan_en    (scan_en),
-    .smp_valid  (smp_valid),
-    .smp_ready  (smp_ready),
-    .smp_data   (smp_data),
-    .fifo_valid (fifo_valid),
-    .fifo_ready (fifo_ready),
-    .fifo_data  (fifo_data),
-    .ddc_flush  (ddc_flush)
+    .clk_ddc         (clk_ddc),
+    .rst_ddc_n       (rst_ddc_n),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .smp_valid       (smp_valid),
+    .smp_ready       (smp_ready),
+    .smp_data        (smp_data),
+    .fifo_valid      (fifo_valid),
+    .fifo_ready      (fifo_ready),
+    .fifo_data       (fifo_data),
+    .decoder_stalled (decoder_stalled),
+    .ddc_flush       (ddc_flush)
   );
 
   ros_decoder u_decoder (
@@ -167,6 +169,7 @@ module ros (
     .fifo_ready (fifo_ready),
     .fifo_data  (fifo_data),
     .ddc_flush  (ddc_flush),
+    .stalled    (decoder_stalled),
     .hdr_valid  (hdr_valid),
     .hdr_ready  (hdr_ready),
     .hdr_pulse  (hdr_pulse),

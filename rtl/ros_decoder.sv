@@ -11,6 +11,7 @@ module ros_decoder (
   output logic        fifo_ready,
   input  logic [35:0] fifo_data,
   input  logic        ddc_flush,
+  output logic        stalled,
 
   output logic        hdr_valid,
   input  logic        hdr_ready,
@@ -75,6 +76,9 @@ module ros_decoder (
   assign is_sample       = beat_type == TYPE_SAMPLE;
   assign is_replica_data = beat_type == TYPE_REPLICA_DATA;
   assign last_beat       = &count;
+
+  // Waiting on the sequencer or a free replica
+  assign stalled = (state == HEADER) | (state == REPLICA_WAIT);
 
   // Beat acceptance
   // A beat that ends a pulse or a load early is left in the FIFO, so that it

@@ -18,6 +18,7 @@ module ros_ingress (
   output logic        fifo_valid,
   input  logic        fifo_ready,
   output logic [35:0] fifo_data,
+  input  logic        decoder_stalled,
   output logic        ddc_flush
 );
 
@@ -34,19 +35,24 @@ module ros_ingress (
   logic        ddc_rst_n;
   logic        ddc_running;
   logic        ddc_started;
+  logic        ddc_stopped;
   logic        flush_ack_ddc;
   logic        flush_request;
   logic        flush_waiting;
   logic        write_enable;
   logic [3:0]  write_count;
   logic [3:0]  write_next;
+  logic [3:0]  write_held;
+  logic [3:0]  write_shown;
   logic [3:0]  write_gray;
   logic [3:0]  read_gray_ddc;
   logic [3:0]  used_next;
   logic        ready_next;
   logic [35:0] entry [0:7];
 
+  logic        flush_seen;
   logic        flush_ack;
+  logic        fifo_drained;
   logic [3:0]  write_gray_core;
   logic [3:0]  write_count_core;
   logic [3:0]  read_count;
@@ -100,18 +106,30 @@ module ros_ingress (
   // Write pointer and free space
   assign write_enable = smp_valid & smp_ready;
   assign write_next   = write_count + {3'd0, write_enable};
+  assign write_shown  = gray_to_binary(write_gray);
   assign used_next    = write_next - gray_to_binary(read_gray_ddc);
   assign ready_next   = (used_next != 4'd8) & ddc_running & ~flush_request & ~flush_waiting;
 
+  // A beat is shown to the read side two edges after it was taken, once the
+  // synchronizer tells whether rst_ddc_n was still high at that edge. Beats
+  // taken after the fall are dropped unseen, because smp_ready can only fall
+  // two edges later.
   always_ff @(posedge clk_ddc or negedge ddc_rst_n) begin
     if (!ddc_rst_n) begin
       write_count <= '0;
+      write_held  <= '0;
       write_gray  <= '0;
       smp_ready   <= 1'b0;
     end else begin
-      write_count <= write_next;
-      write_gray  <= binary_to_gray(write_next);
-      smp_ready   <= ready_next;
+      smp_ready <= ready_next;
+      if (ddc_running) begin
+        write_count <= write_next;
+        write_held  <= write_count;
+        write_gray  <= binary_to_gray(write_held);
+      end else begin
+        write_count <= write_shown;
+        write_held  <= write_shown;
+      end
     end
   end
 
@@ -123,16 +141,20 @@ module ros_ingress (
 
   // Flush handshake
   // Only a reset that follows a release of rst_ddc_n asks for a flush. One that
-  // overlaps a core reset finds nothing to discard. The request is held until
-  // the acknowledgement rises, and ready stays low until it has fallen again,
-  // so the read side never discards a new beat.
+  // overlaps a core reset finds nothing to discard. The request rises one edge
+  // after the last shown pointer step, so that step reaches the read side
+  // first whatever the skew between the two synchronizers. It is held until
+  // the acknowledgement rises, and ready stays low until that has fallen
+  // again, so the read side never discards a new beat.
   always_ff @(posedge clk_ddc or negedge ddc_rst_n) begin
     if (!ddc_rst_n) begin
       ddc_started   <= 1'b0;
+      ddc_stopped   <= 1'b0;
       flush_request <= 1'b0;
       flush_waiting <= 1'b0;
     end else begin
       ddc_started <= ddc_started | ddc_running;
+      ddc_stopped <= ddc_started & ~ddc_running;
       if (flush_waiting) begin
         flush_waiting <= flush_ack_ddc;
       end else if (flush_request) begin
@@ -141,7 +163,7 @@ module ros_ingress (
           flush_waiting <= 1'b1;
         end
       end else begin
-        flush_request <= ddc_started & ~ddc_running;
+        flush_request <= ddc_stopped;
       end
     end
   end
@@ -165,8 +187,16 @@ module ros_ingress (
     .clk   (clk_core),
     .rst_n (core_rst_n),
     .d     (flush_request),
-    .q     (ddc_flush)
+    .q     (flush_seen)
   );
+
+  // Flush
+  // Every shown beat was taken before the reset, so the flush waits until the
+  // decoder has taken them all. A decoder that waits on a header or a free
+  // replica holds only beats of an item that the reset has cut, and those
+  // are discarded at once.
+  assign fifo_drained = ~fifo_valid & (read_gray == write_gray_core);
+  assign ddc_flush    = flush_seen & (flush_ack | fifo_drained | decoder_stalled);
 
   // Read pointer
   // A flush moves the pointer in one step, which can change several Gray bits
