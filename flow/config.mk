@@ -100,8 +100,9 @@ export REMOVE_ABC_BUFFERS     = 1
 # =============================================================================
 
 export ROS_CORE_UTILIZATION = 52
-# Release 2.0 keeps the outline that release 1.0 sized at 52%, so the chip
-# sees the same block. Its smaller netlist starts at 51.5%.
+# The outline that release 1.0 sized at 52% is kept, so the chip sees the
+# same block. The present netlist starts below 52%, which the floorplan
+# check reports as a listed miss.
 export ROS_CORE_SIZE        = 2244.00 1481.76
 export ROS_ASPECT_RATIO     = 1.5
 export ROS_MACRO_HALO       = 40

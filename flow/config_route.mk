@@ -12,9 +12,9 @@
 # clocks. Leaves take buf_2 or buf_4 and upper levels buf_8 or buf_16, each
 # the smallest that carries ROS_CLOCK_DRIVE_FF for each unit of drive 2
 # (about 0.11 ns of slew at the slow corner on the estimate, leaving room
-# for the routed wire). The clock gate, a drive 1, carries half that, or
-# up to ROS_CLOCK_GATE_DIRECT_FF where it has at most ROS_CLOCK_GATE_DIRECT
-# registers, which it then drives without a buffer level (sg13g2_slgcp_1
+# for the routed wire). The clock gate, a drive 1, carries
+# ROS_CLOCK_GATE_LOAD_FF, or up to ROS_CLOCK_GATE_DIRECT_FF where it has at
+# most ROS_CLOCK_GATE_DIRECT registers, which it then drives without a buffer level (sg13g2_slgcp_1
 # reaches the 150 ps clock slew limit at typical near 34 fF). The output
 # register's gates are split to that size, so that each is clocked one
 # gate delay ahead of its registers. The trunk gains a repeater while its

@@ -256,20 +256,34 @@ check-offlist-selftest: $(ROS_CELLS)/approved.txt
 	@grep -q "sg13g2_nand4_1 .* 1 " $(ROS_CELLS)/selftest.log || { echo "selftest: unexpected message"; exit 1; }
 	@echo "selftest: the check failed on the bad netlist, as expected"
 
+ROS_PENDING        ?= $(ROS_ROOT)/signoff/pending
 ROS_CHECK_FLOORPLAN = ROS_ODB=$(ROS_RESULTS)/3_place.odb \
                       ROS_FLOORPLAN_ODB=$(ROS_RESULTS)/2_1_floorplan.odb \
                       ROS_SETTINGS=$(ROS_RESULTS)/ros_settings.tcl \
                       openroad -no_init -no_splash -exit $(ROS_ROOT)/scripts/check_floorplan.tcl
+ROS_FLOORPLAN_SELFTEST = $(ROS_WORK)/check_floorplan_selftest.log
 
 check-floorplan:
-	$(ROS_CHECK_FLOORPLAN)
+	ROS_PENDING=$(ROS_PENDING) $(ROS_CHECK_FLOORPLAN)
 
+# Swapped aspect, a start utilization missed with no row, and stale rows
 check-floorplan-selftest:
-	@if ROS_CHECK_ASPECT=0.667 $(ROS_CHECK_FLOORPLAN) > $(ROS_WORK)/check_floorplan_selftest.log 2>&1; then \
-	  cat $(ROS_WORK)/check_floorplan_selftest.log; echo "selftest: the check passed a swapped aspect"; exit 1; fi
-	@grep "FAIL" $(ROS_WORK)/check_floorplan_selftest.log
-	@grep -q "FAIL aspect" $(ROS_WORK)/check_floorplan_selftest.log || { echo "selftest: unexpected message"; exit 1; }
-	@grep -q "FAIL outline" $(ROS_WORK)/check_floorplan_selftest.log || { echo "selftest: unexpected message"; exit 1; }
+	@if ROS_PENDING=$(ROS_PENDING) ROS_CHECK_ASPECT=0.667 $(ROS_CHECK_FLOORPLAN) > $(ROS_FLOORPLAN_SELFTEST) 2>&1; then \
+	  cat $(ROS_FLOORPLAN_SELFTEST); echo "selftest: the check passed a swapped aspect"; exit 1; fi
+	@grep "FAIL" $(ROS_FLOORPLAN_SELFTEST)
+	@grep -q "FAIL aspect" $(ROS_FLOORPLAN_SELFTEST) || { echo "selftest: unexpected message"; exit 1; }
+	@grep -q "FAIL outline" $(ROS_FLOORPLAN_SELFTEST) || { echo "selftest: unexpected message"; exit 1; }
 	@echo "selftest: the check failed on the swapped aspect and outline, as expected"
+	@if ROS_PENDING=$(ROS_ROOT)/tests/cases/floorplan_pending_empty.txt $(ROS_CHECK_FLOORPLAN) > $(ROS_FLOORPLAN_SELFTEST) 2>&1; then \
+	  cat $(ROS_FLOORPLAN_SELFTEST); echo "selftest: the check passed with no pending row"; exit 1; fi
+	@grep "FAIL" $(ROS_FLOORPLAN_SELFTEST)
+	@grep -q "^FAIL utilization: .*within 1 point$$" $(ROS_FLOORPLAN_SELFTEST) || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on the unlisted start utilization, as expected"
+	@if ROS_PENDING=$(ROS_ROOT)/tests/cases/floorplan_pending_stale.txt $(ROS_CHECK_FLOORPLAN) > $(ROS_FLOORPLAN_SELFTEST) 2>&1; then \
+	  cat $(ROS_FLOORPLAN_SELFTEST); echo "selftest: the check passed stale pending rows"; exit 1; fi
+	@grep "FAIL" $(ROS_FLOORPLAN_SELFTEST)
+	@grep -q "^FAIL aspect: .*but met)$$" $(ROS_FLOORPLAN_SELFTEST) || { echo "selftest: unexpected message"; exit 1; }
+	@grep -q "^FAIL pending: floorplan:no_such_item" $(ROS_FLOORPLAN_SELFTEST) || { echo "selftest: unexpected message"; exit 1; }
+	@echo "selftest: the check failed on a met item and an unknown item listed as pending, as expected"
 
 include $(ROS_ROOT)/flow/views.mk

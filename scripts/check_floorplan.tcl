@@ -39,11 +39,42 @@ set macro_plan {
 }
 
 set failures 0
+set listed_failures 0
+
+# Pending rows
+# A miss listed in signoff/pending under floorplan:ITEM still prints FAIL,
+# and the check ends OPEN. A listed item that passes fails the check, so a
+# row cannot outlive its miss.
+array set listed {}
+if {![info exists ::env(ROS_PENDING)] || ![file readable $::env(ROS_PENDING)]} {
+    puts "FAIL input: ROS_PENDING is not set or not readable"
+    puts "FLOORPLAN CHECK FAIL"
+    exit 1
+}
+set pending_file [open $::env(ROS_PENDING)]
+foreach line [split [read $pending_file] "\n"] {
+    if {[regexp {^floorplan:(\S+)\s+(\S.*)$} $line -> item reason]} {
+        set listed($item) $reason
+    } elseif {[regexp {^floorplan:} $line]} {
+        puts "FAIL input: pending row without a reason: $line"
+        puts "FLOORPLAN CHECK FAIL"
+        exit 1
+    }
+}
+close $pending_file
+array set reported {}
 
 proc report {ok name detail} {
-    global failures
-    if {$ok} {
+    global failures listed_failures listed reported
+    set reported($name) 1
+    if {$ok && [info exists listed($name)]} {
+        puts "FAIL $name: $detail (listed in signoff/pending, but met)"
+        incr failures
+    } elseif {$ok} {
         puts "PASS $name: $detail"
+    } elseif {[info exists listed($name)]} {
+        puts "FAIL $name: $detail (listed in signoff/pending)"
+        incr listed_failures
     } else {
         puts "FAIL $name: $detail"
         incr failures
@@ -93,13 +124,10 @@ if {[catch {odb::read_db $floorplan_db $::env(ROS_FLOORPLAN_ODB)} message] || [$
     puts "FLOORPLAN CHECK FAIL"
     exit 1
 }
-# The outline was sized for 52% by release 1.0's netlist and is kept, so a
-# smaller netlist starts lower (release 3.0: about 49%) and a larger one
-# must still fit within the margin.
 set start_utilization [utilization [[$floorplan_db getChip] getBlock]]
-report [expr {$start_utilization <= $target(utilization) + $target(util_margin)}] utilization \
-    [format "%.2f%% at floorplan in the kept outline, sized for %.0f%%, at most %.0f%%" \
-        $start_utilization $target(utilization) [expr {$target(utilization) + $target(util_margin)}]]
+report [expr {abs($start_utilization - $target(utilization)) <= $target(util_margin)}] utilization \
+    [format "%.2f%% at floorplan, target %.0f%% within %.0f point" \
+        $start_utilization $target(utilization) $target(util_margin)]
 report [expr {$settings(ROS_CORE_UTILIZATION) == $target(utilization)}] utilization_setting \
     "flow sizes the core for $settings(ROS_CORE_UTILIZATION)%"
 odb::dbDatabase_destroy $floorplan_db
@@ -484,9 +512,19 @@ report [expr {$stitched == $scan_flops}] chains "$stitched of $scan_flops scan f
 # Verdict
 # =============================================================================
 
+foreach name [lsort [array names listed]] {
+    if {![info exists reported($name)]} {
+        puts "FAIL pending: floorplan:$name names no item of this check"
+        incr failures
+    }
+}
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures)"
     exit 1
+}
+if {$listed_failures} {
+    puts "FLOORPLAN CHECK OPEN ($listed_failures listed in signoff/pending)"
+    exit 0
 }
 puts "FLOORPLAN CHECK PASS"
 exit 0
