@@ -38,9 +38,9 @@ def chirp_codes():
     return {UP: up, DOWN: np.conj(up)}
 
 
-def replica_spectrum(code):
+def replica_spectrum(code, peak=REPLICA_PEAK):
     spectrum = np.conj(np.fft.fft(code, model.SIZE))
-    spectrum *= REPLICA_PEAK / np.abs(spectrum).max()
+    spectrum *= peak / np.abs(spectrum).max()
     return np.round(spectrum.real).astype(np.int64), np.round(spectrum.imag).astype(np.int64)
 
 
@@ -558,6 +558,72 @@ def gain_restart_case():
 
 
 # -----------------------------------------------------------------------------
+# Cases around a clk_ddc reset
+# -----------------------------------------------------------------------------
+
+CUT_CONTROL = control_beat(3, 300, gain=7)
+CUT_REPLICAS = (0, 1, 0)
+CUT_ORDER = [(DOWN, H), (DOWN, V), (UP, H), (UP, V), (DOWN, H), (DOWN, V)]
+
+
+def ddc_cut_case():
+    """Beats that rst_ddc_n cuts, each followed by one pulse.
+
+    The testbench offers each cut beat after rst_ddc_n has fallen and lets it
+    transfer at clk_ddc edge 1, 2 and 3 in turn, first the control words,
+    then the replica headers. The file holds the cut beat, but the model never
+    sees it. The beats after each pulse put back what a wrongly taken cut beat
+    changed, so that one failure does not spread to the next pulse.
+    """
+    case = Case("ddc_cut")
+    scene = Scene(191, **WORKLOAD_SCENE)
+    case.add(setup_beats(90, 60, 0, 0))
+    window, first_only = scene.window(UP, 0, H)
+    case.add_pulse(1801, UP, H, window, first_only)
+
+    cuts = [CUT_CONTROL] * len(CUT_REPLICAS) + [(model.REPLICA_HEADER, which) for which in CUT_REPLICAS]
+    for index, cut in enumerate(cuts):
+        case.beats.append(cut)
+        case.separator.ddc_reset()
+        code, polarization = CUT_ORDER[index]
+        window, first_only = scene.window(code, index // 2 + 1, polarization)
+        case.add_pulse(1802 + index, code, polarization, window, first_only)
+
+        # put back the configuration or replica
+        if index == len(cuts) - 1:
+            break
+        if cut == CUT_CONTROL:
+            case.add([control_beat(0, 0)])
+        else:
+            case.add(replica_beats(cut[1], REPLICAS[cut[1]]))
+    return case
+
+
+QUIET_REPLICA = replica_spectrum(CODES[UP], REPLICA_PEAK // 2)
+KEPT_GUARD = 40
+KEPT_GAIN = 3
+
+
+def ddc_kept_case():
+    """A pulse, a replica load and a control word, each ending at the clk_ddc edge before rst_ddc_n falls."""
+    case = Case("ddc_kept")
+    scene = Scene(193, **MIXED_SCENE)
+    case.add(setup_beats(70, 110, 0, 0))
+    window, first_only = scene.window(DOWN, 0, H)
+    case.add_pulse(1901, DOWN, H, window, first_only)
+    case.separator.ddc_reset()
+
+    case.add(replica_beats(0, QUIET_REPLICA))
+    case.separator.ddc_reset()
+    case.add([control_beat(0, KEPT_GUARD, gain=KEPT_GAIN)])
+    case.separator.ddc_reset()
+
+    window, first_only = scene.window(UP, 1, V)
+    case.add_pulse(1902, UP, V, window, first_only)
+    return case
+
+
+# -----------------------------------------------------------------------------
 # Threshold edge case
 # -----------------------------------------------------------------------------
 
@@ -682,7 +748,7 @@ CASES = [workload_case, mixed_case, config_case, errors_case, fullscale_case,
          replica_case, guard_case, restart_case, resume_case,
          gain_control_case, gain_scale_case, gain_headroom_case, gain_clip_case,
          gain_last_case, gain_timing_case, gain_keep_case, gain_restart_case,
-         threshold_edge_case]
+         threshold_edge_case, ddc_cut_case, ddc_kept_case]
 
 # -----------------------------------------------------------------------------
 # Expected outcomes
@@ -708,6 +774,8 @@ EXPECTED = {
     "gain_keep": [(1601, 0, 0), (1602, 1, 0)],
     "gain_restart": [(1701, 0, 0)],
     "threshold_edge": [(901, 0, 0), (902, 0, 0)],
+    "ddc_cut": [(1801, 0, 0)] + [(1802 + index, 1, 0) for index in range(6)],
+    "ddc_kept": [(1901, 0, 0), (1902, 1, 0)],
 }
 
 # P and N in each header
@@ -743,6 +811,12 @@ def check_case(case):
             sys.exit("gen_vectors: the first restart pulse does not show the reset configuration")
     if case.name == "fullscale" and "forward 0" not in case.separator.results[-2][1].clipped_passes:
         sys.exit("gen_vectors: the full-scale pulse does not clip in forward 0")
+    if case.name == "ddc_cut":
+        fields = {(packet[0] >> 44 & 3, packet[0] >> 28 & 7, packet[0] >> 32 & 0x3FF) for packet in case.packets}
+        if fields != {(0, 0, model.SIZE)}:
+            sys.exit("gen_vectors: ddc_cut headers carry N, P and valid gates %s" % sorted(fields))
+    if case.name == "ddc_kept":
+        check_ddc_kept(case)
     if case.name in EXPECTED_GAIN:
         check_gain_case(case)
     if case.name == "threshold_edge":
@@ -816,6 +890,26 @@ def check_gain_case(case):
         gates = case.packets[0][0] >> 32 & 0x3FF
         if gates != model.SIZE or np.array_equal(before.first[0], results[0].first[0]):
             sys.exit("gen_vectors: the gain_restart pulse does not show the reset configuration")
+
+
+def check_ddc_kept(case):
+    """The last pulse must show the last replica beat and the control word that came before the resets."""
+    fields = [(packet[0] >> 44 & 3, packet[0] >> 28 & 7, packet[0] >> 32 & 0x3FF) for packet in case.packets]
+    if fields != [(0, 0, model.SIZE), (0, KEPT_GAIN, model.SIZE - KEPT_GUARD)]:
+        sys.exit("gen_vectors: ddc_kept headers carry N, P and valid gates %s" % fields)
+
+    # the old replica, and the new one with the old last point
+    header, result = case.separator.results[-1]
+    window = case.windows[header["pulse"]][0]
+    stale_last = (QUIET_REPLICA[0].copy(), QUIET_REPLICA[1].copy())
+    stale_last[0][-1] = REPLICAS[UP][0][-1]
+    stale_last[1][-1] = REPLICAS[UP][1][-1]
+    for replica in (REPLICAS[UP], stale_last):
+        other = model.process_window(window, header["code"], 0, 0xFFFF, 0xFFFF, KEPT_GUARD, replica, REPLICAS[DOWN],
+                                     KEPT_GAIN)
+        if same_profiles(other, result):
+            sys.exit("gen_vectors: ddc_kept pulse %d does not depend on the last beat of its replica load"
+                     % header["pulse"])
 
 
 def check_threshold_edge(case):

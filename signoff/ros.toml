@@ -56,7 +56,9 @@ top      = "ros_extra_tb"
 files    = ["tests/ros_extra_tb.sv"]
 plusargs = ["+test=drain_rate +seed=1",
             "+test=header_hold",
-            "+test=whole_case +case=threshold_edge"]
+            "+test=whole_case +case=threshold_edge",
+            "+test=ddc_cut +seed=2",
+            "+test=ddc_kept +seed=5"]
 
 # =============================================================================
 # Scan

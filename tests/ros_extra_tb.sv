@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// ros_extra_tb.sv  Second testbench: drain rate, held header, whole cases
+// ros_extra_tb.sv  Second testbench: drain rate, held header, cases, clk_ddc cuts
 // -----------------------------------------------------------------------------
 
 module ros_extra_tb;
@@ -13,6 +13,7 @@ module ros_extra_tb;
 
   localparam int BEAT_DEPTH        = 65536;
   localparam int PACKET_BEATS      = 513;
+  localparam int BLOCK_BEATS       = 513;
   localparam int RESULT_DEPTH      = 64 * PACKET_BEATS;
   localparam int HEADER_DEPTH      = 256;
   localparam int PULSES            = 3;
@@ -22,6 +23,15 @@ module ros_extra_tb;
   localparam int ERROR_LIMIT       = 20;
   localparam int TAIL_CYCLES       = 2000;
   localparam int WATCHDOG_CYCLES   = 200000;
+  localparam int IDLE_CYCLES       = 200;
+  localparam int FALL_MIN_PS       = 200;
+  localparam int FALL_MAX_PS       = 4000;
+  localparam int OFFER_LEAD_PS     = 2000;
+
+  // A cut control word that wrongly takes effect sets N = 3, and its pulse
+  // then needs about 21,600 cycles from the last sample to the last beat.
+  // The wait for a packet covers that, so the log shows the wrong header.
+  localparam int CUT_PACKET_CYCLES = 25000;
 
   // Once res_ready has been high for this many cycles inside a packet, a beat
   // must leave in every cycle. The interface gives no restart time after
@@ -85,6 +95,8 @@ module ros_extra_tb;
 
   task automatic read_options();
     void'($value$plusargs("test=%s", test_name));
+    if (test_name == "ddc_cut" || test_name == "ddc_kept")
+      case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -296,6 +308,10 @@ module ros_extra_tb;
   int          result_beat      = 0;
   int          packets_received = 0;
   int          packets_expected = 0;
+  int          packets_missed   = 0;
+  bit          packet_summary   = 1'b0;
+  int          differing_beats  = 0;
+  logic [63:0] packet_header    = '0;
   int          ready_cycles     = 0;
   int          longest_restart  = 0;
   int          restart_gap      = 0;
@@ -308,23 +324,33 @@ module ros_extra_tb;
                      header[46], header[45:44], header[30:28], header[43], header[42], header[41:32]);
   endfunction
 
+  // With packet_summary set, differing beats are only counted, and the run
+  // reports each packet as a whole. A missed packet keeps its results entry.
   task automatic check_transfer();
     logic [63:0] expected;
+    int          packet = packets_received + packets_missed;
 
     if (res_last !== (result_beat == PACKET_BEATS - 1))
-      report_error($sformatf("res_last %b on beat %0d of packet %0d", res_last, result_beat, packets_received));
-    if (packets_received >= packets_expected) begin
+      report_error($sformatf("res_last %b on beat %0d of packet %0d", res_last, result_beat, packet));
+    if (result_beat == 0) begin
+      packet_header   = res_data;
+      differing_beats = 0;
+    end
+    if (packet >= packets_expected) begin
       if (result_beat == 0)
         report_error($sformatf("unexpected packet: %s", header_text(res_data)));
     end else begin
-      expected = results[packets_received * PACKET_BEATS + result_beat][63:0];
+      expected = results[packet * PACKET_BEATS + result_beat][63:0];
       if (res_data !== expected) begin
-        if (result_beat == 0)
-          report_error($sformatf("packet %0d header: got %s, expected %s", packets_received, header_text(res_data),
-                                 header_text(expected)));
-        else
-          report_error($sformatf("packet %0d gate %0d: got %h, expected %h", packets_received, result_beat - 1,
-                                 res_data, expected));
+        differing_beats = differing_beats + 1;
+        if (!packet_summary) begin
+          if (result_beat == 0)
+            report_error($sformatf("packet %0d header: got %s, expected %s", packet, header_text(res_data),
+                                   header_text(expected)));
+          else
+            report_error($sformatf("packet %0d gate %0d: got %h, expected %h", packet, result_beat - 1, res_data,
+                                   expected));
+        end
       end
     end
 
@@ -385,7 +411,7 @@ module ros_extra_tb;
   endtask
 
   task automatic finish_test();
-    wait (packets_received >= packets_expected);
+    wait (packets_received + packets_missed >= packets_expected);
     repeat (TAIL_CYCLES) @(posedge clk_core);
     if (result_beat != 0)
       report_error($sformatf("packet ended after %0d beats without res_last", result_beat));
@@ -398,6 +424,87 @@ module ros_extra_tb;
       report_error($sformatf("case %s needs more than %0d pulses", case_name, count));
     packets_expected = count;
     reset_and_start(header_index[count]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // clk_ddc resets around a transfer
+  // ---------------------------------------------------------------------------
+
+  // Called at a clk_ddc edge (edge 0)
+  task automatic pulse_ddc_reset(input int fall_ps);
+    #(fall_ps / 1000.0);
+    rst_ddc_n = 1'b0;
+    #(RESET_DDC_PERIODS * DDC_PERIOD_PS / 1000.0);
+    rst_ddc_n = 1'b1;
+  endtask
+
+  task automatic wait_port_open();
+    wait (rst_ddc_n);
+    wait (smp_ready);
+  endtask
+
+  // The beat at index cut is driven here, 2 ns before clk_ddc edge k and after
+  // rst_ddc_n has fallen, and only while smp_ready is high. It is therefore
+  // taken at edge k or never sent, and no beat is left waiting for the end of
+  // the reset.
+  task automatic cut_beat(input int cut, input int edge_number, input int fall_ps, output bit taken);
+    taken = 1'b0;
+    @(posedge clk_ddc);
+    fork
+      pulse_ddc_reset(fall_ps);
+      begin
+        repeat (edge_number - 1) @(posedge clk_ddc);
+        #((DDC_PERIOD_PS - OFFER_LEAD_PS) / 1000.0);
+        if (smp_ready) begin
+          source_end = cut + 1;
+          smp_valid = 1'b1;
+          smp_data  = beats[cut][35:0];
+          @(posedge clk_ddc);
+          #(0.1);
+          taken = (source_index == cut + 1);
+          if (!taken)
+            report_error($sformatf("beat %0d offered with smp_ready high was not taken at edge %0d", cut,
+                                   edge_number));
+        end
+      end
+    join
+
+    // a beat not offered is not sent later
+    source_index = cut + 1;
+    source_end   = cut + 1;
+  endtask
+
+  // The last beat before source_end transfers at edge 0.
+  task automatic reset_after_last_beat(output int fall_ps);
+    fall_ps = random_between(FALL_MIN_PS, FALL_MAX_PS);
+    wait (source_index >= source_end);
+    pulse_ddc_reset(fall_ps);
+    wait_port_open();
+  endtask
+
+  // Waits for the next packet, or counts it as missed once no packet has
+  // begun for the given number of cycles, and prints one line for it.
+  task automatic check_next_packet(input string subcase, input int wait_cycles);
+    int          packet   = packets_received + packets_missed;
+    logic [63:0] expected = results[packet * PACKET_BEATS][63:0];
+    int          idle     = 0;
+
+    while (packets_received + packets_missed == packet && idle < wait_cycles) begin
+      @(posedge clk_core);
+      idle = (result_beat == 0) ? idle + 1 : 0;
+    end
+
+    if (packets_received + packets_missed == packet) begin
+      packets_missed = packets_missed + 1;
+      $display("ros_extra_tb: %s: no packet within %0d cycles: FAIL", subcase, wait_cycles);
+      report_error($sformatf("%s: no packet, expected %s", subcase, header_text(expected)));
+    end else if (differing_beats != 0) begin
+      $display("ros_extra_tb: %s: packet %s, %0d of %0d beats differ: FAIL", subcase, header_text(packet_header),
+               differing_beats, PACKET_BEATS);
+      report_error($sformatf("%s: expected %s", subcase, header_text(expected)));
+    end else begin
+      $display("ros_extra_tb: %s: packet %s: pass", subcase, header_text(packet_header));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -452,6 +559,105 @@ module ros_extra_tb;
     finish_test();
   endtask
 
+  // A setup pulse, then six beats cut by rst_ddc_n, each followed by a pulse
+  // that must show the configuration and replicas from before the cut. The
+  // cut beats are three control words, then three replica headers, taken at
+  // clk_ddc edge 1, 2 and 3 in turn.
+  task automatic run_ddc_cut();
+    int    cut;
+    int    last_plus_one;
+    int    edge_number;
+    int    fall_ps;
+    bit    taken;
+    string kind;
+    string subcase;
+
+    sink_mode      = SINK_ALWAYS;
+    packet_summary = 1'b1;
+    load_case(case_name);
+    if (header_total != 7)
+      report_error($sformatf("case %s has %0d pulses, expected 7", case_name, header_total));
+    packets_expected = header_total;
+    reset_and_start(header_index[1] - 1);
+    wait (source_index >= header_index[0] + BLOCK_BEATS);
+    check_next_packet("setup pulse", CUT_PACKET_CYCLES);
+
+    for (int pulse = 1; pulse < header_total; pulse++) begin
+      cut           = header_index[pulse] - 1;
+      last_plus_one = (pulse + 1 < header_total) ? header_index[pulse + 1] - 1 : beat_total;
+      edge_number   = 1 + (pulse - 1) % 3;
+      case (beats[cut][35:32])
+        4'h6:    kind = "control word";
+        4'h3:    kind = beats[cut][0] ? "replica header R_D" : "replica header R_U";
+        default: kind = "unknown beat";
+      endcase
+      if (kind == "unknown beat")
+        report_error($sformatf("case %s: beat %0d before pulse %0d is neither a control word nor a replica header",
+                               case_name, cut, pulse));
+
+      // previous packet drained, decoder idle, FIFO empty
+      wait (source_index >= source_end && packets_received + packets_missed == pulse);
+      repeat (IDLE_CYCLES) @(posedge clk_core);
+
+      fall_ps = random_between(FALL_MIN_PS, FALL_MAX_PS);
+      cut_beat(cut, edge_number, fall_ps, taken);
+      wait_port_open();
+      source_end = last_plus_one;
+
+      if (taken)
+        subcase = $sformatf("k %0d, %s taken at edge %0d, rst_ddc_n %0.3f ns after edge 0", edge_number, kind,
+                            edge_number, fall_ps / 1000.0);
+      else
+        subcase = $sformatf("k %0d, %s not offered (smp_ready low at edge %0d), rst_ddc_n %0.3f ns after edge 0",
+                            edge_number, kind, edge_number, fall_ps / 1000.0);
+      wait (source_index >= header_index[pulse] + BLOCK_BEATS);
+      check_next_packet(subcase, CUT_PACKET_CYCLES);
+    end
+    finish_test();
+  endtask
+
+  // A pulse, a replica load of R_U and a control word, each with its last
+  // beat taken at the clk_ddc edge just before rst_ddc_n falls. The first
+  // packet and the pulse after all three must come out as the model gives.
+  task automatic run_ddc_kept();
+    int          load_start;
+    int          fall_ps;
+    logic [35:0] control;
+
+    sink_mode      = SINK_ALWAYS;
+    packet_summary = 1'b1;
+    load_case(case_name);
+    load_start = header_index[0] + BLOCK_BEATS;
+    if (header_total != 2 || beats[load_start][35:32] != 4'h3 || beats[load_start + BLOCK_BEATS][35:32] != 4'h6
+        || header_index[1] != load_start + BLOCK_BEATS + 1)
+      report_error($sformatf("case %s needs a pulse, a replica load, a control word and a pulse, in that order",
+                             case_name));
+    packets_expected = header_total;
+
+    reset_and_start(load_start);
+    reset_after_last_beat(fall_ps);
+    check_next_packet($sformatf("pulse with its last sample at edge 0, rst_ddc_n %0.3f ns later", fall_ps / 1000.0),
+                      CUT_PACKET_CYCLES);
+
+    // decoder idle before the load
+    repeat (IDLE_CYCLES) @(posedge clk_core);
+    source_end = load_start + BLOCK_BEATS;
+    reset_after_last_beat(fall_ps);
+    $display("ros_extra_tb: replica load of R_U with its last beat at edge 0, rst_ddc_n %0.3f ns later",
+             fall_ps / 1000.0);
+
+    source_end = header_index[1];
+    control    = beats[header_index[1] - 1][35:0];
+    reset_after_last_beat(fall_ps);
+    $display("ros_extra_tb: control word N %0d P %0d G %0d at edge 0, rst_ddc_n %0.3f ns later", control[1:0],
+             control[6:4], control[24:16], fall_ps / 1000.0);
+
+    source_end = beat_total;
+    wait (source_index >= beat_total);
+    check_next_packet("pulse after the replica load and the control word", CUT_PACKET_CYCLES);
+    finish_test();
+  endtask
+
   initial begin : main
     read_options();
     fork
@@ -464,6 +670,8 @@ module ros_extra_tb;
       "drain_rate":  run_drain_rate();
       "header_hold": run_header_hold();
       "whole_case":  run_whole_case();
+      "ddc_cut":     run_ddc_cut();
+      "ddc_kept":    run_ddc_kept();
       default:       report_error($sformatf("unknown test %s", test_name));
     endcase
     end_run();

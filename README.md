@@ -315,7 +315,7 @@ Release 1.1's figures beside release 1.0's are below (R12 and R08).
 |---|---|
 | `make test` | the test command: model checks, off-list, four-state (outputs and every gate enable), latency, layer, ECO reader and measurement checks, with their self-tests |
 | `make bench` | `signoff` on the testbench: lock, design, bench |
-| `make function` | the same with coverage and mutants (the held bench and the second bench `tests/ros_extra_tb.sv`, whose runs are the drain rate, the held header and the threshold-edge case) |
+| `make function` | the same with coverage and mutants (the held bench and the second bench `tests/ros_extra_tb.sv`, whose runs are the drain rate, the held header, the threshold-edge case, beats cut by rst_ddc_n and beats taken just before it falls) |
 | `make check-gate-stuck` | every gate enable forced to 0 and to 1 against both benches; survivors must be listed in `tests/gate_stuck_listed.tsv` with their reason |
 | `make synth`, `make place` | the flow to synthesis and to detailed placement |
 | `make cts`, `make grt`, `make route`, `make final` | clock tree, global route, detailed route with its repair round, fill and GDS |
