@@ -16,7 +16,7 @@ PYTHON_EXE      ?= python3
 ROS_CHECK_ENV = ROS_ROOT=$(ROS_ROOT) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
 ROS_RTL_CHECK = $(ROS_CHECK_ENV) sh $(ROS_ROOT)/scripts/rtl_check.sh
 
-.PHONY: check-fourstate check-fourstate-selftest check-fourstate-gate-selftest check-latency \
+.PHONY: measure-rtl check-fourstate check-fourstate-selftest check-fourstate-gate-selftest check-latency \
         check-latency-selftest check-scan check-scan-selftest check-layers check-layers-selftest \
         check-eco-left-selftest check-gate-stuck check-gate-stuck-selftest check-scan-capture-selftest
 
@@ -248,3 +248,24 @@ check-eco-left-selftest:
 	cat $(ROS_CHECKS)/eco_left_selftest.log; \
 	if [ $$status -ne 2 ]; then echo "selftest: the reader did not fail on a cut clock trace"; exit 1; fi
 	@echo "selftest: the reader failed on the miss, the lost margin, the lead off the plan, the missing report and the cut trace, as expected"
+
+# =============================================================================
+# RTL measurements for the specification
+# =============================================================================
+
+# Pulse period with 0 to 3 iterations at five clk_ddc phases, and the first
+# edge at which smp_ready can take a beat after each reset pin rises.
+# Not a check: the figures go to the specification, sections 3.3 and 5.2.
+ROS_MEASURE_SEEDS ?= 1 2 3 4 5
+
+measure-rtl:
+	@mkdir -p $(ROS_CHECKS)/measure
+	for seed in 1 2; do \
+	  $(ROS_RTL_CHECK) MEASURE $(ROS_ROOT)/tests/measure_tb.sv $(ROS_ROOT) $(ROS_CHECKS)/measure/ready_$$seed +ready +seed=$$seed \
+	    | grep "^measure_tb" || exit 1; \
+	done
+	for iterations in 0 1 2 3; do for seed in $(ROS_MEASURE_SEEDS); do echo $$iterations $$seed; done; done | \
+	  xargs -P 4 -n 2 sh -c '$(ROS_RTL_CHECK) MEASURE $(ROS_ROOT)/tests/measure_tb.sv $(ROS_ROOT) \
+	    $(ROS_CHECKS)/measure/pulse_$$0_$$1 +iterations=$$0 +seed=$$1 > $(ROS_CHECKS)/measure/pulse_$$0_$$1.log 2>&1 || \
+	    { cat $(ROS_CHECKS)/measure/pulse_$$0_$$1.log; exit 255; }'
+	cat $(ROS_CHECKS)/measure/pulse_*.log | grep "^measure_tb" | sort -n -k3
