@@ -126,6 +126,8 @@ export IO_PLACER_V       = Metal2
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ROS_ROOT)/flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(ROS_ROOT)/flow/scripts/io_place.tcl
+export POST_GLOBAL_PLACE_TCL         = $(ROS_ROOT)/flow/scripts/port_buffers.tcl
+export ROS_PORT_BUFFER_SPAN          = 800
 export POST_DETAIL_PLACE_TCL         = $(ROS_ROOT)/flow/scripts/supply_check.tcl
 export PLACE_DENSITY                 = 0.60
 

@@ -22,7 +22,7 @@ ROS_ORFS = cd $(ROS_ROOT) && TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_
 ROS_RTL_DEPS = $(if $(ROS_RTL_FILES),$(ROS_RTL_FILES),$(wildcard $(ROS_ROOT)/design.json $(ROS_ROOT)/rtl/*))
 ROS_SDC_DEPS = $(addprefix $(ROS_ROOT)/constraints/,ros_flow.sdc ros_clocks.sdc ros_ports.sdc)
 ROS_SCRIPTS  = $(ROS_ROOT)/flow/scripts
-ROS_TCL_DEPS = $(addprefix $(ROS_SCRIPTS)/,floorplan.tcl io_place.tcl macro_place.tcl make_tracks.tcl pdn.tcl \
+ROS_TCL_DEPS = $(addprefix $(ROS_SCRIPTS)/,floorplan.tcl io_place.tcl macro_place.tcl make_tracks.tcl pdn.tcl port_buffers.tcl \
                  rc_corners.tcl scan_stitch.tcl scan_swap.tcl supply_check.tcl tapcell.tcl)
 ROS_LATE_CONFIG = $(ROS_ROOT)/flow/config_route.mk
 
