@@ -75,11 +75,12 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 # =============================================================================
 
 # Sample FIFO pointers
-# Synthesis merges the top bit of each Gray pointer with the top bit of its
-# binary count, so that bit crosses under the count's name.
+# Synthesis merges the top bit of the read side's Gray pointer with the top
+# bit of its binary count, so that bit crosses under the count's name. The
+# write side's Gray pointer is a register of its own.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ingress.write_gray", "u_ingress.write_count[3]",
+from   = ["u_ingress.write_gray",
           "u_ingress.read_gray", "u_ingress.read_count[3]"]
 reason = "Gray-coded write and read pointers of the sample FIFO, one bit changing per step, each into a two-flop synchronizer"
 
