@@ -103,11 +103,13 @@ Range beat g carries the first trip in bits 63:32 (I in 63:48, Q in
 47:32) and the second trip in bits 31:0 (I in 31:16, Q in 15:0).
 
 Packets leave in the order in which their pulse headers were accepted.
-The stream runs at full rate: with ``res_ready`` high, the 513 beats of a
-packet leave on consecutive cycles. After backpressure the stream is back
-at full rate within 8 cycles: once ``res_ready`` has been high for 8
-cycles in a row inside a packet, a beat leaves in every cycle for as long
-as it stays high. The bound is twice the four-stage read path of the
+When ``res_ready`` has held no beat since the previous packet's header was
+offered, the 513 beats of a packet leave on consecutive cycles while
+``res_ready`` stays high. After backpressure the stream is back at full
+rate within 8 cycles: once ``res_ready`` has been high for 8 cycles in a
+row inside a packet, a beat leaves in every cycle for as long as it stays
+high. The 8 cycles count from the cycle after the header's transfer at the
+earliest. The bound is twice the four-stage read path of the
 result buffer (release 2.0; releases 1.0 and 1.1 behave the same but did
 not state it).
 
@@ -151,9 +153,9 @@ any beat other than replica data inside a    load abandoned, valid bit stays cle
 replica load
 replica data outside a load                  beat discarded
 unknown type                                 beat discarded
-reset of clk_ddc alone                       partial pulse or replica load dropped, FIFO
-                                             entries discarded as in the specification,
-                                             section 5.2
+reset of clk_ddc alone                       a pulse or replica load that the reset cut is
+                                             dropped, as the specification, section 5.2,
+                                             gives
 ============================================ ================================================
 
 A dropped pulse header that found a replica invalid is not an error, and
@@ -186,8 +188,9 @@ Same-address read and write on a bank            never issued: the sequencer's p
                                                  and the testbench asserts it
 Load of a new pulse against an unfinished pulse  the header is held until the last inverse pass ends
 Dropped pulse against a pending copy-out         the copy-out is untouched and completes
-rst_ddc_n alone during a transfer                the beat is either written before the reset takes effect
-                                                 or not accepted; entries in the FIFO are discarded
+rst_ddc_n alone during a transfer                a beat taken after the fall never takes effect; one whose
+                                                 item ended before the fall does (specification, section
+                                                 5.2)
 rst_core_n during a pulse or a drain             pulse, packet and FIFO contents are lost; ``res_valid``
                                                  falls at once; replicas must be reloaded
 ================================================ ===========================================================
@@ -202,17 +205,21 @@ both clocks running. The table gives what each does at the ports.
 Reset             Port behaviour
 ================= =================================================================================
 ``rst_core_n``    ``res_valid`` low at once and until a new packet is ready. ``smp_ready`` low at
-                  once and until the clk_core side is running again.
+                  once, and high again by the sixth clk_ddc edge after the release.
                   Configuration returns to thresholds 0xFFFF, N = 2, G = 0, P = 0 (release 1.1),
                   and both replicas are invalid.
-``rst_ddc_n``     ``smp_ready`` low from the third clk_ddc edge after assertion until the read side
-                  has acknowledged the release. The result stream and the configuration (P
-                  included) are not affected. The next packet has its decode-error flag set.
+``rst_ddc_n``     ``smp_ready`` can be high at the first three clk_ddc edges after assertion, and a
+                  beat taken there never takes effect. It is low from the fourth, and high again
+                  by the twelfth clk_ddc edge after the release. The result stream and the
+                  configuration (P included) are not affected. The packet of the next pulse
+                  header accepted after the reset has its decode-error flag set.
 ================= =================================================================================
 
-A transfer is never accepted while the logic behind the port is in reset.
-A beat offered in the first cycle after a reset ends waits for
-``smp_ready`` and is then processed normally.
+No beat taken while the logic behind the port is in reset takes effect.
+What each reset keeps and drops, when a clk_ddc reset counts and how the
+bounds on ``smp_ready`` are found are given in the specification, section
+5.2. A beat offered in the first cycle after a reset ends waits
+for ``smp_ready`` and is then processed normally.
 
 7 Port timing
 =============

@@ -208,7 +208,8 @@ overlap successive windows by L - 1 samples if those ranges are needed.
 
 The saturation flag of a pulse is set when any butterfly or canceller
 output of that pulse was clipped, in release 1.1 including a clip in the
-unscaled stages of the last inverse transform (section 2.7).
+unscaled stages of the last inverse transform (section 2.7). Only outputs
+that are written count; in the replica pass that is XR.
 
 The decode-error flag of a pulse is the OR of every decode error detected
 since the previous accepted pulse header was latched (interface
@@ -329,13 +330,30 @@ written. The testbench asserts both rules.
 3.3 Cycle budget
 ----------------
 
-One pulse with two iterations takes 1,138 + 2,310 + 518 + 2,310 +
-2 x (2,310 + 521 + 2,310) = 16,558 cycles at 7.5 ns, or 124.2 us. The
-figure is measured by the testbench as the largest interval between
-successive ``res_last`` beats in the sustained workload (four or more
-pulses, both polarizations, two iterations, a beat every clk_ddc cycle,
-``res_ready`` high). On the release 3.0 RTL at 7.5 ns it measures 16,558
-cycles (release 2.0: 16,447 cycles, 137.05 us at 8.333 ns).
+With N iterations a pulse takes 1,138 + 2,310 + 518 + 2,310 +
+N x (2,310 + 521 + 2,310) cycles, as the table below gives. The figure is measured
+by the testbench as the largest interval between successive ``res_last``
+beats in the sustained workload (four or more pulses, both
+polarizations, a beat every clk_ddc cycle, ``res_ready`` high). A
+measurement lies 3 to 7 cycles above the sum. The load pass waits for the
+sample stream, whose phase against clk_core moves the figure by a few
+cycles, and the FIFO shows each beat to the read side two clk_ddc edges
+after it was taken (section 5.2), which adds about 4.
+
+=========== ======== ==================== ===============
+Iterations  Sum      Measured, 5 phases   Longest, 7.5 ns
+=========== ======== ==================== ===============
+0           6,276    6,280 to 6,282       47.1 us
+1           11,417   11,420 to 11,424     85.7 us
+2           16,558   16,562 to 16,564     124.2 us
+3           21,699   21,702 to 21,704     162.8 us
+=========== ======== ==================== ===============
+
+The measured column comes from ``make measure-rtl``, an RTL simulation
+of the workload's beats with the iteration count of its control words set
+to each value, at five phases of clk_ddc. The held testbench measures
+16,563 cycles with two iterations (release 2.0: 16,447 cycles at 8.333
+ns).
 
 The specification's limit is 16,666 clk_core cycles, which is 125 us at
 7.5 ns. The limit follows the radar's higher pulse-repetition modes, for
@@ -503,24 +521,59 @@ but is marked invalid, so pulses are dropped until both replicas have been
 loaded again. After release the sequencer fills the twiddle table (about
 260 cycles) before it accepts a pulse.
 
-``rst_ddc_n`` is synchronized into clk_ddc for assertion and release, and
-is used only as a synchronous block on ``smp_ready`` and on FIFO writes.
-The synchronizer and the ready register delay its effect, so
-``smp_ready`` is low from the third clk_ddc edge after the reset falls. A
-beat accepted before then is written and then discarded with the other
-entries. The reset leaves the write pointer as it is. The read side
-sees the reset through a synchronizer and discards every entry up to the
-synchronized write pointer for as long as it sees it. ``smp_ready`` stays
-low until the read side's acknowledgement has been seen to fall, so no new
-beat can be discarded. The decoder drops a partly received pulse or
-replica load and records a decode error. Configuration (in release 1.1
-the profile gain exponent P too), completed replica loads, the engines and
-the result stream are not affected.
+``rst_ddc_n`` is synchronized into clk_ddc by a two-flop synchronizer
+and blocks the write side only synchronously, so the write pointer never
+jumps. The synchronizer and the ready register delay its effect:
+``smp_ready`` can still be high at the first three clk_ddc edges after the
+reset falls, so the port can take a beat at any of them, and it is low
+from the fourth. Such a beat is written but never takes effect. Each beat
+is shown to the read side two clk_ddc edges after it was taken, and only
+if the synchronizer's first stage still saw ``rst_ddc_n`` high at the edge
+that took it. Beats taken later are dropped unseen.
 
-A clk_ddc reset counts only once the clk_ddc side has run since the last
-core reset. When ``rst_ddc_n`` is still low as ``rst_core_n`` is released,
-nothing is discarded and no decode error is recorded, and ``smp_ready``
-stays low until ``rst_ddc_n`` has been high for two clk_ddc edges.
+The read side sees the reset through a synchronizer once the last shown
+beat has crossed. It lets the decoder take every shown beat, then ends any
+pulse or replica load that the reset cut and discards what is left in the
+FIFO. A decoder that is holding a pulse header for the engines, or a
+replica header for the replica memory, holds only beats of the item that
+the reset cut, so these are discarded at once. The result is stated in
+beats that the source saw taken. A pulse, replica load or configuration
+word whose last beat was taken before ``rst_ddc_n`` fell takes effect. One
+that the reset cuts is dropped, and a replica so cut stays invalid until
+it is loaded again. The packet of the next pulse header accepted after the
+reset has its decode-error flag set. Configuration (the profile gain
+exponent P too), the engines and the result stream are not affected.
+``smp_ready`` stays low until the read side's acknowledgement has been
+seen to fall, so no new beat can be discarded.
+
+An edge counts as before the fall when the fall reaches the
+synchronizer's first stage after that edge. At the pins that holds for a
+fall at least FALL_MARGIN after the clk_ddc edge at every corner of the
+signed layout (release note, section 8).
+
+A clk_ddc reset that falls after ``smp_ready`` has first risen since the
+last core reset counts. One that falls earlier may or may not count. When
+``rst_ddc_n`` is still low as ``rst_core_n`` is released, nothing is
+discarded and no decode error is recorded, and ``smp_ready`` stays low
+until ``rst_ddc_n`` has been high for two clk_ddc edges.
+
+``smp_ready`` rises again within a bound of clk_ddc edges after the last
+reset pin rises, counted to the first edge at which the port can take a
+beat. Each bound is the figure of a random-phase RTL simulation plus one
+edge for each synchronizer on the path whose first stage can resolve
+late.
+
+============================================ ============ ===========
+Pin released last                            Simulation   Bound
+============================================ ============ ===========
+``rst_core_n``, with ``rst_ddc_n`` high      5            6
+``rst_ddc_n``, after a reset that counts     9            12
+============================================ ============ ===========
+
+Both bounds hold for a reset of any length from the minimum. Where the
+decoder still has up to eight shown beats to take when the read side sees
+the reset (after a held pulse header has just been released), it can
+rise up to 5 edges later.
 
 ``smp_ready`` is low while either domain is in reset, and ``res_valid`` is
 low while clk_core is in reset.

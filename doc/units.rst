@@ -133,7 +133,11 @@ core_rst_n      clk_core    synchronized clk_core reset (``ros_reset_sync``), as
 fifo_valid,     clk_core    read side of the sample FIFO
 fifo_ready,
 fifo_data[35:0]
-ddc_flush       clk_core    the read side sees clk_ddc in reset and discards; the decoder aborts
+ddc_flush       clk_core    the read side sees clk_ddc in reset, once the decoder has taken every
+                            shown beat or is stalled, and discards the rest; the decoder ends the
+                            item that the reset cut
+decoder_stalled clk_core    the decoder holds a pulse header for the engines or a replica header
+                            for the replica memory
 =============== =========== =====================================================================
 
 ``ros_clock_gate`` has the ports clk, enable, test_enable and gclk, and
