@@ -25,7 +25,7 @@ ROS_MEASURE_CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1)
 ROS_MEASURE_SRAM_LIB = $(foreach macro,$(ROS_MEASURE_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_$(1).lib)
 ROS_OPENROAD         = openroad -no_init -no_splash -exit -threads $(ROS_MEASURE_THREADS)
 
-.PHONY: power-table clock-report check-measure-selftest $(addprefix clock-trace-,$(ROS_MEASURE_CORNERS))
+.PHONY: power-table clock-report reset-margin check-measure-selftest $(addprefix clock-trace-,$(ROS_MEASURE_CORNERS))
 
 # =============================================================================
 # Corners
@@ -142,3 +142,21 @@ check-measure-selftest:
 	cd $(ROS_ROOT) && ! cmp -s $(ROS_MEASURE_TEST)/good.tsv $(ROS_MEASURE_TEST)/unparsed.tsv
 	$(call ros_measure_fails,clock_line,$(ROS_MEASURE_FORMAT) --corner slow $(ROS_MEASURE_TEST)/unparsed.tsv,unparsed line)
 	@echo "selftest: every measure case failed as expected"
+
+# =============================================================================
+# rst_ddc_n fall margin
+# =============================================================================
+
+# How long after a clk_ddc edge at the pins a fall of rst_ddc_n must come
+# for that edge to count as before it (specification, section 5.2)
+reset-margin:
+	mkdir -p $(ROS_ROOT)/$(ROS_MEASURE_OUT)
+	cd $(ROS_ROOT) && for corner in $(ROS_MEASURE_CORNERS); do \
+	  case $$corner in slow) spef="$(ROS_MEASURE_SPEF_slow)"; libs="$(ROS_MEASURE_LIBS_slow)";; \
+	    typ) spef="$(ROS_MEASURE_SPEF_typ)"; libs="$(ROS_MEASURE_LIBS_typ)";; \
+	    fast) spef="$(ROS_MEASURE_SPEF_fast)"; libs="$(ROS_MEASURE_LIBS_fast)";; esac; \
+	  ROS_MARGIN_CORNER=$$corner ROS_MARGIN_ODB=$(ROS_MEASURE_ODB) \
+	    ROS_MARGIN_SPEF=$$spef ROS_MARGIN_LIBS="$$libs" $(ROS_OPENROAD) scripts/reset_margin.tcl \
+	    > $(ROS_MEASURE_OUT)/reset_margin_$$corner.log 2>&1 || { tail -n 20 $(ROS_MEASURE_OUT)/reset_margin_$$corner.log; exit 1; }; \
+	  grep "^reset_margin:" $(ROS_MEASURE_OUT)/reset_margin_$$corner.log || exit 1; \
+	done

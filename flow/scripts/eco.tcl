@@ -96,8 +96,11 @@ ros_mend $violators $::env(FLOW_VARIANT)
 # routed, and -0.419 ns a round later.
 eco_figures "after mending"
 
+# The hold margin matches the flow's own repairs. At 0.03 ns it lay under
+# the stage's kept margin of 0.031 ns, and in the first 3.1 release run
+# three rounds left sign-off's hold slack at 0.0309 ns with nothing to do.
 repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 eco_figures "after timing repair"
 
 # =============================================================================
