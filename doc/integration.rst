@@ -109,20 +109,13 @@ opens every clock gate, so a gate is open while the chains shift and
 follows its functional enable in a capture cycle. The chains never mix
 clocks, so they carry no lockup latch.
 
-With ``test_mode`` at 1, ``rst_core_n`` clears every reset register of
-both clocks directly, and its release is not synchronized. The tester
-must therefore hold both resets steady while either clock runs. A test
-that changes a reset stops both clocks first, and gives the next clock
-edge no sooner than one shift period (40 ns) after the change. The shift
-mode's constraints rest on this rule: the release of ``rst_core_n`` has
-no removal check there, and its recovery is timed.
+The chain lengths of release 3.1 are given below.
 
 ====== ========= ============ ========================================
 Chain  Clock     Flip-flops   Ports
 ====== ========= ============ ========================================
-0      clk_ddc   306          ``scan_in[0]``, ``scan_out[0]``
-1 to 6 clk_core  595 each     ``scan_in[1:6]``, ``scan_out[1:6]``
-7      clk_core  596          ``scan_in[7]``, ``scan_out[7]``
+0      clk_ddc   312          ``scan_in[0]``, ``scan_out[0]``
+1 to 7 clk_core  544 each     ``scan_in[7:1]``, ``scan_out[7:1]``
 ====== ========= ============ ========================================
 
 The 13 first stages of the clock-domain synchronizers are not scanned,
@@ -130,6 +123,14 @@ because a chain that starts or ends on a synchronizer's first stage would
 put a scan path on the crossing. Their second stages are scanned. The
 chains were flushed in simulation of the final netlist (``make
 check-scan``).
+
+With ``test_mode`` at 1, ``rst_core_n`` clears every reset register of
+both clocks directly, and its release is not synchronized. The tester
+must therefore hold both resets steady while either clock runs. A test
+that changes a reset stops both clocks first, and gives the next clock
+edge no sooner than one shift period (40 ns) after the change. The shift
+mode's constraints rest on this rule: the release of ``rst_core_n`` has
+no removal check there, and its recovery is timed.
 
 6 Supplies
 ==========
@@ -398,3 +399,43 @@ Chain  Clock     Release 2.0  Release 3.0
 
 As in release 2.0, a pattern generator must model the gates in a capture
 cycle.
+
+12 Release 3.1
+==============
+
+Release 3.1 keeps release 3.0's grade, ports, pins, pin order, outline,
+supplies and port budgets, so sections 1 to 4, 6 and 11's budget table
+hold as they are. It was laid out again from its RTL. The sample port
+may still show ``smp_ready`` high at the first three clk_ddc edges after
+``rst_ddc_n`` falls, but a beat taken there never takes effect, and
+``smp_ready`` rises by the twelfth clk_ddc edge after a reset pin is
+released (specification, section 5.2). In test mode the resets follow
+the rule of section 5.
+
+The budgets count from the mean clock arrival at the port registers
+(figures ``clock_arrival_<clock>_func_<corner>_ns`` of run R21c):
+
+========== ========== ========== ==========
+Clock      Slow       Typical    Fast
+========== ========== ========== ==========
+clk_core   1.655 ns   1.065 ns   0.728 ns
+clk_ddc    0.678 ns   0.433 ns   0.297 ns
+========== ========== ========== ==========
+
+The changes that the chip sees are listed below.
+
+=================== ============================== ==============================================
+Item                Release 3.0                    Release 3.1
+=================== ============================== ==============================================
+Beats after the     taken at clk_ddc edges 1 to 3, taken at edges 1 to 3, never take effect
+fall of rst_ddc_n   those of edges 1 and 2 decoded
+Pulse time          16,558 cycles, 124.2 us        16,563 cycles, 124.2 us
+Data transitions    library limit (2.5 ns)         at most 1.0 ns in both modes
+Scan chains         306, 544 x 7                   312, 544 x 7
+clk_core insertion  1.05 to 2.10 ns (slow)         1.04 to 2.04 ns (slow)
+clk_core register   1.44 to 2.10 ns (slow)         1.41 to 2.04 ns (slow)
+arrivals
+SRAM clock pins     leads +0.421 to +0.710 ns      leads +0.436 to +0.761 ns, buffer taps only
+Workload power      64.1 mW                        64.2 mW
+Static IR drop      0.08%                          0.12%
+=================== ============================== ==============================================

@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   release.rst  Release notes of Crosby-ROS 1.0 to 3.0
+   release.rst  Release notes of Crosby-ROS 1.0 to 3.1
    ----------------------------------------------------------------------------
 
 ==============================
@@ -408,3 +408,93 @@ mean arrival at the slow corner.
   its own.
 - The weaknesses of release 2.0 (section 6.4) hold, except the delay-cell
   taps, which are gone.
+
+8 Release 3.1
+=============
+
+8.1 Change
+----------
+
+Release 3.1 is commit 0d2c068, release 3.0 with one function corrected
+and a new layout at the same grade, ports, pins, outline, memories,
+converter clock and scan mode. One ``make signoff`` from a clean clone of
+it with an empty build folder gave SIGNOFF OPEN (run record R21, run
+R21c): every check passed except the locked die-area goal, which the
+kept outline misses and ``signoff/pending`` lists. Every own check passed,
+the floorplan check ending OPEN on its listed starting utilization.
+
+- A beat that the sample port takes after ``rst_ddc_n`` falls never
+  reaches the decoder (specification, section 5.2). In release 3.0 a
+  control word taken at the first or second clk_ddc edge after the fall
+  was applied, and a replica header taken there left its replica
+  invalid, so every later pulse was dropped. A pulse, replica load or
+  control word whose last beat was taken before the fall still takes
+  effect. A pulse now takes 16,563 cycles in the workload (16,558
+  before).
+- The second testbench runs the cut at edges 1 to 3 with a control word
+  and a replica header (``+test=ddc_cut``) and the beats taken at the
+  edge before the fall (``+test=ddc_kept``).
+- Every transition is limited to 1.0 ns in both modes, and an input
+  port's buffer that placement leaves far from its pin is moved beside
+  it.
+- In shift mode the release of ``rst_core_n`` is not checked for
+  removal, because the tester changes the resets only while both clocks
+  are stopped (integration notes, section 5).
+- The floorplan check holds the starting utilization to 52% within one
+  point again and reports the kept outline's 49.04% as a listed miss.
+
+8.2 Figures
+-----------
+
+The figures of the release run are given below beside release 3.0's.
+
+=================================== ====================== ======================
+Figure                              Release 3.0 (R20b)     Release 3.1 (R21c)
+=================================== ====================== ======================
+Setup slack, func, slow corner      +0.126 ns              +0.228 ns
+Hold slack, fast corner             +0.051 ns              +0.050 ns
+Pulse time, two iterations          16,558 cycles          16,563 cycles
+Logic cells, flip-flops             36,277, 4,127          36,123, 4,133
+Power, workload                     64.1 mW                64.2 mW
+Clock tree, flip-flops, macros      5.09, 12.93, 34.14 mW  5.07, 12.77, 34.12 mW
+Static IR drop (assumed feed)       0.08%                  0.12%
+DRC markers, LVS                    0, pass                0, pass
+Mutants, all and control            30 of 30, 18 of 20     30 of 30, 18 of 20
+ECO rounds                          0                      2
+=================================== ====================== ======================
+
+8.3 Targets of the release
+--------------------------
+
+The limits that the lock adds for this release are judged below.
+
+=================================== ====================== ======================
+Target                              Limit                  Release 3.1 (R21c)
+=================================== ====================== ======================
+Data transition, both modes         at most 1.0 ns         met (sign-off's
+                                                           electrical item)
+Die area                            at most 2,700,000 um2  3,463,867 um2, missed
+Starting utilization                52% within one point   49.04%, missed
+No beat taken after the fall of     none reaches the       met (``ddc_cut``)
+``rst_ddc_n`` takes effect          decoder
+=================================== ====================== ======================
+
+The outline of releases 1.0 to 3.0 is kept, so that the chip sees the
+same block. Both misses follow from it and stand in ``signoff/pending``.
+
+8.4 Known weaknesses
+--------------------
+
+- The misses of section 8.3 and the clock targets of section 7.3 (register
+  arrivals 0.631 ns, insertion 2.04 ns).
+- The bound on ``smp_ready`` after a reset in the specification, section
+  5.2, is an RTL simulation plus one edge for each synchronizer. No
+  simulation with late-resolving synchronizers was run.
+- A beat taken at the edge at which ``rst_ddc_n`` falls counts either way
+  when the fall comes within 0.13 ns of that edge at the pins.
+- The canceller's 64 replica bits (``u_canceller.replica_q``) are held in
+  128 flip-flops, of which 15 drive more than four loads, all at drive 1
+  (counted by Q-pin loads on the R21c database). Every transition is now
+  within 1.0 ns, but the plan asks for such flops to be sized or
+  duplicated, and no path report was read for them in this release.
+- The weaknesses of release 3.0 (section 7.4) hold otherwise.

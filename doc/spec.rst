@@ -547,9 +547,10 @@ exponent P too), the engines and the result stream are not affected.
 seen to fall, so no new beat can be discarded.
 
 An edge counts as before the fall when the fall reaches the
-synchronizer's first stage after that edge. At the pins that holds for a
-fall at least FALL_MARGIN after the clk_ddc edge at every corner of the
-signed layout (release note, section 8).
+synchronizer's first stage after that edge and its hold time. At the pins
+that holds for a fall at least 0.13 ns after the clk_ddc edge, at every
+corner of the release 3.1 layout (``make reset-margin`` on run R21c). A
+fall closer to the edge may count either way for the beat of that edge.
 
 A clk_ddc reset that falls after ``smp_ready`` has first risen since the
 last core reset counts. One that falls earlier may or may not count. When
