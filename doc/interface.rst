@@ -7,12 +7,13 @@
 Crosby-ROS Interface Specification
 ==========================================
 
-This interface specification describes release 3.0. The beats and rules
+This interface specification describes release 3.1. The beats and rules
 are those of release 1.1, which adds the profile gain exponent P to the
 control word and to the result header and is otherwise release 1.0. From
 release 2.0 ``scan_en`` also opens every clock gate. Release 3.0 runs
 clk_core at 133.3 MHz in place of 120 MHz, and the port budgets that
-follow from its period are given in section 7.
+follow from its period are given in section 7. Release 3.1 corrects
+what a reset of clk_ddc does to the beats taken as it falls (section 6).
 
 1 Ports
 =======

@@ -23,7 +23,7 @@ eight SRAM macros. ``clk_core`` runs at 133.3 MHz (7.5 ns) and clocks
 every unit. ``clk_ddc`` runs at 60 MHz and clocks only the write side of
 the sample FIFO.
 
-This specification describes release 3.0, the 133.3 MHz grade of the
+This specification describes release 3.1, the 133.3 MHz grade of the
 block. Release 1.1 added the profile gain of section 2.7 and is otherwise
 release 1.0: with the gain exponent P = 0 every result beat equals release
 1.0's bit for bit. Release 2.0 carries release 1.1's function unchanged,
@@ -42,6 +42,11 @@ split over ten clock gates (section 5.4), and the clock tree gives the
 SRAMs a larger lead (section 5.1). The workload power limit is 72.8 mW at
 133.3 MHz, which is the energy per pulse (9.05 uJ) of release 2.0's limit
 of 66.0 mW at 120 MHz. Release 2.0 remains the 120 MHz grade.
+
+Release 3.1 is release 3.0 with the sample FIFO's reset corrected: a
+beat that the port takes after ``rst_ddc_n`` falls never reaches the
+decoder (section 5.2). A pulse takes about 5 cycles more (section 3.3),
+and every result beat equals release 3.0's.
 
 The port list, beat formats and ordering rules are given in the interface
 specification (Crosby-ROS Interface Specification). This document gives the

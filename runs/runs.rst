@@ -53,6 +53,11 @@ R19d  11f791f  global route +0.056    0         +0.050    0         -     755,13
 R20a  59091a4  final        +0.126    0         +0.051    0         -     747,894 (51.4%)
 R20b  3d35295  final        +0.126    0         +0.051    0         0     747,894 (51.4%)
 R20c  b8bd719  final        +0.126    0         +0.051    0         0     747,894 (51.4%)
+R21t  d9b2f8b+ global route -0.003    0         +0.052    0         -     749,864 (51.5%)
+R21a  1aa37cc  ECO round 2  +0.224    0         +0.033    0         0     750,153 (51.5%)
+R21b  cf9c9c6  ECO round 4  +0.228    0         +0.031    0         0     -
+R21b2 0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,389 (51.5%)
+R21c  0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,389 (51.5%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -144,10 +149,23 @@ R20c, a clean clone of b8bd719, ran ``make signoff`` from start to end
 with exit 0: SIGNOFF PASS with the same figures and a signed database
 byte-equal to R20b's.
 
+R21 is release 3.1: the clk_ddc reset mend, the 1.0 ns transition
+limit and the test-mode reset rule on the kept outline. R21t is the
+release 3.0 flow at d9b2f8b with the transition limit alone (marked +),
+run to global route, which showed the ``test_mode`` buffer 1,354 um from
+its pin at 1.15 ns. R21a, a clean clone of 1aa37cc, failed only the
+crossing entry that named ``write_count[3]``. R21b, a clean clone of
+cf9c9c6, stopped in its ECO stage with sign-off's hold slack at
+0.0309 ns against the kept 0.031 ns. R21b2 is the same clone moved to
+0d2c068, which repairs hold to 0.05 ns in the rounds, from its ECO stage
+on. R21c, a clean clone of 0d2c068, is the release run: SIGNOFF OPEN,
+with every check passing but the locked die-area goal, which is listed.
+
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
-drawn by ``make pictures`` from the R20b database and reduced with
+drawn by ``make pictures`` from R21b2's signed database, whose
+``6_final.odb`` is byte-equal to R21c's, and reduced with
 ImageMagick (``convert -resize 1400x -colors 64``). ``congestion.png``
 is still R08's: in the R16b, R17c and R18c runs the picture's global route left
-the heat map empty (GUI-0066), and R20b's was not looked at. The picture ``gain.png`` was
+the heat map empty (GUI-0066), and R21b2's drew no heat map either. The picture ``gain.png`` was
 drawn by ``make gain-picture`` from the R12b database, with the 98 cells
 that the ECO added highlighted, and reduced the same way.

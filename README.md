@@ -5,10 +5,12 @@ radar processor. It compresses each 512-sample receive window against the
 up- and down-chirp replicas and separates the first-trip echo from the
 second-trip echo by iterative cancellation. The block `ros` is built flat on
 IHP SG13G2 with eight SRAM macros, using only the yield-approved cell list.
-Release 3.0 runs clk_core at 133.3 MHz (7.5 ns). Release 2.0 is the 120 MHz
-grade of the same block and is rebuilt from its own commit.
+Release 3.1 runs clk_core at 133.3 MHz (7.5 ns) and corrects what a reset
+of clk_ddc does to the beats that the sample port takes as it falls.
+Releases 3.0 and 2.0 (the 120 MHz grade) are rebuilt from their own
+commits.
 
-![release 3.0 layout](runs/layout.png)
+![release 3.1 layout](runs/layout.png)
 
 ## Releases
 
@@ -21,6 +23,7 @@ the command in the table below.
 | 1.1 | 9456e82 | profile gain, made as a functional ECO on the signed 1.0 database | `make signoff-gain views-gain` (builds the 1.0 database first, about 2.3 hours) | R12 |
 | 2.0 | 0e57d82 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (146 minutes at 8 threads in R18c, beside other runs) | R18 (first signed off at ba16488 in R16, then at 28d37f8 in R17) |
 | 3.0 | 3d35295 | release 2.0's function at 133.3 MHz: carry-save multipliers, estimator compare tree, output register behind ten gates, SRAM taps two levels up | `make signoff` (84 minutes at 8 threads from b8bd719 in R20c, exit 0; 87 minutes from 3d35295 in R20b, whose last step, the views' self-test, needed b8bd719) | R20 (trials R19) |
+| 3.1 | 0d2c068 | release 3.0 with beats taken after `rst_ddc_n` falls kept from the decoder, 1.0 ns transition limit, test-mode reset rule; new layout on the same outline | `make signoff` (144 minutes at 8 threads in R21c, SIGNOFF OPEN: the die-area goal is listed) | R21 |
 
 As a new user would, the start of each older release was run again from
 a clean clone with an empty home folder and a bare environment: at
@@ -36,6 +39,58 @@ limits; its other items are those of R18c. The whole rebuilds were not
 repeated for this release. Their clean-clone runs are R08 (1.0), R12
 (1.1, at 61762a0; the later 1.1 commits change documents, CI defaults and
 the read-back of the views) and R18c (2.0).
+
+## Release 3.1
+
+Release 3.1 is release 3.0 with one function corrected and a new layout
+at the same grade (clk_core at 7.5 ns), ports, pins, outline, memories
+and converter clock. In release 3.0 a beat that the sample port took in
+the first two clk_ddc cycles after `rst_ddc_n` fell reached the decoder,
+so a control word was applied and a replica header left its replica
+invalid, which dropped every later pulse. The changes (specification,
+sections 3.3 and 5.2):
+
+- The FIFO shows each beat to the read side two clk_ddc edges after it
+  was taken, once the synchronizer tells whether `rst_ddc_n` was still
+  high at that edge, and drops unseen the beats taken after the fall.
+  The read side applies the flush once the decoder has taken every shown
+  beat, so a pulse, replica load or control word whose last beat was
+  taken before the fall still takes effect. `smp_ready` is still
+  registered and blocked only synchronously. A pulse takes 16,563
+  cycles in the workload, 5 more than in release 3.0.
+- The second testbench holds the case: a control word and a replica
+  header taken at clk_ddc edge 1, 2 and 3 after the fall, each checked on
+  the next packet (`+test=ddc_cut`), and a pulse, a replica load and a
+  control word whose last beat was taken at the edge before the fall
+  (`+test=ddc_kept`). On the release 3.0 RTL `ddc_cut` fails for edges 1
+  and 2.
+- The SDC limits every transition to 1.0 ns in both modes
+  (`set_max_transition`), as the locked limits now ask. An input port's
+  buffer that global placement leaves over 800 um from its pin is moved
+  beside it, since repair cannot mend a net that a port drives.
+- In shift mode the release of `rst_core_n` has no removal check, with
+  the reason that the tester changes a reset only while both clocks are
+  stopped, which the integration notes (section 5) now require. In
+  functional mode both reset pins keep their synchronizer reason.
+- The floorplan check holds the starting utilization to 52% within one
+  point again. The kept outline starts at 49.04%, which the check
+  reports as a miss listed in `signoff/pending`.
+- The ECO rounds repair hold to 0.05 ns, the flow's own margin.
+
+No ECO patch or metal-change script was written for this release: it is
+a new layout from the RTL, and the ECO stage is the flow's own.
+
+Sign-off measures release 3.1 at 64.22 mW at 133.3 MHz, against the
+locked 72.8 mW, with setup slack +0.228 ns and hold slack
++0.050 ns (run R21c). Its verdict is SIGNOFF OPEN, not PASS: every
+check passes except the locked die-area goal of 2,700,000 um2, which the
+kept outline of 3,463,867 um2 misses and which stands in
+`signoff/pending`. The floorplan check lists the 49.04% starting
+utilization against 52% in the same way. By kind, the SRAM macros take
+34.12 mW, the flip-flops 12.77 mW, the clock tree 5.07 mW, the 48 gates
+0.14 mW and other logic 12.06 mW (`make power-table`, run record R21).
+
+![release 3.1 clock tree: clock wiring, tree buffers and gates](runs/clocktree.png)
 
 ## Release 3.0
 
@@ -72,8 +127,6 @@ uJ a pulse against release 2.0's 8.35 uJ. By kind, the SRAM macros take
 Release 2.0's dynamic power scaled by frequency, an estimate and not a
 run, gives 67.6 mW at 133.3 MHz: the smaller multipliers save more than
 the added gates and compare logic cost.
-
-![release 3.0 clock tree: clock wiring, tree buffers and gates](runs/clocktree.png)
 
 ## Release 2.0
 
@@ -113,40 +166,44 @@ gates take 0.11 mW (`make power-table`, run record R18).
 
 ## Targets and results
 
-The release 3.0 column comes from run R20b (commit 3d35295), the release
-2.0 column from R18c (0e57d82), the release 1.1 column from R12 (61762a0)
-and the release 1.0 column from R08 (43f8b32). Release 3.0 is measured
-with the locked limits of the 7.5 ns grade, and the earlier releases with
-those in force at their own commits (clk_core at 8.333 ns).
+The release 3.1 column comes from run R21c (commit 0d2c068), the release
+3.0 column from R20b (3d35295), the release 2.0 column from R18c
+(0e57d82), the release 1.1 column from R12 (61762a0) and the release 1.0
+column from R08 (43f8b32). Release 3.1 is measured with the present
+locked limits, release 3.0 with those of the 7.5 ns grade at its commit,
+and the earlier releases with those in force at their own commits
+(clk_core at 8.333 ns).
 
-| Target | Specification (3.0) | Release 1.0 (R08) | Release 1.1 (R12) | Release 2.0 (R18c) | Release 3.0 (R20b) |
-|---|---|---|---|---|---|
-| clk_core period | 7.5 ns (8.333 ns up to 2.0) | 8.333 ns | 8.333 ns | 8.333 ns | 7.5 ns |
-| Setup, func, slow corner, 5% OCV | slack >= 0 | +0.311 ns | +0.311 ns | +0.348 ns | +0.126 ns |
-| Setup, func, typical and fast | slack >= 0 | +1.238, +1.769 ns | +1.239, +1.769 ns | +1.241, +1.732 ns | +1.277, +1.651 ns |
-| Setup, shift, slow corner | slack >= 0 | +16.67 ns | +16.67 ns | +18.11 ns | +18.88 ns |
-| Hold, func, slow, typical and fast | slack >= 0 | +0.069, +0.065, +0.050 ns | +0.066, +0.063, +0.049 ns | +0.143, +0.085, +0.033 ns | +0.116, +0.096, +0.051 ns |
-| Port budgets, port skew | as specified | pass | pass | pass | pass |
-| Pulse time, two iterations | <= 16,666 cycles (17,500 up to 2.0) | 16,447 | 16,447 | 16,447 | 16,558 (124.2 us) |
-| Result beats and cycles | equal to release 2.0 | - | - | held bench and 34 vector files unchanged, all pass | held bench and 34 vector files unchanged, all pass |
-| Butterfly read-to-write-back latency | <= 6 cycles | 6 | 6 | 6 | 6 |
-| Logic cells (buffers and ties aside) | planned 32,000 | 42,470 | 42,495 | 40,913 | 36,277 |
-| Flip-flops | none | 4,485 | 4,500 | 4,473 | 4,127 |
-| Off-list instances | 0 | 0 in 11 files | 0 in 5 files | 0 in 23 files | 0 in 11 files |
-| Die | at most 3,464,000 um2 | 3,463,867 um2 | unchanged | unchanged (2,279.52 x 1,519.56 um) | unchanged |
-| Static IR drop, worst rail | <= 3% | 0.13% | 0.13% | 0.08% | 0.08% |
-| DRC and LVS | clean | 0, pass | 0, pass | 0, pass | 0, pass |
-| Clock slew at typical | <= 150 ps | 111 ps | 111 ps | 102 ps | 96 ps |
-| Coverage, lines and branches | 90% | 98.9%, 98.7% | 99.2%, 98.9% | 99.2%, 98.9% | 99.2%, 98.9% |
-| Mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | 29 of 30 (corrected, below), 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
-| Workload power | at most 72.8 mW at 133.3 MHz (66.0 mW at 120 MHz in 2.0) | 73.3 mW | 73.4 mW | 60.9 mW | 64.1 mW |
-| Clock levels, pin to register or macro | at most 10 (2.0) | 16 to 20 | 16 to 20 | 6 to 8 | 5 to 8 |
-| Clock insertion, slow corner | at most 1.5 ns (2.0) | - | 2.30 to 2.74 ns | 1.32 to 1.99 ns (missed) | 1.05 to 2.10 ns (missed) |
-| clk_core register arrivals, slow corner | within 0.4 ns, SRAM pins aside (3.0) | - | - | 1.50 to 1.99 ns (0.49 ns) | 1.44 to 2.10 ns (0.66 ns, missed) |
-| clk_core tree buffers | at most 700, no dummy loads (2.0) | - | 986 and 227 dummy loads | 688, no dummy loads | 643, no dummy loads |
-| SRAM clock lead, slow corner | 0.4 to 0.8 ns, no delay cell in a clock path (3.0; 0.2 ns within 0.05 ns in 2.0) | - | - | +0.146 to +0.246 ns, 9 delay-cell taps | +0.421 to +0.710 ns, 12 of 12 within, no delay cell |
-| Clock gates, gated and ungated clk_core registers | none | 5 | 5; 2,377 and 1,810 | 39; 3,509 and 651 | 48; 3,163 and 651 |
-| Scan chains | 8 | 306, 595 x 6, 596 | 306, 598, 601, 595, 595, 598, 595, 599 | 306, 593, 593, 594, 593, 594, 593, 594 | 306, 544 x 7 |
+| Target | Specification (3.1) | Release 1.0 (R08) | Release 1.1 (R12) | Release 2.0 (R18c) | Release 3.0 (R20b) | Release 3.1 (R21c) |
+|---|---|---|---|---|---|---|
+| clk_core period | 7.5 ns (8.333 ns up to 2.0) | 8.333 ns | 8.333 ns | 8.333 ns | 7.5 ns | 7.5 ns |
+| Setup, func, slow corner, 5% OCV | slack >= 0 | +0.311 ns | +0.311 ns | +0.348 ns | +0.126 ns | +0.228 ns |
+| Setup, func, typical and fast | slack >= 0 | +1.238, +1.769 ns | +1.239, +1.769 ns | +1.241, +1.732 ns | +1.277, +1.651 ns | +1.039, +1.501 ns |
+| Setup, shift, slow corner | slack >= 0 | +16.67 ns | +16.67 ns | +18.11 ns | +18.88 ns | +18.68 ns |
+| Hold, func, slow, typical and fast | slack >= 0 | +0.069, +0.065, +0.050 ns | +0.066, +0.063, +0.049 ns | +0.143, +0.085, +0.033 ns | +0.116, +0.096, +0.051 ns | +0.133, +0.087, +0.050 ns |
+| Port budgets, port skew | as specified | pass | pass | pass | pass | pass |
+| Data transition, every mode and corner | at most 1.0 ns (3.1; the library's 2.5 ns before) | - | - | - | not set (the library's 2.5 ns) | at most 1.0 ns (sign-off's electrical item) |
+| Pulse time, two iterations | <= 16,666 cycles (17,500 up to 2.0) | 16,447 | 16,447 | 16,447 | 16,558 (124.2 us) | 16,563 (124.2 us) |
+| Result beats and cycles | equal to release 2.0 | - | - | held bench and 34 vector files unchanged, all pass | held bench and 34 vector files unchanged, all pass | held bench and 34 vector files unchanged, all pass |
+| Butterfly read-to-write-back latency | <= 6 cycles | 6 | 6 | 6 | 6 | 6 |
+| Logic cells (buffers and ties aside) | planned 32,000 | 42,470 | 42,495 | 40,913 | 36,277 | 36,123 |
+| Flip-flops | none | 4,485 | 4,500 | 4,473 | 4,127 | 4,133 |
+| Off-list instances | 0 | 0 in 11 files | 0 in 5 files | 0 in 23 files | 0 in 11 files | 0 in 17 files |
+| Die | at most 2,700,000 um2 (3,464,000 up to 3.0) | 3,463,867 um2 | unchanged | unchanged (2,279.52 x 1,519.56 um) | unchanged | 3,463,867 um2 (missed, listed) |
+| Starting utilization, cells and macros | 52% within one point | 52.0% | 52.0% (the 1.0 database) | 51.5% | 49.04% | 49.04% (missed, listed) |
+| Static IR drop, worst rail | <= 3% | 0.13% | 0.13% | 0.08% | 0.08% | 0.12% |
+| DRC and LVS | clean | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
+| Clock slew at typical | <= 150 ps | 111 ps | 111 ps | 102 ps | 96 ps | 102 ps |
+| Coverage, lines and branches | 90% | 98.9%, 98.7% | 99.2%, 98.9% | 99.2%, 98.9% | 99.2%, 98.9% | 99.3%, 98.9% |
+| Mutants, all and control | 85%, 70% | 28 of 30, 18 of 20 | 29 of 30 (corrected, below), 17 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Workload power | at most 72.8 mW at 133.3 MHz (66.0 mW at 120 MHz in 2.0) | 73.3 mW | 73.4 mW | 60.9 mW | 64.1 mW | 64.2 mW |
+| Clock levels, pin to register or macro | at most 10 (2.0) | 16 to 20 | 16 to 20 | 6 to 8 | 5 to 8 | 5 to 8 |
+| Clock insertion, slow corner | at most 1.5 ns (2.0) | - | 2.30 to 2.74 ns | 1.32 to 1.99 ns (missed) | 1.05 to 2.10 ns (missed) | 1.04 to 2.04 ns (missed) |
+| clk_core register arrivals, slow corner | within 0.4 ns, SRAM pins aside (3.0) | - | - | 1.50 to 1.99 ns (0.49 ns) | 1.44 to 2.10 ns (0.66 ns, missed) | 1.41 to 2.04 ns (0.63 ns) (missed) |
+| clk_core tree buffers | at most 700, no dummy loads (2.0) | - | 986 and 227 dummy loads | 688, no dummy loads | 643, no dummy loads | 644, no dummy loads |
+| SRAM clock lead, slow corner | 0.4 to 0.8 ns, no delay cell in a clock path (3.0; 0.2 ns within 0.05 ns in 2.0) | - | - | +0.146 to +0.246 ns, 9 delay-cell taps | +0.421 to +0.710 ns, 12 of 12 within, no delay cell | +0.436 to +0.761 ns, 12 of 12 within, no delay cell |
+| Clock gates, gated and ungated clk_core registers | none | 5 | 5; 2,377 and 1,810 | 39; 3,509 and 651 | 48; 3,163 and 651 | 48; 3,163 and 651 |
+| Scan chains | 8 | 306, 595 x 6, 596 | 306, 598, 601, 595, 595, 598, 595, 599 | 306, 593, 593, 594, 593, 594, 593, 594 | 306, 544 x 7 | 312, 544 x 7 |
 
 Clock figures of releases 1.1, 2.0 and 3.0 come from `make clock-report`
 on sign-off's parasitics (run records R14, R18 and R20). The own checks
@@ -157,39 +214,40 @@ power table, the clock report and the read-back of the views.
 
 ## Status
 
-- Release 3.0 is signed off at 7.5 ns: the whole `signoff` run of R20b on
-  `build/flow/results/ihp-sg13g2/ros/signed` gives SIGNOFF PASS (29
-  passed; frozen, rebuilt, levels, faults and record not applicable) with
-  the locked limits of the 7.5 ns grade, every own check passes, and the
-  views are built and read back. R20b is one `make signoff` from a clean
-  clone of 3d35295 with an empty build folder, 87 minutes at 8 threads.
-  Its last step, the self-test of the views' read-back, stopped on a
-  literal of the 8.333 ns grade (the doctored SDC came out unchanged),
-  which b8bd719 fixes; the self-test then passed in the same clone. One
-  `make signoff` from a clean clone of b8bd719 (R20c) then ran from start
-  to end with exit 0 in 84 minutes: SIGNOFF PASS with the same figures,
-  every own check passing, the views read back and their self-test
-  passing, and a signed database byte-equal to R20b's. A first clean run
-  of 59091a4 (R20a) left two clock trunks open, which 3d35295 fixes (run
-  record R20).
-- Two clock targets are open in `signoff/pending` (own keys): the
-  clk_core register arrivals spread over 0.655 ns at the slow corner
-  against 0.4 ns, and the insertion reaches 2.10 ns against release 2.0's
-  1.5 ns. Four ways to narrow the spread were tried (run record R19);
-  joining every gate one level lower narrowed the tree before repair but
-  not the routed spread. Sign-off's setup and hold pass with this spread.
-- All 12 SRAM clock pins lead their capture registers by 0.421 to 0.710
+- Release 3.1 is the present release. The whole `signoff` run of R21c on
+  `build/flow/results/ihp-sg13g2/ros/signed` gives SIGNOFF OPEN: 28
+  checks pass (frozen, rebuilt, levels, faults and record not applicable)
+  and the goals check is open on one listed item, the die area of
+  3,463,867 um2 against the locked 2,700,000 um2. SIGNOFF OPEN is not
+  signed off. Every own check passes or, for the floorplan check's
+  starting utilization, ends OPEN on its listed miss, and the views are
+  built and read back. R21c is one `make signoff` from a clean clone of
+  0d2c068 with an empty build folder, 144 minutes at 8 threads. Two
+  earlier clean runs are in run record R21: R21a failed only the crossing
+  entry that named a register which no longer crosses, and R21b stopped
+  in the ECO stage on a hold margin short by 0.1 ps.
+- Four targets are open in `signoff/pending`: the die area and the
+  starting utilization above, which follow from the outline kept from
+  release 1.0 so that the chip sees the same block, and two clock
+  targets (own keys). The clk_core register arrivals spread over
+  0.631 ns at the slow corner against 0.4 ns, and the insertion
+  reaches 2.04 ns against release 2.0's 1.5 ns. Four ways to narrow
+  the spread were tried (run record R19). Sign-off's setup and hold pass
+  with this spread.
+- All 12 SRAM clock pins lead their capture registers by 0.436 to 0.761
   ns at the slow corner, within the plan's 0.4 to 0.8 ns, with buffer
   taps only.
-- Release 2.0 stays signed off at 120 MHz by R18c (0e57d82), and releases
-  1.0 and 1.1 by R08 and R12.
+- Release 3.0 stays signed off at 7.5 ns by R20b and R20c (3d35295 and
+  b8bd719), release 2.0 at 120 MHz by R18c (0e57d82), and releases 1.0
+  and 1.1 by R08 and R12.
 
 Known gaps, none of them a sign-off miss:
 
-- 32 of the canceller's 64 replica registers (`u_canceller.replica_q`)
-  drive more than four loads, 26 of them at drive 1, and one starts the
-  worst setup path (+0.126 ns). The plan asks for such flops to be sized
-  or duplicated; the repair left them.
+- The canceller's 64 replica bits (`u_canceller.replica_q`) are held in
+  128 flip-flops, of which 15 drive more than four loads, all at drive 1
+  (counted by Q-pin loads on the signed 3.1 database). Every transition is now
+  within 1.0 ns, but the plan asks for such flops to be sized or
+  duplicated, and no path report was read for them in this release.
 - The IR-drop figure rests on assumed chip feed points (TopMetal2 straps at
   151.2 um for each net). The integration notes give the drop for coarser
   feeds of release 1.0 (run record R10).
@@ -199,17 +257,35 @@ Known gaps, none of them a sign-off miss:
 - The 13 first stages of the synchronizers are not scanned.
 - Part of the RTL compare points rest on random simulation rather than
   proof in sign-off's equivalence (707 of 15,787 in R18c; not counted
-  for R20b).
+  for R20b or R21c).
 - The stand-alone SDC views keep each port delay against a reference
   register pin rather than as a bare number (integration notes, section 8).
 - The interface's restart bound of 8 cycles after backpressure is checked
   by the second bench only, with the workload vectors.
+- The bounds on `smp_ready` after a reset (specification, section 5.2)
+  are an RTL simulation (`make measure-rtl`) plus one edge for each
+  synchronizer on the path. Late-resolving synchronizers were not
+  simulated, and the extra delay of a backlog of shown beats at the
+  flush is derived, not simulated.
+- A beat taken at the clk_ddc edge at which `rst_ddc_n` falls may count
+  as before or after the fall when the fall comes within 0.13 ns of the
+  edge at the pins (`make reset-margin`).
 - The new estimator compare was proved equal to the old one by Yosys
   (286 points), and the carry-save multiplier equal to its first
   carry-save form (1,646 points); that form was compared with the release
   2.0 multiplier by simulation only (10 million random and corner vectors,
   and exhaustive sweeps of each product alone), because the formal proof
   did not finish in 25 minutes.
+
+### Surviving mutants and gate enables of release 3.1
+
+The mutant checks of R21c draw from the 3.1 RTL and catch 30 of 30 (all)
+and 18 of 20 (control), with control mutants 90 and 102 set aside by
+sign-off's rule; by the held bench alone the count is 29 of 30. The two
+control survivors, 96 (`cancel_busy` stuck at 1) and 106 (the clear
+condition of `run_count` inverted), are those of release 2.0 (table
+below). `make check-gate-stuck` gives 71 of 96 stuck enables failing a
+run, with the 25 listed survivors of release 2.0 surviving.
 
 ### Surviving mutants and gate enables of release 3.0
 
@@ -322,10 +398,12 @@ Release 1.1's figures beside release 1.0's are below (R12 and R08).
 | `make eco` | the ECO stage: sign-off's timing groups measure the routed database, and rounds repair what they report and tap SRAM clocks again (at most four); the clean database is linked as `signed` |
 | `make signoff` | everything from a clean checkout: flow, ECO stage, own checks, the whole `signoff` run, power table and clock report, and the views |
 | `make power-table`, `make clock-report` | sign-off's instance power by kind and by unit; clock levels, insertion at each corner, register arrivals by unit, tree cells, gates and SRAM leads of the final database (the clock report fails on a delay cell in a clock path) |
+| `make measure-rtl` | RTL simulation of the pulse period with 0 to 3 iterations and of the first edge at which `smp_ready` can take a beat after each reset (specification, sections 3.3 and 5.2) |
+| `make reset-margin` | how long after a clk_ddc edge at the pins a fall of `rst_ddc_n` must come for that edge to count as before it, at each corner of the final database |
 | `make classes-STAGE` | failing clk_core setup endpoints of a saved stage by path class (SRAM read, multiplier, estimator, output gate, other) |
 | `make views`, `make views-check` | hand-off views in `build/views` and their read-back against sign-off |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-offlist-all`, `check-floorplan`, `check-scan`, `check-layers` | the project's own checks on the flow's databases (`check-scan` flushes all 8 chains and runs the capture case of a closed gate) |
+| `make check-offlist-all`, `check-floorplan`, `check-scan`, `check-layers` | the project's own checks on the flow's databases (`check-scan` flushes all 8 chains and runs the capture case of a closed gate; `check-floorplan` prints a miss listed in `signoff/pending` under `floorplan:ITEM` as FAIL and ends OPEN) |
 | `make ci` | everything CI runs (`.ci/run`) |
 | `make power-sources`, `make ir-feeds` | the chip feed points for IR drop, and the study of coarser feeds |
 | `make pictures` | layout and clock tree pictures (set `QT_QPA_PLATFORM=offscreen` without a display) |
