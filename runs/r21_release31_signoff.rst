@@ -17,7 +17,7 @@ the write side only through the two-flop synchronizer ``u_ddc_run``, so
 of each beat taken meanwhile crossed at once. The idle decoder took such
 a beat about three clk_core cycles later, before the flush request had
 crossed. The second bench's new run shows it on the release 3.0 RTL
-(commit d324aa2 of the bench on d9b2f8b's RTL)::
+(the second bench of 1aa37cc on the RTL of d9b2f8b)::
 
     k 1, control word taken at edge 1, rst_ddc_n 3.501 ns after edge 0: packet pulse 1802 ...
          N 3 P 7 sat 1 err 1 gates 212, 513 of 513 beats differ: FAIL
