@@ -166,9 +166,10 @@ Verdict                             SIGNOFF PASS (29)      SIGNOFF OPEN (28,
 5 Continuous integration
 ========================
 
-``.ci/run`` was rehearsed in a clean clone of a90aa16 with a bare
-``PATH`` and an empty home folder, beside the release runs: exit 0 after
-1,381 seconds. Under a bare ``PATH`` the system Python refused pip
+``.ci/run`` was rehearsed in clean clones with a bare ``PATH`` and an
+empty home folder, beside the release runs: exit 0 after 1,381 seconds
+at a90aa16 and after 1,346 seconds at c6409d2, whose code is that of
+the later commits. Under a bare ``PATH`` the system Python refused pip
 (PEP 668), which a90aa16 handles; the first attempt stopped there.
 
 6 Not run or left open
