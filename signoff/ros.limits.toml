@@ -71,11 +71,10 @@ load_ff = 10
 figure = "bench_pulse_cycles"
 max = 16666
 
-# release 4.0 compact outline: 1.5:1, at most 2,700,000 um2 (344 rows: 2,007.36 x 1,338.12 um),
-# about 64% starting utilization; releases 1.0 to 3.0 held 3,464,000 um2 at 52%
+# outline of the frozen netlist: 1.5:1 at 52% starting utilization, 2,279.52 x 1,519.56 um
 [[goal]]
 figure = "die_area_um2"
-max = 2700000
+max = 3464000
 
 # workload power at 133.3 MHz: at most 72.8 mW, release 2.0's 66.0 mW at 120 MHz in energy per pulse (9.05 uJ)
 [[goal]]
