@@ -96,8 +96,10 @@ check.
 5 Resets and test
 =================
 
-Each domain has its own active-low reset, asserted asynchronously and
-released through a synchronizer. Both resets must be held low for at
+Each domain has its own active-low reset. ``rst_core_n`` is asserted
+asynchronously and released through a synchronizer, and ``rst_ddc_n``
+takes effect and is released through a two-flop synchronizer
+(specification, section 5.2). Both resets must be held low for at
 least 4 periods of clk_ddc (66.7 ns, almost 9 periods of clk_core) with
 both clocks running. What each reset clears is given in the
 specification, section 5.2.
@@ -408,8 +410,8 @@ supplies and port budgets, so sections 1 to 4, 6 and 11's budget table
 hold as they are. It was laid out again from its RTL. The sample port
 may still show ``smp_ready`` high at the first three clk_ddc edges after
 ``rst_ddc_n`` falls, but a beat taken there never takes effect, and
-``smp_ready`` rises by the twelfth clk_ddc edge after a reset pin is
-released (specification, section 5.2). In test mode the resets follow
+``smp_ready`` rises again within the bounds of the specification, section
+5.2, after a reset pin is released. In test mode the resets follow
 the rule of section 5.
 
 The budgets count from the mean clock arrival at the port registers

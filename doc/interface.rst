@@ -206,12 +206,12 @@ both clocks running. The table gives what each does at the ports.
 Reset             Port behaviour
 ================= =================================================================================
 ``rst_core_n``    ``res_valid`` low at once and until a new packet is ready. ``smp_ready`` low at
-                  once, and high again by the sixth clk_ddc edge after the release.
+                  once, and high again within the bound of the specification, section 5.2.
                   Configuration returns to thresholds 0xFFFF, N = 2, G = 0, P = 0 (release 1.1),
                   and both replicas are invalid.
 ``rst_ddc_n``     ``smp_ready`` can be high at the first three clk_ddc edges after assertion, and a
                   beat taken there never takes effect. It is low from the fourth, and high again
-                  by the twelfth clk_ddc edge after the release. The result stream and the
+                  within the bounds of the specification, section 5.2. The result stream and the
                   configuration (P included) are not affected. The packet of the next pulse
                   header accepted after the reset has its decode-error flag set.
 ================= =================================================================================

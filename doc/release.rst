@@ -487,9 +487,11 @@ same block. Both misses follow from it and stand in ``signoff/pending``.
 
 - The misses of section 8.3 and the clock targets of section 7.3 (register
   arrivals 0.631 ns, insertion 2.04 ns).
-- The bound on ``smp_ready`` after a reset in the specification, section
-  5.2, is an RTL simulation plus one edge for each synchronizer. No
-  simulation with late-resolving synchronizers was run.
+- The bounds on ``smp_ready`` after a reset in the specification, section
+  5.2, are an RTL simulation plus one edge for each synchronizer crossing
+  on the longest path. No simulation with late-resolving synchronizers
+  was run, and the held-header case was simulated with resets of the
+  minimum length only.
 - A beat taken at the edge at which ``rst_ddc_n`` falls counts either way
   when the fall comes within 0.13 ns of that edge at the pins.
 - The canceller's 64 replica bits (``u_canceller.replica_q``) are held in

@@ -564,22 +564,44 @@ discarded and no decode error is recorded, and ``smp_ready`` stays low
 until ``rst_ddc_n`` has been high for two clk_ddc edges.
 
 ``smp_ready`` rises again within a bound of clk_ddc edges after the last
-reset pin rises, counted to the first edge at which the port can take a
-beat. Each bound is the figure of a random-phase RTL simulation plus one
-edge for each synchronizer on the path whose first stage can resolve
-late.
+reset pin rises. The count runs from the release to the first edge at
+which the port can take a beat, that edge included, so the first edge
+after the release is edge 1. The simulation column gives the latest such
+edge of an RTL simulation (``make measure-rtl``) at four phases of
+clk_ddc against clk_core, over resets of random phase. The bound adds one
+edge for each crossing through a synchronizer on the longest path from
+the release, since a first stage that resolves late passes its change
+one clock later:
 
-============================================ ============ ===========
-Pin released last                            Simulation   Bound
-============================================ ============ ===========
-``rst_core_n``, with ``rst_ddc_n`` high      5            6
-``rst_ddc_n``, after a reset that counts     9            12
-============================================ ============ ===========
+- after ``rst_core_n``, one: its release into clk_ddc;
+- after ``rst_ddc_n``, four: the flush request into clk_core and the
+  acknowledgement back into clk_ddc, each as it rises and as it falls.
+  The release of ``rst_ddc_n`` into clk_ddc lies on a shorter path, and
+  the crossing of its fall is covered by the random phase of the fall.
 
-Both bounds hold for a reset of any length from the minimum. Where the
-decoder still has up to eight shown beats to take when the read side sees
-the reset (after a held pulse header has just been released), it can
-rise up to 5 edges later.
+=============================================== ============ ===========
+Pin released last                               Simulation   Bound
+=============================================== ============ ===========
+``rst_core_n``, with ``rst_ddc_n`` high         6            7
+``rst_ddc_n``, after a reset that counts        10           14
+``rst_ddc_n``, after a reset that counts and    14           18
+falls while the decoder holds a pulse header
+=============================================== ============ ===========
+
+The first two rows come from 400 resets of each pin at each phase, of
+the minimum length to 1 ns over it, and for a quarter of the
+``rst_ddc_n`` resets up to 200 ns over it. In the last row pulse B's
+header waits for the engines with the FIFO full (section 3.4), and
+``rst_ddc_n`` falls 0 to 12.5 clk_ddc periods before the edge at which
+the port would have taken B's first sample, for the minimum length to
+1 ns over it (100 fall times at each phase). Where the fall lies 7 to 9
+periods before that edge, the decoder releases the header as the read
+side sees the reset, and the read side lets the decoder take the shown
+beats, up to eight, before it flushes the FIFO. The 14th edge came in 32
+of the 400 trials, each with the fall 7.0 to 8.9 periods before that
+edge; the other trials gave the 8th to the 13th. A longer reset leaves
+more of that time inside the reset, but this row was not simulated with
+one.
 
 ``smp_ready`` is low while either domain is in reset, and ``res_valid`` is
 low while clk_core is in reset.

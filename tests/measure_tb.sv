@@ -1,5 +1,12 @@
 // -----------------------------------------------------------------------------
-// measure_tb.sv  Pulse period and ready bounds after reset
+// measure_tb.sv  Pulse period and the first edge that can take a beat after
+//                each reset
+// -----------------------------------------------------------------------------
+// Not a check: the figures go to the specification, sections 3.3 and 5.2.
+// +iterations=N  pulse period with N iterations (default)
+// +ready         each reset pin released last, 400 resets of each
+// +held          rst_ddc_n near the release of a held pulse header, 100 trials
+// +seed=S        clk_ddc phase and the random draws
 // -----------------------------------------------------------------------------
 
 module measure_tb;
@@ -48,15 +55,19 @@ module measure_tb;
   // ===========================================================================
 
   bit          ready_run  = 1'b0;
+  bit          held_run   = 1'b0;
   int          iterations = 2;
   int unsigned seed       = 1;
   real         phase;
+  integer      rng;          // random draws of the reset times
 
   initial begin
     ready_run = $test$plusargs("ready");
+    held_run  = $test$plusargs("held");
     void'($value$plusargs("iterations=%d", iterations));
     void'($value$plusargs("seed=%d", seed));
     phase = 0.4 + (seed * 1.37) - $floor(seed * 1.37 / 16.0) * 16.0;
+    rng   = seed;
   end
 
   always #(CORE_HALF) clk_core = ~clk_core;
@@ -80,9 +91,16 @@ module measure_tb;
   int          beat_total = 0;
   int          beat_index = 0;
 
+  // The time of the edge that took A's last beat (held-header measurement)
+  realtime a_last_time = 0.0;
+  int      a_end       = 0;
+
   always @(posedge clk_ddc) begin
-    if (smp_valid && smp_ready)
+    if (smp_valid && smp_ready) begin
+      if (beat_index == a_end - 1)
+        a_last_time = $realtime;
       beat_index = beat_index + 1;
+    end
     if (rst_ddc_n && rst_core_n && beat_index < beat_total) begin
       smp_valid <= 1'b1;
       smp_data  <= beats[beat_index][35:0];
@@ -144,10 +162,31 @@ module measure_tb;
   // smp_ready after each reset
   // ===========================================================================
 
-  // Edges are counted from the release to the first edge at which the port
-  // can take a beat, over resets of random phase and length from the minimum.
+  function automatic int unsigned pick(input int unsigned range);
+    pick = $unsigned($random(rng)) % (range + 1);
+  endfunction
+
+  // smp_ready as the port holds it through the next rising edge of clk_ddc:
+  // it changes only after a rising edge, so the value at the falling edge
+  // before is the value at the edge, without a race against the design's
+  // own update at that edge.
+  logic ready_at_edge = 1'b0;
+  always @(negedge clk_ddc) ready_at_edge = smp_ready;
+
+  // The count of clk_ddc edges from a release to the first edge at which the
+  // port can take a beat, that edge included: 1 is the first edge after the
+  // release.
+  task automatic edges_to_ready(output int edges);
+    edges = 0;
+    do begin
+      @(posedge clk_ddc);
+      edges = edges + 1;
+    end while (!ready_at_edge);
+  endtask
+
+  // Resets of random phase and of lengths from the minimum, one pin at a time.
   task automatic measure_ready();
-    int start;
+    int edges;
     int core_worst = 0;
     int ddc_worst  = 0;
 
@@ -159,32 +198,149 @@ module measure_tb;
 
     for (int i = 0; i < 400; i++) begin
       @(posedge clk_ddc);
-      #(0.2 + $urandom_range(1600) * 0.01);
+      #(0.2 + pick(1600) * 0.01);
       rst_ddc_n = 1'b0;
-      #(RESET_MIN + (i % 4 == 0 ? $urandom_range(2000) * 0.1 : $urandom_range(100) * 0.01));
+      #(RESET_MIN + (i % 4 == 0 ? pick(2000) * 0.1 : pick(100) * 0.01));
       rst_ddc_n = 1'b1;
-      start = ddc_edges;
-      wait (smp_ready);
-      @(posedge clk_ddc);
-      if (ddc_edges - start > ddc_worst)
-        ddc_worst = ddc_edges - start;
-      #($urandom_range(500) * 0.1);
+      edges_to_ready(edges);
+      if (edges > ddc_worst)
+        ddc_worst = edges;
+      #(pick(500) * 0.1);
 
       @(posedge clk_ddc);
-      #(0.2 + $urandom_range(1600) * 0.01);
+      #(0.2 + pick(1600) * 0.01);
       rst_core_n = 1'b0;
-      #(RESET_MIN + $urandom_range(100) * 0.01);
+      #(RESET_MIN + pick(100) * 0.01);
       rst_core_n = 1'b1;
-      start = ddc_edges;
-      wait (smp_ready);
-      @(posedge clk_ddc);
-      if (ddc_edges - start > core_worst)
-        core_worst = ddc_edges - start;
-      #($urandom_range(500) * 0.1);
+      edges_to_ready(edges);
+      if (edges > core_worst)
+        core_worst = edges;
+      #(pick(500) * 0.1);
     end
 
-    $display("measure_tb: first edge that can take a beat after rst_ddc_n rises: at most %0d, after rst_core_n: at most %0d",
-             ddc_worst, core_worst);
+    $display("measure_tb: ready phase %.2f ns: first edge that can take a beat after rst_ddc_n rises: at most %0d, after rst_core_n: at most %0d",
+             phase, ddc_worst, core_worst);
+    $display("MEASURE PASS");
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // smp_ready after a clk_ddc reset near the release of a held pulse header
+  // ===========================================================================
+
+  // Pulse A (N = 0) is in the engines and pulse B's header is held by the
+  // decoder with the FIFO full, so smp_ready is low. A first trial without a
+  // reset finds, from the edge that took A's last beat, the first edge at
+  // which the port takes one of B's samples once the header is released.
+  // Each later trial sends A and B again and lets rst_ddc_n fall D clk_ddc
+  // periods before that edge, holds it for the minimum and counts the edges
+  // from the release to the first edge at which the port can take a beat.
+  // D runs from 0 to 12.5 in steps of a quarter period, then from 5.5 to 9
+  // in steps of 0.07 period, around the falls that give the latest edges in
+  // the first part, each with a random part. B is cut each time, so each
+  // trial adds A's packet only.
+  localparam int HELD_TRIALS = 100;
+
+  task automatic send_beats(input int first, input int last);
+    beat_total = 0;
+    beat_index = first;
+    beat_total = last;
+  endtask
+
+  int histogram [32];
+
+  task automatic measure_held();
+    int      a_start;
+    int      b_end;
+    int      edges;
+    int      expected;
+    int      worst     = 0;
+    real     lead;
+    realtime offset;
+    realtime fall;
+    realtime rise_time;
+
+    foreach (beats[i])
+      beats[i] = {1'b1, 36'h0};
+    $readmemh("tests/cases/workload.beats.hex", beats);
+    while (beat_total < 65536 && !beats[beat_total][36])
+      beat_total = beat_total + 1;
+    // Replicas, thresholds and the control word, then two pulses
+    a_start = 0;
+    while (a_start < beat_total && beats[a_start][35:32] != 4'h1)
+      a_start = a_start + 1;
+    a_end = a_start + 513;
+    b_end = a_end + 513;
+    if (b_end > beat_total || beats[a_end][35:32] != 4'h1) begin
+      $display("MEASURE FAIL the workload has no two pulses after its configuration");
+      $finish;
+    end
+    for (int i = 0; i < beat_total; i++)
+      if (beats[i][35:32] == 4'h6)
+        beats[i][1:0] = 2'd0;
+    foreach (histogram[i])
+      histogram[i] = 0;
+
+    // Reference trial: configuration, A and B without a reset
+    beat_total = 0;
+    #(200);
+    rst_core_n = 1'b1;
+    rst_ddc_n  = 1'b1;
+    send_beats(0, b_end);
+    wait (beat_index > a_end);
+    wait (!smp_ready);
+    repeat (20) @(posedge clk_ddc);
+    if (smp_ready) begin
+      $display("MEASURE FAIL smp_ready did not stay low behind B's header");
+      $finish;
+    end
+    edges_to_ready(edges);
+    rise_time = $realtime;
+    offset = rise_time - a_last_time;
+    expected = 2;
+    wait (packets == expected);
+    #(2000);
+
+    for (int trial = 0; trial < HELD_TRIALS; trial++) begin
+      send_beats(a_start, b_end);
+      wait (a_last_time > rise_time);
+      if (trial < 50)
+        lead = trial * 0.25 + pick(24) * 0.01;
+      else
+        lead = 5.5 + (trial - 50) * 0.07 + pick(6) * 0.01;
+      fall = a_last_time + offset - lead * 2.0 * DDC_HALF;
+      wait (!smp_ready);
+      if (fall < $realtime + 100.0) begin
+        $display("MEASURE FAIL trial %0d: the fall time lies behind the simulation", trial);
+        $finish;
+      end
+      #(fall - $realtime);
+      rst_ddc_n = 1'b0;
+      #(RESET_MIN + pick(100) * 0.01);
+      rst_ddc_n = 1'b1;
+      beat_total = 0;
+      edges_to_ready(edges);
+      histogram[edges > 31 ? 31 : edges] = histogram[edges > 31 ? 31 : edges] + 1;
+      if (edges > worst)
+        worst = edges;
+      $display("measure_tb: held phase %.2f ns: fall %.2f periods before the reference edge, first edge %0d",
+               phase, lead, edges);
+      rise_time = $realtime;
+      expected = expected + 1;
+      wait (packets >= expected);
+      #(2000);
+      if (packets != expected) begin
+        $display("MEASURE FAIL %0d packets after trial %0d, %0d expected", packets, trial, expected);
+        $finish;
+      end
+    end
+
+    for (int i = 0; i < 32; i++)
+      if (histogram[i] > 0)
+        $display("measure_tb: held phase %.2f ns: first edge %0d in %0d of %0d trials", phase, i, histogram[i],
+                 HELD_TRIALS);
+    $display("measure_tb: held phase %.2f ns: first edge that can take a beat after rst_ddc_n rises: at most %0d",
+             phase, worst);
     $display("MEASURE PASS");
     $finish;
   endtask
@@ -193,6 +349,8 @@ module measure_tb;
     #(0.1);
     if (ready_run)
       measure_ready();
+    else if (held_run)
+      measure_held();
     else
       measure_pulse();
   end

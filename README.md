@@ -263,10 +263,10 @@ Known gaps, none of them a sign-off miss:
 - The interface's restart bound of 8 cycles after backpressure is checked
   by the second bench only, with the workload vectors.
 - The bounds on `smp_ready` after a reset (specification, section 5.2)
-  are an RTL simulation (`make measure-rtl`) plus one edge for each
-  synchronizer on the path. Late-resolving synchronizers were not
-  simulated, and the extra delay of a backlog of shown beats at the
-  flush is derived, not simulated.
+  are the latest edge of an RTL simulation (`make measure-rtl`) plus one
+  edge for each synchronizer crossing on the longest path. Late-resolving
+  synchronizers were not simulated, and the held-header case was
+  simulated with resets of the minimum length only.
 - A beat taken at the clk_ddc edge at which `rst_ddc_n` falls may count
   as before or after the fall when the fall comes within 0.13 ns of the
   edge at the pins (`make reset-margin`).
@@ -398,7 +398,7 @@ Release 1.1's figures beside release 1.0's are below (R12 and R08).
 | `make eco` | the ECO stage: sign-off's timing groups measure the routed database, and rounds repair what they report and tap SRAM clocks again (at most four); the clean database is linked as `signed` |
 | `make signoff` | everything from a clean checkout: flow, ECO stage, own checks, the whole `signoff` run, power table and clock report, and the views |
 | `make power-table`, `make clock-report` | sign-off's instance power by kind and by unit; clock levels, insertion at each corner, register arrivals by unit, tree cells, gates and SRAM leads of the final database (the clock report fails on a delay cell in a clock path) |
-| `make measure-rtl` | RTL simulation of the pulse period with 0 to 3 iterations and of the first edge at which `smp_ready` can take a beat after each reset (specification, sections 3.3 and 5.2) |
+| `make measure-rtl` | RTL simulation of the pulse period with 0 to 3 iterations and of the first edge at which `smp_ready` can take a beat after each reset and after a clk_ddc reset that meets a held pulse header (specification, sections 3.3 and 5.2) |
 | `make reset-margin` | how long after a clk_ddc edge at the pins a fall of `rst_ddc_n` must come for that edge to count as before it, at each corner of the final database |
 | `make classes-STAGE` | failing clk_core setup endpoints of a saved stage by path class (SRAM read, multiplier, estimator, output gate, other) |
 | `make views`, `make views-check` | hand-off views in `build/views` and their read-back against sign-off |
