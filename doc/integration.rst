@@ -415,7 +415,8 @@ may still show ``smp_ready`` high at the first three clk_ddc edges after
 the rule of section 5.
 
 The budgets count from the mean clock arrival at the port registers
-(figures ``clock_arrival_<clock>_func_<corner>_ns`` of run R21c):
+(figures ``clock_arrival_<clock>_func_<corner>_ns`` of runs R21c and R22,
+whose signed databases are byte-equal):
 
 ========== ========== ========== ==========
 Clock      Slow       Typical    Fast

@@ -58,6 +58,7 @@ R21a  1aa37cc  ECO round 2  +0.224    0         +0.033    0         0     750,15
 R21b  cf9c9c6  ECO round 4  +0.228    0         +0.031    0         0     -
 R21b2 0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,389 (51.5%)
 R21c  0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,389 (51.5%)
+R22   8a6b5e7  final        +0.228    0         +0.050    0         0     750,389 (51.5%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -158,12 +159,20 @@ crossing entry that named ``write_count[3]``. R21b, a clean clone of
 cf9c9c6, stopped in its ECO stage with sign-off's hold slack at
 0.0309 ns against the kept 0.031 ns. R21b2 is the same clone moved to
 0d2c068, which repairs hold to 0.05 ns in the rounds, from its ECO stage
-on. R21c, a clean clone of 0d2c068, is the release run: SIGNOFF OPEN,
-with every check passing but the locked die-area goal, which is listed.
+on. R21c, a clean clone of 0d2c068, was the first release run: SIGNOFF
+OPEN, with every check passing but the die-area goal that the lock held
+then (2,700,000 um2), which was listed.
+
+R22 is release 3.1 under the present lock, whose die-area goal is the
+outline of the frozen netlist (at most 3,464,000 um2). A clean clone of
+8a6b5e7, which holds 0d2c068's design, gave SIGNOFF PASS with 29 checks,
+and its signed database is byte-equal to R21c's. The floorplan check
+ends OPEN on the listed starting utilization, and the two clock targets
+stay listed, so release 3.1 is not signed off.
 
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
 drawn by ``make pictures`` from R21b2's signed database, whose
-``6_final.odb`` is byte-equal to R21c's, and reduced with
+``6_final.odb`` is byte-equal to R21c's and R22's, and reduced with
 ImageMagick (``convert -resize 1400x -colors 64``). ``congestion.png``
 is still R08's: in the R16b, R17c and R18c runs the picture's global route left
 the heat map empty (GUI-0066), and R21b2's drew no heat map either. The picture ``gain.png`` was

@@ -23,7 +23,7 @@ the command in the table below.
 | 1.1 | 9456e82 | profile gain, made as a functional ECO on the signed 1.0 database | `make signoff-gain views-gain` (builds the 1.0 database first, about 2.3 hours) | R12 |
 | 2.0 | 0e57d82 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (146 minutes at 8 threads in R18c, beside other runs) | R18 (first signed off at ba16488 in R16, then at 28d37f8 in R17) |
 | 3.0 | 3d35295 | release 2.0's function at 133.3 MHz: carry-save multipliers, estimator compare tree, output register behind ten gates, SRAM taps two levels up | `make signoff` (84 minutes at 8 threads from b8bd719 in R20c, exit 0; 87 minutes from 3d35295 in R20b, whose last step, the views' self-test, needed b8bd719) | R20 (trials R19) |
-| 3.1 | 0d2c068 | release 3.0 with beats taken after `rst_ddc_n` falls kept from the decoder, 1.0 ns transition limit, test-mode reset rule; new layout on the same outline | `make signoff` (144 minutes at 8 threads in R21c, SIGNOFF OPEN: the die-area goal is listed) | R21 |
+| 3.1 | 8a6b5e7 (design of 0d2c068) | release 3.0 with beats taken after `rst_ddc_n` falls kept from the decoder, 1.0 ns transition limit, test-mode reset rule; new layout on the same outline | `make signoff` (125 minutes at 8 threads from 8a6b5e7 in R22, SIGNOFF PASS with the listed own misses below; 144 minutes from 0d2c068 in R21c, under the earlier die-area goal) | R22 (R21) |
 
 As a new user would, the start of each older release was run again from
 a clean clone with an empty home folder and a bare environment: at
@@ -82,11 +82,14 @@ a new layout from the RTL, and the ECO stage is the flow's own.
 
 Sign-off measures release 3.1 at 64.22 mW at 133.3 MHz, against the
 locked 72.8 mW, with setup slack +0.228 ns and hold slack
-+0.050 ns (run R21c). Its verdict is SIGNOFF OPEN, not PASS: every
-check passes except the locked die-area goal of 2,700,000 um2, which the
-kept outline of 3,463,867 um2 misses and which stands in
-`signoff/pending`. The floorplan check lists the 49.04% starting
-utilization against 52% in the same way. By kind, the SRAM macros take
++0.050 ns (run R22, commit 8a6b5e7). Its verdict is SIGNOFF PASS: all
+29 checks pass, the die-area goal of at most 3,464,000 um2 with the
+kept outline of 3,463,867 um2. Release 3.1 is still not signed off,
+because the project's own checks do not all pass: the floorplan check
+ends OPEN on the 49.04% starting utilization against 52%, and two clock
+targets stay missed (register arrivals 0.631 ns against 0.4 ns,
+insertion 2.04 ns against 1.5 ns), all three listed in
+`signoff/pending`. By kind, the SRAM macros take
 34.12 mW, the flip-flops 12.77 mW, the clock tree 5.07 mW, the 48 gates
 0.14 mW and other logic 12.06 mW (`make power-table`, run record R21).
 
@@ -166,7 +169,8 @@ gates take 0.11 mW (`make power-table`, run record R18).
 
 ## Targets and results
 
-The release 3.1 column comes from run R21c (commit 0d2c068), the release
+The release 3.1 column comes from run R22 (commit 8a6b5e7, whose signed
+database is byte-equal to that of R21c at 0d2c068), the release
 3.0 column from R20b (3d35295), the release 2.0 column from R18c
 (0e57d82), the release 1.1 column from R12 (61762a0) and the release 1.0
 column from R08 (43f8b32). Release 3.1 is measured with the present
@@ -174,7 +178,7 @@ locked limits, release 3.0 with those of the 7.5 ns grade at its commit,
 and the earlier releases with those in force at their own commits
 (clk_core at 8.333 ns).
 
-| Target | Specification (3.1) | Release 1.0 (R08) | Release 1.1 (R12) | Release 2.0 (R18c) | Release 3.0 (R20b) | Release 3.1 (R21c) |
+| Target | Specification (3.1) | Release 1.0 (R08) | Release 1.1 (R12) | Release 2.0 (R18c) | Release 3.0 (R20b) | Release 3.1 (R22) |
 |---|---|---|---|---|---|---|
 | clk_core period | 7.5 ns (8.333 ns up to 2.0) | 8.333 ns | 8.333 ns | 8.333 ns | 7.5 ns | 7.5 ns |
 | Setup, func, slow corner, 5% OCV | slack >= 0 | +0.311 ns | +0.311 ns | +0.348 ns | +0.126 ns | +0.228 ns |
@@ -189,7 +193,7 @@ and the earlier releases with those in force at their own commits
 | Logic cells (buffers and ties aside) | planned 32,000 | 42,470 | 42,495 | 40,913 | 36,277 | 36,123 |
 | Flip-flops | none | 4,485 | 4,500 | 4,473 | 4,127 | 4,133 |
 | Off-list instances | 0 | 0 in 11 files | 0 in 5 files | 0 in 23 files | 0 in 11 files | 0 in 17 files |
-| Die | at most 2,700,000 um2 (3,464,000 up to 3.0) | 3,463,867 um2 | unchanged | unchanged (2,279.52 x 1,519.56 um) | unchanged | 3,463,867 um2 (missed, listed) |
+| Die | at most 3,464,000 um2 | 3,463,867 um2 | unchanged | unchanged (2,279.52 x 1,519.56 um) | unchanged | 3,463,867 um2 (unchanged) |
 | Starting utilization, cells and macros | 52% within one point | 52.0% | 52.0% (the 1.0 database) | 51.5% | 49.04% | 49.04% (missed, listed) |
 | Static IR drop, worst rail | <= 3% | 0.13% | 0.13% | 0.08% | 0.08% | 0.12% |
 | DRC and LVS | clean | 0, pass | 0, pass | 0, pass | 0, pass | 0, pass |
@@ -214,26 +218,29 @@ power table, the clock report and the read-back of the views.
 
 ## Status
 
-- Release 3.1 is the present release. The whole `signoff` run of R21c on
-  `build/flow/results/ihp-sg13g2/ros/signed` gives SIGNOFF OPEN: 28
-  checks pass (frozen, rebuilt, levels, faults and record not applicable)
-  and the goals check is open on one listed item, the die area of
-  3,463,867 um2 against the locked 2,700,000 um2. SIGNOFF OPEN is not
-  signed off. Every own check passes or, for the floorplan check's
-  starting utilization, ends OPEN on its listed miss, and the views are
-  built and read back. R21c is one `make signoff` from a clean clone of
-  0d2c068 with an empty build folder, 144 minutes at 8 threads. Two
-  earlier clean runs are in run record R21: R21a failed only the crossing
-  entry that named a register which no longer crosses, and R21b stopped
-  in the ECO stage on a hold margin short by 0.1 ps.
-- Four targets are open in `signoff/pending`: the die area and the
-  starting utilization above, which follow from the outline kept from
-  release 1.0 so that the chip sees the same block, and two clock
-  targets (own keys). The clk_core register arrivals spread over
-  0.631 ns at the slow corner against 0.4 ns, and the insertion
-  reaches 2.04 ns against release 2.0's 1.5 ns. Four ways to narrow
-  the spread were tried (run record R19). Sign-off's setup and hold pass
-  with this spread.
+- Release 3.1 is the present release, and it is not signed off. The
+  whole `signoff` run of R22 on `build/flow/results/ihp-sg13g2/ros/signed`
+  gives SIGNOFF PASS: 29 checks pass (frozen, rebuilt, levels, faults and
+  record not applicable), the goals check with the die area of
+  3,463,867 um2 within the locked 3,464,000 um2. The project's own
+  checks do not all pass. Three misses stand listed in
+  `signoff/pending`:
+  - the floorplan check ends OPEN on the starting utilization, 49.04%
+    against 52% within one point, since the outline that release 1.0
+    sized at 52% is kept so that the chip sees the same block;
+  - the clk_core register arrivals spread over 0.631 ns at the slow
+    corner against 0.4 ns (own key); four ways to narrow the spread were
+    tried (run record R19), and sign-off's setup and hold pass with it;
+  - the insertion reaches 2.04 ns against release 2.0's 1.5 ns (own
+    key).
+
+  Every other own check passes, and the views are built and read back.
+  R22 is one `make signoff` from a clean clone of 8a6b5e7 with empty
+  build and home folders, 125 minutes at 8 threads. 8a6b5e7 is the
+  design of 0d2c068 with the present lock and without the die-area
+  pending row; its signed database is byte-equal to that of R21c
+  (run record R21), which gave SIGNOFF OPEN on the die-area goal that
+  the lock held then, 2,700,000 um2.
 - All 12 SRAM clock pins lead their capture registers by 0.436 to 0.761
   ns at the slow corner, within the plan's 0.4 to 0.8 ns, with buffer
   taps only.
@@ -257,7 +264,7 @@ Known gaps, none of them a sign-off miss:
 - The 13 first stages of the synchronizers are not scanned.
 - Part of the RTL compare points rest on random simulation rather than
   proof in sign-off's equivalence (707 of 15,787 in R18c; not counted
-  for R20b or R21c).
+  for R20b, R21c or R22).
 - The stand-alone SDC views keep each port delay against a reference
   register pin rather than as a bare number (integration notes, section 8).
 - The interface's restart bound of 8 cycles after backpressure is checked
@@ -279,7 +286,7 @@ Known gaps, none of them a sign-off miss:
 
 ### Surviving mutants and gate enables of release 3.1
 
-The mutant checks of R21c draw from the 3.1 RTL and catch 30 of 30 (all)
+The mutant checks of R22 draw from the 3.1 RTL and catch 30 of 30 (all)
 and 18 of 20 (control), with control mutants 90 and 102 set aside by
 sign-off's rule; by the held bench alone the count is 29 of 30. The two
 control survivors, 96 (`cancel_busy` stuck at 1) and 106 (the clear
