@@ -93,9 +93,11 @@ The pulse periods are unchanged: 6,280 to 6,282, 11,420 to 11,424,
 4 Continuous integration
 ========================
 
-``.ci/run`` in a clean clone of fe57aaf with a bare ``PATH`` and an empty
-home folder, beside R22: exit 0 after 1,145 seconds. Its floorplan check
-ended ``FLOORPLAN CHECK OPEN (1 listed in signoff/pending)``.
+``.ci/run`` in clean clones with a bare ``PATH`` and an empty home
+folder: exit 0 after 1,145 seconds at fe57aaf, beside R22, and after
+1,307 seconds at dbf6c70, whose code is that of the later commits. In
+both the floorplan check ended ``FLOORPLAN CHECK OPEN (1 listed in
+signoff/pending)``.
 
 5 Left open
 ===========
