@@ -254,22 +254,28 @@ check-eco-left-selftest:
 # =============================================================================
 
 # Pulse period with 0 to 3 iterations at five clk_ddc phases, and the first
-# edge at which smp_ready can take a beat after each reset pin rises and after
-# a clk_ddc reset near the release of a held pulse header, at four phases.
+# edge at which smp_ready can take a beat after each reset pin rises, after a
+# clk_ddc reset near the release of a held pulse or replica header, and after
+# a second clk_ddc reset soon after a first, at four phases. The replica runs
+# are the longest, so they start first.
 # Not a check: the figures go to the specification, sections 3.3 and 5.2.
 ROS_MEASURE_SEEDS ?= 1 2 3 4 5
 ROS_MEASURE_READY_SEEDS ?= 1 2 3 4
+ROS_MEASURE_READY_MODES = replica held ready twice
+ROS_MEASURE_JOBS ?= 4
 
 measure-rtl:
 	@mkdir -p $(ROS_CHECKS)/measure
-	for mode in ready held; do for seed in $(ROS_MEASURE_READY_SEEDS); do echo $$mode $$seed; done; done | \
-	  xargs -P 4 -n 2 sh -c 'ROS_CHECK_TIMEOUT=1800 $(ROS_RTL_CHECK) MEASURE $(ROS_ROOT)/tests/measure_tb.sv $(ROS_ROOT) \
+	for mode in $(ROS_MEASURE_READY_MODES); do for seed in $(ROS_MEASURE_READY_SEEDS); do echo $$mode $$seed; done; done | \
+	  xargs -P $(ROS_MEASURE_JOBS) -n 2 sh -c 'ROS_CHECK_TIMEOUT=7200 $(ROS_RTL_CHECK) MEASURE $(ROS_ROOT)/tests/measure_tb.sv $(ROS_ROOT) \
 	    $(ROS_CHECKS)/measure/$$0_$$1 +$$0 +seed=$$1 > $(ROS_CHECKS)/measure/$$0_$$1.log 2>&1 || \
 	    { cat $(ROS_CHECKS)/measure/$$0_$$1.log; exit 255; }'
 	cat $(ROS_CHECKS)/measure/ready_*.log | grep "^measure_tb"
 	cat $(ROS_CHECKS)/measure/held_*.log | grep "^measure_tb: held.*\(in [0-9]* of\|at most\)"
+	cat $(ROS_CHECKS)/measure/replica_*.log | grep "^measure_tb: replica.*\(in [0-9]* of\|at most\)"
+	cat $(ROS_CHECKS)/measure/twice_*.log | grep "^measure_tb: twice.*\(in [0-9]* of\|trials), at most\)"
 	for iterations in 0 1 2 3; do for seed in $(ROS_MEASURE_SEEDS); do echo $$iterations $$seed; done; done | \
-	  xargs -P 4 -n 2 sh -c '$(ROS_RTL_CHECK) MEASURE $(ROS_ROOT)/tests/measure_tb.sv $(ROS_ROOT) \
+	  xargs -P $(ROS_MEASURE_JOBS) -n 2 sh -c '$(ROS_RTL_CHECK) MEASURE $(ROS_ROOT)/tests/measure_tb.sv $(ROS_ROOT) \
 	    $(ROS_CHECKS)/measure/pulse_$$0_$$1 +iterations=$$0 +seed=$$1 > $(ROS_CHECKS)/measure/pulse_$$0_$$1.log 2>&1 || \
 	    { cat $(ROS_CHECKS)/measure/pulse_$$0_$$1.log; exit 255; }'
 	cat $(ROS_CHECKS)/measure/pulse_*.log | grep "^measure_tb" | sort -n -k3

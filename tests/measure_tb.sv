@@ -6,6 +6,9 @@
 // +iterations=N  pulse period with N iterations (default)
 // +ready         each reset pin released last, 400 resets of each
 // +held          rst_ddc_n near the release of a held pulse header, 100 trials
+// +replica       rst_ddc_n near the release of a held replica header, 161 trials
+// +twice         a second rst_ddc_n reset 0 to 12 periods after the release of
+//                a first, 392 trials
 // +seed=S        clk_ddc phase and the random draws
 // -----------------------------------------------------------------------------
 
@@ -56,6 +59,8 @@ module measure_tb;
 
   bit          ready_run  = 1'b0;
   bit          held_run   = 1'b0;
+  bit          replica_run = 1'b0;
+  bit          twice_run  = 1'b0;
   int          iterations = 2;
   int unsigned seed       = 1;
   real         phase;
@@ -64,6 +69,8 @@ module measure_tb;
   initial begin
     ready_run = $test$plusargs("ready");
     held_run  = $test$plusargs("held");
+    replica_run = $test$plusargs("replica");
+    twice_run = $test$plusargs("twice");
     void'($value$plusargs("iterations=%d", iterations));
     void'($value$plusargs("seed=%d", seed));
     phase = 0.4 + (seed * 1.37) - $floor(seed * 1.37 / 16.0) * 16.0;
@@ -225,21 +232,31 @@ module measure_tb;
   endtask
 
   // ===========================================================================
-  // smp_ready after a clk_ddc reset near the release of a held pulse header
+  // smp_ready after a clk_ddc reset near the release of a held header
   // ===========================================================================
 
-  // Pulse A (N = 0) is in the engines and pulse B's header is held by the
-  // decoder with the FIFO full, so smp_ready is low. A first trial without a
-  // reset finds, from the edge that took A's last beat, the first edge at
-  // which the port takes one of B's samples once the header is released.
-  // Each later trial sends A and B again and lets rst_ddc_n fall D clk_ddc
-  // periods before that edge, holds it for the minimum and counts the edges
-  // from the release to the first edge at which the port can take a beat.
-  // D runs from 0 to 12.5 in steps of a quarter period, then from 5.5 to 9
-  // in steps of 0.07 period, around the falls that give the latest edges in
-  // the first part, each with a random part. B is cut each time, so each
-  // trial adds A's packet only.
-  localparam int HELD_TRIALS = 100;
+  // Pulse header (+held): pulse A (N = 0) is in the engines and pulse B's
+  // header waits for them. Replica header (+replica): pulse A (N = 2) is in
+  // the engines and a header for replica D waits until no pulse reads the
+  // replica memory (interface specification, section 4.1). Either way the
+  // decoder holds the header with the FIFO full, so smp_ready is low.
+  // A first trial without a reset finds, from the edge that took A's last
+  // beat, the first edge at which the port takes a beat behind the header
+  // once the header is released. Each later trial sends the beats again and
+  // lets rst_ddc_n fall D clk_ddc periods before that edge, holds it for the
+  // minimum and counts the edges from the release to the first edge at which
+  // the port can take a beat. Each D has a random part.
+  // - pulse header: D from 0 to 12.5 in quarter periods, then from 5.5 to 9
+  //   in steps of 0.07 period, 100 trials;
+  // - replica header: D from 13 down to -2 (a fall after that edge) in
+  //   quarter periods, then from 5.5 to 9 in steps of 0.035 period, 161
+  //   trials.
+  // The reset cuts the item behind the header each time, so each trial adds
+  // A's packet only. A cut replica stays invalid, so a replica trial loads
+  // replica D in full ahead of A.
+  localparam int HELD_TRIALS    = 100;
+  localparam int REPLICA_COARSE = 61;
+  localparam int REPLICA_TRIALS = 161;
 
   task automatic send_beats(input int first, input int last);
     beat_total = 0;
@@ -249,9 +266,13 @@ module measure_tb;
 
   int histogram [32];
 
-  task automatic measure_held();
+  task automatic measure_held(input bit replica);
+    string   kind;
     int      a_start;
+    int      r_start;
+    int      first;
     int      b_end;
+    int      trials;
     int      edges;
     int      expected;
     int      worst     = 0;
@@ -260,6 +281,7 @@ module measure_tb;
     realtime fall;
     realtime rise_time;
 
+    kind = replica ? "replica" : "held";
     foreach (beats[i])
       beats[i] = {1'b1, 36'h0};
     $readmemh("tests/cases/workload.beats.hex", beats);
@@ -277,34 +299,74 @@ module measure_tb;
     end
     for (int i = 0; i < beat_total; i++)
       if (beats[i][35:32] == 4'h6)
-        beats[i][1:0] = 2'd0;
+        beats[i][1:0] = replica ? 2'd2 : 2'd0;
+    first = a_start;
+    trials = HELD_TRIALS;
+
+    if (replica) begin
+      // Replica D's load (header and 512 data beats) from the configuration
+      r_start = 0;
+      while (r_start < a_start && !(beats[r_start][35:32] == 4'h3 && beats[r_start][0]))
+        r_start = r_start + 1;
+      if (r_start + 513 > a_start || beats[r_start + 1][35:32] != 4'h4 || beats[r_start + 512][35:32] != 4'h4) begin
+        $display("MEASURE FAIL the workload's configuration loads no replica D");
+        $finish;
+      end
+      // Behind the workload: replica D, pulse A, replica D
+      first = beat_total;
+      if (first + 3 * 513 > 65535) begin
+        $display("MEASURE FAIL no room for the replica trial's beats");
+        $finish;
+      end
+      for (int i = 0; i < 513; i++) begin
+        beats[first + i]        = beats[r_start + i];
+        beats[first + 513 + i]  = beats[a_start + i];
+        beats[first + 1026 + i] = beats[r_start + i];
+      end
+      a_end = first + 1026;
+      b_end = first + 1539;
+      trials = REPLICA_TRIALS;
+    end
     foreach (histogram[i])
       histogram[i] = 0;
 
-    // Reference trial: configuration, A and B without a reset
+    // Reference trial: configuration, A and what follows it, without a reset
     beat_total = 0;
     #(200);
     rst_core_n = 1'b1;
     rst_ddc_n  = 1'b1;
-    send_beats(0, b_end);
+    if (replica) begin
+      send_beats(0, a_start);
+      wait (beat_index >= a_start);
+      @(posedge clk_ddc);
+      send_beats(first, b_end);
+    end else begin
+      send_beats(0, b_end);
+    end
     wait (beat_index > a_end);
     wait (!smp_ready);
     repeat (20) @(posedge clk_ddc);
     if (smp_ready) begin
-      $display("MEASURE FAIL smp_ready did not stay low behind B's header");
+      $display("MEASURE FAIL smp_ready did not stay low behind the held header");
       $finish;
     end
     edges_to_ready(edges);
     rise_time = $realtime;
     offset = rise_time - a_last_time;
-    expected = 2;
+    expected = replica ? 1 : 2;
     wait (packets == expected);
+    wait (beat_index >= b_end);
     #(2000);
 
-    for (int trial = 0; trial < HELD_TRIALS; trial++) begin
-      send_beats(a_start, b_end);
+    for (int trial = 0; trial < trials; trial++) begin
+      send_beats(first, b_end);
       wait (a_last_time > rise_time);
-      if (trial < 50)
+      if (replica)
+        if (trial < REPLICA_COARSE)
+          lead = 13.0 - trial * 0.25 - pick(24) * 0.01;
+        else
+          lead = 5.5 + (trial - REPLICA_COARSE) * 0.035 + pick(3) * 0.01;
+      else if (trial < 50)
         lead = trial * 0.25 + pick(24) * 0.01;
       else
         lead = 5.5 + (trial - 50) * 0.07 + pick(6) * 0.01;
@@ -323,8 +385,8 @@ module measure_tb;
       histogram[edges > 31 ? 31 : edges] = histogram[edges > 31 ? 31 : edges] + 1;
       if (edges > worst)
         worst = edges;
-      $display("measure_tb: held phase %.2f ns: fall %.2f periods before the reference edge, first edge %0d",
-               phase, lead, edges);
+      $display("measure_tb: %s phase %.2f ns: fall %.2f periods before the reference edge, first edge %0d",
+               kind, phase, lead, edges);
       rise_time = $realtime;
       expected = expected + 1;
       wait (packets >= expected);
@@ -337,10 +399,88 @@ module measure_tb;
 
     for (int i = 0; i < 32; i++)
       if (histogram[i] > 0)
-        $display("measure_tb: held phase %.2f ns: first edge %0d in %0d of %0d trials", phase, i, histogram[i],
-                 HELD_TRIALS);
-    $display("measure_tb: held phase %.2f ns: first edge that can take a beat after rst_ddc_n rises: at most %0d",
-             phase, worst);
+        $display("measure_tb: %s phase %.2f ns: first edge %0d in %0d of %0d trials", kind, phase, i, histogram[i],
+                 trials);
+    $display("measure_tb: %s phase %.2f ns: first edge that can take a beat after rst_ddc_n rises: at most %0d",
+             kind, phase, worst);
+    $display("MEASURE PASS");
+    $finish;
+  endtask
+
+  // ===========================================================================
+  // smp_ready after a second clk_ddc reset soon after a first
+  // ===========================================================================
+
+  // The FIFO is empty and the decoder idle. rst_ddc_n falls at a random
+  // phase, is held for the minimum and released, falls again G clk_ddc
+  // periods after that release and is held for the minimum again. The count
+  // runs from the second release. G runs from 0 to 12 in quarter periods,
+  // each with a random part, eight times over. A trial counts as "before"
+  // when smp_ready had not risen between the two resets.
+  localparam int TWICE_SWEEPS = 8;
+  localparam int TWICE_GAPS   = 49;
+
+  bit ready_risen = 1'b0;
+  always @(posedge smp_ready) ready_risen = 1'b1;
+
+  task automatic measure_twice();
+    int  edges;
+    int  worst_before = 0;
+    int  worst_after  = 0;
+    int  count_before = 0;
+    bit  risen;
+    int  by_gap [TWICE_GAPS];
+    real gap;
+
+    foreach (by_gap[i])
+      by_gap[i] = 0;
+    foreach (histogram[i])
+      histogram[i] = 0;
+    #(200);
+    rst_core_n = 1'b1;
+    rst_ddc_n  = 1'b1;
+    wait (smp_ready);
+    #(500);
+
+    for (int trial = 0; trial < TWICE_SWEEPS * TWICE_GAPS; trial++) begin
+      gap = (trial % TWICE_GAPS) * 0.25 + pick(24) * 0.01;
+      @(posedge clk_ddc);
+      #(0.2 + pick(1600) * 0.01);
+      rst_ddc_n = 1'b0;
+      #(RESET_MIN + pick(100) * 0.01);
+      rst_ddc_n   = 1'b1;
+      ready_risen = 1'b0;
+      #(gap * 2.0 * DDC_HALF);
+      rst_ddc_n = 1'b0;
+      risen = ready_risen;
+      #(RESET_MIN + pick(100) * 0.01);
+      rst_ddc_n = 1'b1;
+      edges_to_ready(edges);
+      histogram[edges > 31 ? 31 : edges] = histogram[edges > 31 ? 31 : edges] + 1;
+      if (edges > by_gap[trial % TWICE_GAPS])
+        by_gap[trial % TWICE_GAPS] = edges;
+      if (risen) begin
+        if (edges > worst_after)
+          worst_after = edges;
+      end else begin
+        count_before = count_before + 1;
+        if (edges > worst_before)
+          worst_before = edges;
+      end
+      $display("measure_tb: twice phase %.2f ns: second fall %.2f periods after the first release, %s smp_ready rose, first edge %0d",
+               phase, gap, risen ? "after" : "before", edges);
+      #(pick(500) * 0.1);
+    end
+
+    for (int i = 0; i < TWICE_GAPS; i++)
+      $display("measure_tb: twice phase %.2f ns: second fall %.2f to %.2f periods after the first release: first edge at most %0d",
+               phase, i * 0.25, i * 0.25 + 0.24, by_gap[i]);
+    for (int i = 0; i < 32; i++)
+      if (histogram[i] > 0)
+        $display("measure_tb: twice phase %.2f ns: first edge %0d in %0d of %0d trials", phase, i, histogram[i],
+                 TWICE_SWEEPS * TWICE_GAPS);
+    $display("measure_tb: twice phase %.2f ns: first edge that can take a beat after the second release: at most %0d with the second fall before smp_ready rose (%0d trials), at most %0d after",
+             phase, worst_before, count_before, worst_after);
     $display("MEASURE PASS");
     $finish;
   endtask
@@ -350,7 +490,11 @@ module measure_tb;
     if (ready_run)
       measure_ready();
     else if (held_run)
-      measure_held();
+      measure_held(1'b0);
+    else if (replica_run)
+      measure_held(1'b1);
+    else if (twice_run)
+      measure_twice();
     else
       measure_pulse();
   end
