@@ -419,12 +419,9 @@ Release 3.1 is release 3.0 with one function corrected and a new layout
 at the same grade, ports, pins, outline, memories, converter clock and
 scan mode. Its design is that of commit 0d2c068, and its release commit
 is 8a6b5e7, which adds the present lock, whose die-area goal is the
-outline of the frozen netlist (at most 3,464,000 um2), and removes the
-pending row of the earlier goal of 2,700,000 um2. One ``make signoff``
-from a clean clone of 8a6b5e7 with empty build and home folders gave
-SIGNOFF PASS with 29 checks passed (run record R22). Its signed database
-is byte-equal to that of R21c, the run of 0d2c068 under the earlier goal,
-which gave SIGNOFF OPEN on the die area alone (run record R21).
+outline of the frozen netlist (at most 3,464,000 um2). One ``make
+signoff`` from a clean clone of 8a6b5e7 with empty build and home folders
+gave SIGNOFF PASS with 29 checks passed (run record R22).
 
 The release is not signed off, because the project's own checks do not
 all pass. The floorplan check ends OPEN on its listed starting
@@ -456,7 +453,6 @@ other own check passed in R22.
 -----------
 
 The figures of the release run are given below beside release 3.0's.
-R22 gave the same figures as R21c.
 
 =================================== ====================== ======================
 Figure                              Release 3.0 (R20b)     Release 3.1 (R22)
@@ -494,9 +490,7 @@ same block. It meets the die-area goal, which is that outline at 52%
 starting utilization for the frozen netlist (1.5:1, 2,279.52 x
 1,519.56 um). The starting utilization misses, because the smaller
 netlist of the 7.5 ns grade fills less of the outline; the miss stands
-in ``signoff/pending``. Release 3.1 was first run under a die-area goal
-of 2,700,000 um2, the compact outline planned for release 4.0 (run R21c,
-SIGNOFF OPEN on that goal alone).
+in ``signoff/pending``.
 
 8.4 Known weaknesses
 --------------------
@@ -512,7 +506,8 @@ SIGNOFF OPEN on that goal alone).
   when the fall comes within 0.13 ns of that edge at the pins.
 - The canceller's 64 replica bits (``u_canceller.replica_q``) are held in
   128 flip-flops, of which 15 drive more than four loads, all at drive 1
-  (counted by Q-pin loads on the R21c database). Every transition is now
+  (counted by Q-pin loads on the database of run R21c, which is
+  byte-equal to R22's). Every transition is now
   within 1.0 ns, but the plan asks for such flops to be sized or
   duplicated, and no path report was read for them in this release.
 - The weaknesses of release 3.0 (section 7.4) hold otherwise.

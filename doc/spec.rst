@@ -554,8 +554,8 @@ seen to fall, so no new beat can be discarded.
 An edge counts as before the fall when the fall reaches the
 synchronizer's first stage after that edge and its hold time. At the pins
 that holds for a fall at least 0.13 ns after the clk_ddc edge, at every
-corner of the release 3.1 layout (``make reset-margin`` on run R21c). A
-fall closer to the edge may count either way for the beat of that edge.
+corner of the release 3.1 layout (``make reset-margin`` on run R21c,
+whose signed database is byte-equal to R22's). A fall closer to the edge may count either way for the beat of that edge.
 
 A clk_ddc reset that falls after ``smp_ready`` has first risen since the
 last core reset counts. One that falls earlier may or may not count. When

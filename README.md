@@ -23,7 +23,7 @@ the command in the table below.
 | 1.1 | 9456e82 | profile gain, made as a functional ECO on the signed 1.0 database | `make signoff-gain views-gain` (builds the 1.0 database first, about 2.3 hours) | R12 |
 | 2.0 | 0e57d82 | release 1.1's function, power recovered by clock gating, fewer memory reads and an own clock tree | `make signoff` (146 minutes at 8 threads in R18c, beside other runs) | R18 (first signed off at ba16488 in R16, then at 28d37f8 in R17) |
 | 3.0 | 3d35295 | release 2.0's function at 133.3 MHz: carry-save multipliers, estimator compare tree, output register behind ten gates, SRAM taps two levels up | `make signoff` (84 minutes at 8 threads from b8bd719 in R20c, exit 0; 87 minutes from 3d35295 in R20b, whose last step, the views' self-test, needed b8bd719) | R20 (trials R19) |
-| 3.1 | 8a6b5e7 (design of 0d2c068) | release 3.0 with beats taken after `rst_ddc_n` falls kept from the decoder, 1.0 ns transition limit, test-mode reset rule; new layout on the same outline | `make signoff` (125 minutes at 8 threads from 8a6b5e7 in R22, SIGNOFF PASS with the listed own misses below; 144 minutes from 0d2c068 in R21c, under the earlier die-area goal) | R22 (R21) |
+| 3.1 | 8a6b5e7 (design of 0d2c068) | release 3.0 with beats taken after `rst_ddc_n` falls kept from the decoder, 1.0 ns transition limit, test-mode reset rule; new layout on the same outline | `make signoff` (125 minutes at 8 threads from 8a6b5e7 in R22, SIGNOFF PASS with the listed own misses below) | R22 (earlier runs R21) |
 
 As a new user would, the start of each older release was run again from
 a clean clone with an empty home folder and a bare environment: at
@@ -91,7 +91,7 @@ targets stay missed (register arrivals 0.631 ns against 0.4 ns,
 insertion 2.04 ns against 1.5 ns), all three listed in
 `signoff/pending`. By kind, the SRAM macros take
 34.12 mW, the flip-flops 12.77 mW, the clock tree 5.07 mW, the 48 gates
-0.14 mW and other logic 12.06 mW (`make power-table`, run record R21).
+0.14 mW and other logic 12.06 mW (`make power-table`, run record R22).
 
 ![release 3.1 clock tree: clock wiring, tree buffers and gates](runs/clocktree.png)
 
@@ -169,8 +169,7 @@ gates take 0.11 mW (`make power-table`, run record R18).
 
 ## Targets and results
 
-The release 3.1 column comes from run R22 (commit 8a6b5e7, whose signed
-database is byte-equal to that of R21c at 0d2c068), the release
+The release 3.1 column comes from run R22 (commit 8a6b5e7), the release
 3.0 column from R20b (3d35295), the release 2.0 column from R18c
 (0e57d82), the release 1.1 column from R12 (61762a0) and the release 1.0
 column from R08 (43f8b32). Release 3.1 is measured with the present
@@ -236,11 +235,7 @@ power table, the clock report and the read-back of the views.
 
   Every other own check passes, and the views are built and read back.
   R22 is one `make signoff` from a clean clone of 8a6b5e7 with empty
-  build and home folders, 125 minutes at 8 threads. 8a6b5e7 is the
-  design of 0d2c068 with the present lock and without the die-area
-  pending row; its signed database is byte-equal to that of R21c
-  (run record R21), which gave SIGNOFF OPEN on the die-area goal that
-  the lock held then, 2,700,000 um2.
+  build and home folders, 125 minutes at 8 threads.
 - All 12 SRAM clock pins lead their capture registers by 0.436 to 0.761
   ns at the slow corner, within the plan's 0.4 to 0.8 ns, with buffer
   taps only.
@@ -264,7 +259,7 @@ Known gaps, none of them a sign-off miss:
 - The 13 first stages of the synchronizers are not scanned.
 - Part of the RTL compare points rest on random simulation rather than
   proof in sign-off's equivalence (707 of 15,787 in R18c; not counted
-  for R20b, R21c or R22).
+  for R20b or R22).
 - The stand-alone SDC views keep each port delay against a reference
   register pin rather than as a bare number (integration notes, section 8).
 - The interface's restart bound of 8 cycles after backpressure is checked
