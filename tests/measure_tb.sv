@@ -10,6 +10,8 @@
 // +twice         a second rst_ddc_n reset 0 to 12 periods after the release of
 //                a first, 392 trials
 // +seed=S        clk_ddc phase and the random draws
+// Each reset run also watches smp_ready for 24 edges after the first edge
+// that can take a beat, and counts the trials in which it is low again.
 // -----------------------------------------------------------------------------
 
 module measure_tb;
@@ -191,11 +193,44 @@ module measure_tb;
     end while (!ready_at_edge);
   endtask
 
+  // After that edge, with no reset and no beat offered, smp_ready is watched
+  // for WATCH_EDGES more edges. If it is low at any of them, resume is the
+  // count from the same release to the first edge at which it is high again;
+  // otherwise 0. smp_ready that does not rise again within 200 edges fails
+  // the run.
+  localparam int WATCH_EDGES = 24;
+
+  task automatic watch_ready(input int edges, output int resume);
+    int count;
+    count  = edges;
+    resume = 0;
+    for (int k = 0; k < WATCH_EDGES && resume == 0; k++) begin
+      @(posedge clk_ddc);
+      count = count + 1;
+      if (!ready_at_edge) begin
+        do begin
+          @(posedge clk_ddc);
+          count = count + 1;
+        end while (!ready_at_edge && count < edges + 200);
+        if (!ready_at_edge) begin
+          $display("MEASURE FAIL smp_ready fell after edge %0d and stayed low to edge %0d", edges, count);
+          $finish;
+        end
+        resume = count;
+      end
+    end
+  endtask
+
   // Resets of random phase and of lengths from the minimum, one pin at a time.
   task automatic measure_ready();
     int edges;
+    int resume;
     int core_worst = 0;
     int ddc_worst  = 0;
+    int core_drops = 0;
+    int ddc_drops  = 0;
+    int core_resume = 0;
+    int ddc_resume  = 0;
 
     #(200);
     rst_core_n = 1'b1;
@@ -212,6 +247,12 @@ module measure_tb;
       edges_to_ready(edges);
       if (edges > ddc_worst)
         ddc_worst = edges;
+      watch_ready(edges, resume);
+      if (resume > 0) begin
+        ddc_drops = ddc_drops + 1;
+        if (resume > ddc_resume)
+          ddc_resume = resume;
+      end
       #(pick(500) * 0.1);
 
       @(posedge clk_ddc);
@@ -222,11 +263,19 @@ module measure_tb;
       edges_to_ready(edges);
       if (edges > core_worst)
         core_worst = edges;
+      watch_ready(edges, resume);
+      if (resume > 0) begin
+        core_drops = core_drops + 1;
+        if (resume > core_resume)
+          core_resume = resume;
+      end
       #(pick(500) * 0.1);
     end
 
     $display("measure_tb: ready phase %.2f ns: first edge that can take a beat after rst_ddc_n rises: at most %0d, after rst_core_n: at most %0d",
              phase, ddc_worst, core_worst);
+    $display("measure_tb: ready phase %.2f ns: smp_ready low again within %0d edges after that edge: %0d of 400 after rst_ddc_n (high again from edge %0d at most), %0d of 400 after rst_core_n (from edge %0d at most)",
+             phase, WATCH_EDGES, ddc_drops, ddc_resume, core_drops, core_resume);
     $display("MEASURE PASS");
     $finish;
   endtask
@@ -276,6 +325,9 @@ module measure_tb;
     int      edges;
     int      expected;
     int      worst     = 0;
+    int      resume;
+    int      drops     = 0;
+    int      resume_worst = 0;
     real     lead;
     realtime offset;
     realtime fall;
@@ -385,9 +437,15 @@ module measure_tb;
       histogram[edges > 31 ? 31 : edges] = histogram[edges > 31 ? 31 : edges] + 1;
       if (edges > worst)
         worst = edges;
-      $display("measure_tb: %s phase %.2f ns: fall %.2f periods before the reference edge, first edge %0d",
-               kind, phase, lead, edges);
       rise_time = $realtime;
+      watch_ready(edges, resume);
+      if (resume > 0) begin
+        drops = drops + 1;
+        if (resume > resume_worst)
+          resume_worst = resume;
+      end
+      $display("measure_tb: %s phase %.2f ns: fall %.2f periods before the reference edge, first edge %0d, low again: %0s",
+               kind, phase, lead, edges, resume > 0 ? "yes" : "no");
       expected = expected + 1;
       wait (packets >= expected);
       #(2000);
@@ -403,6 +461,8 @@ module measure_tb;
                  trials);
     $display("measure_tb: %s phase %.2f ns: first edge that can take a beat after rst_ddc_n rises: at most %0d",
              kind, phase, worst);
+    $display("measure_tb: %s phase %.2f ns: smp_ready low again within %0d edges after that edge: %0d of %0d trials (high again from edge %0d at most)",
+             kind, phase, WATCH_EDGES, drops, trials, resume_worst);
     $display("MEASURE PASS");
     $finish;
   endtask
@@ -428,6 +488,12 @@ module measure_tb;
     int  worst_before = 0;
     int  worst_after  = 0;
     int  count_before = 0;
+    int  resume;
+    int  drops        = 0;
+    int  resume_worst = 0;
+    int  drop_edge    = 0;
+    real drop_gap_min = 99.0;
+    real drop_gap_max = 0.0;
     bit  risen;
     int  by_gap [TWICE_GAPS];
     real gap;
@@ -467,8 +533,20 @@ module measure_tb;
         if (edges > worst_before)
           worst_before = edges;
       end
-      $display("measure_tb: twice phase %.2f ns: second fall %.2f periods after the first release, %s smp_ready rose, first edge %0d",
-               phase, gap, risen ? "after" : "before", edges);
+      watch_ready(edges, resume);
+      if (resume > 0) begin
+        drops = drops + 1;
+        if (resume > resume_worst)
+          resume_worst = resume;
+        if (edges > drop_edge)
+          drop_edge = edges;
+        if (gap < drop_gap_min)
+          drop_gap_min = gap;
+        if (gap > drop_gap_max)
+          drop_gap_max = gap;
+      end
+      $display("measure_tb: twice phase %.2f ns: second fall %.2f periods after the first release, %0s smp_ready rose, first edge %0d, low again from the next edge: %0s, high again from edge %0d",
+               phase, gap, risen ? "after" : "before", edges, resume > 0 ? "yes" : "no", resume);
       #(pick(500) * 0.1);
     end
 
@@ -481,6 +559,12 @@ module measure_tb;
                  TWICE_SWEEPS * TWICE_GAPS);
     $display("measure_tb: twice phase %.2f ns: first edge that can take a beat after the second release: at most %0d with the second fall before smp_ready rose (%0d trials), at most %0d after",
              phase, worst_before, count_before, worst_after);
+    if (drops > 0)
+      $display("measure_tb: twice phase %.2f ns: smp_ready low again within %0d edges after that edge: %0d of %0d trials (that edge at most %0d, second fall %.2f to %.2f periods after the first release), high again from edge %0d at most",
+               phase, WATCH_EDGES, drops, TWICE_SWEEPS * TWICE_GAPS, drop_edge, drop_gap_min, drop_gap_max, resume_worst);
+    else
+      $display("measure_tb: twice phase %.2f ns: smp_ready low again within %0d edges after that edge: 0 of %0d trials",
+               phase, WATCH_EDGES, TWICE_SWEEPS * TWICE_GAPS);
     $display("MEASURE PASS");
     $finish;
   endtask
