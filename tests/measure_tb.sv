@@ -11,7 +11,9 @@
 //                a first, 392 trials
 // +seed=S        clk_ddc phase and the random draws
 // Each reset run also watches smp_ready for 24 edges after the first edge
-// that can take a beat, and counts the trials in which it is low again.
+// that can take a beat, and counts the trials in which it is low again. The
+// +twice run offers one beat from the second release and checks that the
+// read side hands it to the decoder once.
 // -----------------------------------------------------------------------------
 
 module measure_tb;
@@ -193,7 +195,7 @@ module measure_tb;
     end while (!ready_at_edge);
   endtask
 
-  // After that edge, with no reset and no beat offered, smp_ready is watched
+  // After that edge, with no reset and at most one beat offered, smp_ready is watched
   // for WATCH_EDGES more edges. If it is low at any of them, resume is the
   // count from the same release to the first edge at which it is high again;
   // otherwise 0. smp_ready that does not rise again within 200 edges fails
@@ -477,11 +479,23 @@ module measure_tb;
   // runs from the second release. G runs from 0 to 12 in quarter periods,
   // each with a random part, eight times over. A trial counts as "before"
   // when smp_ready had not risen between the two resets.
+  // From the second release the source offers one beat of an unknown type
+  // (0x7, which the decoder discards) that carries the trial's number. It is
+  // taken at the first edge that can take a beat, and the trial checks that
+  // the read side hands it to the decoder exactly once.
   localparam int TWICE_SWEEPS = 8;
   localparam int TWICE_GAPS   = 49;
 
   bit ready_risen = 1'b0;
   always @(posedge smp_ready) ready_risen = 1'b1;
+
+  int          marker_seen = 0;
+  logic [31:0] marker_data = '0;
+  always @(posedge clk_core)
+    if (twice_run && dut.fifo_valid && dut.fifo_ready && dut.fifo_data[35:32] == 4'h7) begin
+      marker_seen = marker_seen + 1;
+      marker_data = dut.fifo_data[31:0];
+    end
 
   task automatic measure_twice();
     int  edges;
@@ -492,6 +506,8 @@ module measure_tb;
     int  drops        = 0;
     int  resume_worst = 0;
     int  drop_edge    = 0;
+    int  kept         = 0;
+    int  drop_kept    = 0;
     real drop_gap_min = 99.0;
     real drop_gap_max = 0.0;
     bit  risen;
@@ -502,6 +518,7 @@ module measure_tb;
       by_gap[i] = 0;
     foreach (histogram[i])
       histogram[i] = 0;
+    beat_total = 0;
     #(200);
     rst_core_n = 1'b1;
     rst_ddc_n  = 1'b1;
@@ -520,6 +537,9 @@ module measure_tb;
       rst_ddc_n = 1'b0;
       risen = ready_risen;
       #(RESET_MIN + pick(100) * 0.01);
+      beats[0]    = {1'b0, 4'h7, 32'(trial)};
+      marker_seen = 0;
+      send_beats(0, 1);
       rst_ddc_n = 1'b1;
       edges_to_ready(edges);
       histogram[edges > 31 ? 31 : edges] = histogram[edges > 31 ? 31 : edges] + 1;
@@ -534,6 +554,21 @@ module measure_tb;
           worst_before = edges;
       end
       watch_ready(edges, resume);
+      repeat (8) @(posedge clk_ddc);
+      if (beat_index != 1) begin
+        $display("MEASURE FAIL trial %0d: the port did not take the offered beat", trial);
+        $finish;
+      end
+      if (marker_seen > 1 || (marker_seen == 1 && marker_data != 32'(trial))) begin
+        $display("MEASURE FAIL trial %0d: the read side handed over %0d marker beats, the last with %0d", trial,
+                 marker_seen, marker_data);
+        $finish;
+      end
+      if (marker_seen == 1) begin
+        kept = kept + 1;
+        if (resume > 0)
+          drop_kept = drop_kept + 1;
+      end
       if (resume > 0) begin
         drops = drops + 1;
         if (resume > resume_worst)
@@ -545,8 +580,9 @@ module measure_tb;
         if (gap > drop_gap_max)
           drop_gap_max = gap;
       end
-      $display("measure_tb: twice phase %.2f ns: second fall %.2f periods after the first release, %0s smp_ready rose, first edge %0d, low again from the next edge: %0s, high again from edge %0d",
-               phase, gap, risen ? "after" : "before", edges, resume > 0 ? "yes" : "no", resume);
+      $display("measure_tb: twice phase %.2f ns: second fall %.2f periods after the first release, %0s smp_ready rose, first edge %0d, low again from the next edge: %0s, high again from edge %0d, beat taken there reached the decoder: %0s",
+               phase, gap, risen ? "after" : "before", edges, resume > 0 ? "yes" : "no", resume,
+               marker_seen == 1 ? "yes" : "no");
       #(pick(500) * 0.1);
     end
 
@@ -565,6 +601,8 @@ module measure_tb;
     else
       $display("measure_tb: twice phase %.2f ns: smp_ready low again within %0d edges after that edge: 0 of %0d trials",
                phase, WATCH_EDGES, TWICE_SWEEPS * TWICE_GAPS);
+    $display("measure_tb: twice phase %.2f ns: the beat taken at that edge reached the decoder in %0d of %0d trials (%0d of the %0d with smp_ready low again)",
+             phase, kept, TWICE_SWEEPS * TWICE_GAPS, drop_kept, drops);
     $display("MEASURE PASS");
     $finish;
   endtask
