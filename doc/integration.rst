@@ -104,6 +104,13 @@ least 4 periods of clk_ddc (66.7 ns, almost 9 periods of clk_core) with
 both clocks running. What each reset clears is given in the
 specification, section 5.2.
 
+After a clk_ddc reset, let ``rst_ddc_n`` fall again only once
+``smp_ready`` has risen. In release 3.1 a second clk_ddc reset that falls
+soon after the first one's release (0.27 to 2.91 clk_ddc periods after
+it in the simulation of run R23) can show ``smp_ready`` high at a single
+edge, and the beat that the port takes there can be lost (specification,
+section 5.2, the defect at its end).
+
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. In
 shift mode ``test_mode`` is held at 1, ``scan_en`` selects shift, both
 clocks run at 25 MHz and the reset synchronizers are bypassed. ``scan_en``
@@ -411,7 +418,8 @@ hold as they are. It was laid out again from its RTL. The sample port
 may still show ``smp_ready`` high at the first three clk_ddc edges after
 ``rst_ddc_n`` falls, but a beat taken there never takes effect, and
 ``smp_ready`` rises again within the bounds of the specification, section
-5.2, after a reset pin is released. In test mode the resets follow
+5.2, after a reset pin is released. A second clk_ddc reset soon after a
+first can lose one beat (section 5). In test mode the resets follow
 the rule of section 5.
 
 The budgets count from the mean clock arrival at the port registers

@@ -213,14 +213,18 @@ Reset             Port behaviour
                   beat taken there never takes effect. It is low from the fourth, and high again
                   within the bounds of the specification, section 5.2. The result stream and the
                   configuration (P included) are not affected. The packet of the next pulse
-                  header accepted after the reset has its decode-error flag set.
+                  header accepted after the reset has its decode-error flag set. In release
+                  3.1 a second ``rst_ddc_n`` reset that falls before ``smp_ready`` has risen
+                  can show ``smp_ready`` high at a single edge and lose the beat taken there
+                  (specification, section 5.2, the defect at its end).
 ================= =================================================================================
 
 No beat taken while the logic behind the port is in reset takes effect.
 What each reset keeps and drops, when a clk_ddc reset counts and how the
 bounds on ``smp_ready`` are found are given in the specification, section
 5.2. A beat offered in the first cycle after a reset ends waits
-for ``smp_ready`` and is then processed normally.
+for ``smp_ready`` and is then processed normally, except in the defect of
+release 3.1 named in the table above.
 
 7 Port timing
 =============

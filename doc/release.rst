@@ -497,11 +497,20 @@ in ``signoff/pending``.
 
 - The miss of section 8.3 and the clock targets of section 7.3 (register
   arrivals 0.631 ns, insertion 2.04 ns).
+- Defect, not mended: where a second ``rst_ddc_n`` reset falls 0.27 to
+  2.91 clk_ddc periods after the release of a first, ``smp_ready`` can be
+  high at one edge only, and the beat that the port takes there was lost
+  in 108 of the 1,568 trials of ``make measure-rtl`` (specification,
+  section 5.2, run record R23). The integration notes, section 5, ask the
+  source to let ``rst_ddc_n`` fall again only after ``smp_ready`` has
+  risen.
 - The bounds on ``smp_ready`` after a reset in the specification, section
   5.2, are an RTL simulation plus one edge for each synchronizer crossing
   on the longest path. No simulation with late-resolving synchronizers
-  was run, and the held-header case was simulated with resets of the
-  minimum length only.
+  was run. The held-header and second-reset cases were simulated with
+  resets of the minimum length only, and a held header together with a
+  second reset, or resets while the decoder takes a stream of beats, not
+  at all.
 - A beat taken at the edge at which ``rst_ddc_n`` falls counts either way
   when the fall comes within 0.13 ns of that edge at the pins.
 - The canceller's 64 replica bits (``u_canceller.replica_q``) are held in

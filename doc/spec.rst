@@ -549,13 +549,15 @@ it is loaded again. The packet of the next pulse header accepted after the
 reset has its decode-error flag set. Configuration (the profile gain
 exponent P too), the engines and the result stream are not affected.
 ``smp_ready`` stays low until the read side's acknowledgement has been
-seen to fall, so no new beat can be discarded.
+seen to fall, so no new beat can be discarded, except in the defect
+given at the end of this section.
 
 An edge counts as before the fall when the fall reaches the
 synchronizer's first stage after that edge and its hold time. At the pins
 that holds for a fall at least 0.13 ns after the clk_ddc edge, at every
 corner of the release 3.1 layout (``make reset-margin`` on run R21c,
-whose signed database is byte-equal to R22's). A fall closer to the edge may count either way for the beat of that edge.
+whose signed database is byte-equal to R22's). A fall closer to the
+edge may count either way for the beat of that edge.
 
 A clk_ddc reset that falls after ``smp_ready`` has first risen since the
 last core reset counts. One that falls earlier may or may not count. When
@@ -564,44 +566,101 @@ discarded and no decode error is recorded, and ``smp_ready`` stays low
 until ``rst_ddc_n`` has been high for two clk_ddc edges.
 
 ``smp_ready`` rises again within a bound of clk_ddc edges after the last
-reset pin rises. The count runs from the release to the first edge at
-which the port can take a beat, that edge included, so the first edge
-after the release is edge 1. The simulation column gives the latest such
-edge of an RTL simulation (``make measure-rtl``) at four phases of
-clk_ddc against clk_core, over resets of random phase. The bound adds one
-edge for each crossing through a synchronizer on the longest path from
-the release, since a first stage that resolves late passes its change
-one clock later:
+reset pin rises. The count runs from the release to the first edge from
+which a beat that the port takes reaches the decoder, that edge included,
+so the first edge after the release is edge 1. Outside the defect at the
+end of this section, that is the first edge at which ``smp_ready`` is
+high. The simulation column gives the latest such edge of an RTL
+simulation (``make measure-rtl``, run R23) at four phases of clk_ddc
+against clk_core, over resets of random phase. The bound adds one edge for each
+crossing through a synchronizer on the longest path to that edge, since
+a first stage that resolves late passes its change one clock later:
 
 - after ``rst_core_n``, one: its release into clk_ddc;
 - after ``rst_ddc_n``, four: the flush request into clk_core and the
   acknowledgement back into clk_ddc, each as it rises and as it falls.
   The release of ``rst_ddc_n`` into clk_ddc lies on a shorter path, and
-  the crossing of its fall is covered by the random phase of the fall.
+  the crossing of its fall is covered by the random phase of the fall;
+- after a second ``rst_ddc_n`` reset that falls before ``smp_ready`` has
+  risen after the first, six: the second reset's request rises only once
+  the first reset's acknowledgement has fallen back into clk_ddc, so the
+  first reset's request falling into clk_core and its acknowledgement
+  falling into clk_ddc come ahead of the four crossings of the second
+  reset. In traces of the latest cases at the first phase, that
+  acknowledgement reached clk_ddc at the last edge before the second
+  release, or at the first edge after it where the defect below
+  struck.
+
+Row 3 applies where its condition holds, and row 2 to every other
+``rst_ddc_n`` reset that counts. Each row gives the largest figures of
+the cases that it covers.
 
 =============================================== ============ ===========
 Pin released last                               Simulation   Bound
 =============================================== ============ ===========
 ``rst_core_n``, with ``rst_ddc_n`` high         6            7
 ``rst_ddc_n``, after a reset that counts        10           14
-``rst_ddc_n``, after a reset that counts and    14           18
-falls while the decoder holds a pulse header
+``rst_ddc_n``, after a reset that counts and    14           19
+falls while the decoder holds a pulse or
+replica header, or before ``smp_ready`` has
+risen after an earlier clk_ddc reset
 =============================================== ============ ===========
 
-The first two rows come from 400 resets of each pin at each phase, of
-the minimum length to 1 ns over it, and for a quarter of the
-``rst_ddc_n`` resets up to 200 ns over it. In the last row pulse B's
-header waits for the engines with the FIFO full (section 3.4), and
-``rst_ddc_n`` falls 0 to 12.5 clk_ddc periods before the edge at which
-the port would have taken B's first sample, for the minimum length to
-1 ns over it (100 fall times at each phase). Where the fall lies 7 to 9
-periods before that edge, the decoder releases the header as the read
-side sees the reset, and the read side lets the decoder take the shown
-beats, up to eight, before it flushes the FIFO. The 14th edge came in 32
-of the 400 trials, each with the fall 7.0 to 8.9 periods before that
-edge; the other trials gave the 8th to the 13th. A longer reset leaves
-more of that time inside the reset, but this row was not simulated with
-one.
+The simulation covers the cases below, at each of the four phases. Each
+reset is held for the minimum length to 1 ns over it unless said
+otherwise.
+
+- Rows 1 and 2: 400 resets of each pin, with the FIFO empty and the
+  decoder idle, each after ``smp_ready`` has risen from the reset before.
+  A quarter of the ``rst_ddc_n`` resets are up to 200 ns over the
+  minimum. Row 1 gave the 6th edge and row 2 the 10th.
+- Row 3, held pulse header: pulse B's header waits for the engines with
+  the FIFO full (section 3.4), and ``rst_ddc_n`` falls 0 to 12.5 clk_ddc
+  periods before the edge at which the port would have taken B's first
+  sample (100 fall times). The 14th edge came in 32 of the 400 trials,
+  with the fall 7.0 to 8.9 periods before that edge; the other trials
+  gave the 8th to the 13th. Bound 18.
+- Row 3, held replica header: pulse A (two iterations) is in the
+  engines, and a header for replica D waits with the FIFO full until no
+  pulse reads the replica memory (interface specification, section 4.1).
+  ``rst_ddc_n`` falls from 13 clk_ddc periods before to 2 periods after
+  the edge at which the port would have taken the next beat (161 fall
+  times). The 14th edge came in 20 of the 644 trials, with the fall 8.1
+  to 9.0 periods before that edge; the other trials gave the 8th to the
+  13th. Bound 18.
+- Row 3, second reset: with the FIFO empty and the decoder idle, a second
+  reset falls 0 to 12.25 clk_ddc periods after the release of a first
+  (392 trials), and the source offers a beat from the second release.
+  Where the second fall came before ``smp_ready`` had risen (1,054
+  trials), the latest edge was the 12th, or the 13th where the defect
+  below lost the beat. Bound 13 + 6 = 19. Where it came after (514
+  trials, row 2), the 10th.
+
+In the held cases, where the fall lies about 7 to 9 periods before that
+edge, the decoder releases the header as the read side sees the reset,
+and the read side lets the decoder take the shown beats, up to eight,
+before it flushes the FIFO. A longer reset leaves more of that time
+inside the reset. ``make measure-rtl`` does not simulate row 3 with
+resets longer than 1 ns over the minimum, a held header together with a
+second reset, resets while the decoder takes a stream of beats, or
+late-resolving synchronizers.
+
+Defect of release 3.1: where a second ``rst_ddc_n`` reset falls 0.27 to
+2.91 clk_ddc periods after the release of a first, ``smp_ready`` can be
+high at the 4th edge after the second release only, and low again from
+the 5th until it rises again at the 13th edge at most (110 of the 1,568
+trials of the second-reset case in run R23). The first reset's acknowledgement
+falls back into clk_ddc just after the second release, ``smp_ready``
+rises at the same edge as the second reset's flush request, and the
+flush, held until that request falls, passes over the pointer step of
+the beat that the port takes at the 4th edge. That beat did not reach
+the decoder in 108 of those 110 trials; it reached it in the other two
+and in every trial without the defect. The table counts a trial whose
+beat was lost to the edge from which ``smp_ready`` stays high. Where the
+second reset fell after ``smp_ready`` had risen, no trial lost its beat
+or saw ``smp_ready`` fall again, so a source that lets ``rst_ddc_n`` fall
+again only after ``smp_ready`` has risen since the last clk_ddc reset
+avoids the loss (integration notes, section 5).
 
 ``smp_ready`` is low while either domain is in reset, and ``res_valid`` is
 low while clk_core is in reset.

@@ -59,6 +59,7 @@ R21b  cf9c9c6  ECO round 4  +0.228    0         +0.031    0         0     -
 R21b2 0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,389 (51.5%)
 R21c  0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,389 (51.5%)
 R22   8a6b5e7  final        +0.228    0         +0.050    0         0     750,389 (51.5%)
+R23   4584625  measurement  -         -         -         -         -     -
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -169,6 +170,13 @@ outline of the frozen netlist (at most 3,464,000 um2). A clean clone of
 and its signed database is byte-equal to R21c's. The floorplan check
 ends OPEN on the listed starting utilization, and the two clock targets
 stay listed, so release 3.1 is not signed off.
+
+R23 is ``make measure-rtl`` on release 3.1's RTL with the held replica
+header and the second clk_ddc reset added to the bounds on ``smp_ready``.
+It found a defect that the RTL keeps: a second reset 0.27 to 2.91
+clk_ddc periods after the release of a first can show ``smp_ready`` high
+at one edge only, and the beat taken there was lost in 108 of 1,568
+trials.
 
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
 drawn by ``make pictures`` from R21b2's signed database, whose

@@ -273,7 +273,7 @@ measure-rtl:
 	cat $(ROS_CHECKS)/measure/ready_*.log | grep "^measure_tb"
 	cat $(ROS_CHECKS)/measure/held_*.log | grep "^measure_tb: held.*\(in [0-9]* of\|at most\)"
 	cat $(ROS_CHECKS)/measure/replica_*.log | grep "^measure_tb: replica.*\(in [0-9]* of\|at most\)"
-	cat $(ROS_CHECKS)/measure/twice_*.log | grep "^measure_tb: twice.*\(in [0-9]* of\|trials), at most\)"
+	cat $(ROS_CHECKS)/measure/twice_*.log | grep "^measure_tb: twice.*\(in [0-9]* of\|trials), at most\|low again within\)"
 	for iterations in 0 1 2 3; do for seed in $(ROS_MEASURE_SEEDS); do echo $$iterations $$seed; done; done | \
 	  xargs -P $(ROS_MEASURE_JOBS) -n 2 sh -c '$(ROS_RTL_CHECK) MEASURE $(ROS_ROOT)/tests/measure_tb.sv $(ROS_ROOT) \
 	    $(ROS_CHECKS)/measure/pulse_$$0_$$1 +iterations=$$0 +seed=$$1 > $(ROS_CHECKS)/measure/pulse_$$0_$$1.log 2>&1 || \

@@ -236,6 +236,13 @@ power table, the clock report and the read-back of the views.
   Every other own check passes, and the views are built and read back.
   R22 is one `make signoff` from a clean clone of 8a6b5e7 with empty
   build and home folders, 125 minutes at 8 threads.
+- Release 3.1 has a functional defect, found by `make measure-rtl` (run
+  record R23) and not mended: where a second `rst_ddc_n` reset falls
+  0.27 to 2.91 clk_ddc periods after the release of a first, `smp_ready`
+  can be high at one edge only, and the beat that the port takes there
+  was lost in 108 of 1,568 trials (specification, section 5.2). A source
+  that lets `rst_ddc_n` fall again only after `smp_ready` has risen
+  avoids it (integration notes, section 5).
 - All 12 SRAM clock pins lead their capture registers by 0.436 to 0.761
   ns at the slow corner, within the plan's 0.4 to 0.8 ns, with buffer
   taps only.
@@ -267,8 +274,10 @@ Known gaps, none of them a sign-off miss:
 - The bounds on `smp_ready` after a reset (specification, section 5.2)
   are the latest edge of an RTL simulation (`make measure-rtl`) plus one
   edge for each synchronizer crossing on the longest path. Late-resolving
-  synchronizers were not simulated, and the held-header case was
-  simulated with resets of the minimum length only.
+  synchronizers were not simulated. The held-header and second-reset
+  cases were simulated with resets of the minimum length only, and a held
+  header together with a second reset, or resets while the decoder takes
+  a stream of beats, not at all.
 - A beat taken at the clk_ddc edge at which `rst_ddc_n` falls may count
   as before or after the fall when the fall comes within 0.13 ns of the
   edge at the pins (`make reset-margin`).
@@ -400,7 +409,7 @@ Release 1.1's figures beside release 1.0's are below (R12 and R08).
 | `make eco` | the ECO stage: sign-off's timing groups measure the routed database, and rounds repair what they report and tap SRAM clocks again (at most four); the clean database is linked as `signed` |
 | `make signoff` | everything from a clean checkout: flow, ECO stage, own checks, the whole `signoff` run, power table and clock report, and the views |
 | `make power-table`, `make clock-report` | sign-off's instance power by kind and by unit; clock levels, insertion at each corner, register arrivals by unit, tree cells, gates and SRAM leads of the final database (the clock report fails on a delay cell in a clock path) |
-| `make measure-rtl` | RTL simulation of the pulse period with 0 to 3 iterations and of the first edge at which `smp_ready` can take a beat after each reset and after a clk_ddc reset that meets a held pulse header (specification, sections 3.3 and 5.2) |
+| `make measure-rtl` | RTL simulation of the pulse period with 0 to 3 iterations and of the first edge at which `smp_ready` can take a beat after each reset, after a clk_ddc reset that meets a held pulse or replica header and after a second clk_ddc reset soon after a first, with the fate of a beat offered from the second release (specification, sections 3.3 and 5.2) |
 | `make reset-margin` | how long after a clk_ddc edge at the pins a fall of `rst_ddc_n` must come for that edge to count as before it, at each corner of the final database |
 | `make classes-STAGE` | failing clk_core setup endpoints of a saved stage by path class (SRAM read, multiplier, estimator, output gate, other) |
 | `make views`, `make views-check` | hand-off views in `build/views` and their read-back against sign-off |
