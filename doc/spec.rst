@@ -572,9 +572,10 @@ so the first edge after the release is edge 1. Outside the defect at the
 end of this section, that is the first edge at which ``smp_ready`` is
 high. The simulation column gives the latest such edge of an RTL
 simulation (``make measure-rtl``, run R23) at four phases of clk_ddc
-against clk_core, over resets of random phase. The bound adds one edge for each
-crossing through a synchronizer on the longest path to that edge, since
-a first stage that resolves late passes its change one clock later:
+against clk_core, over resets of random phase. The bound adds one edge
+for each crossing through a synchronizer on the longest path to that
+edge, since a first stage that resolves late passes its change one clock
+later:
 
 - after ``rst_core_n``, one: its release into clk_ddc;
 - after ``rst_ddc_n``, four: the flush request into clk_core and the
