@@ -123,7 +123,14 @@ The second-reset figure counts a trial whose beat was lost to the edge
 from which ``smp_ready`` stays high (the 13th); without the defect it
 would be the 12th. Row 3 is therefore 14 and 19.
 
-5 Left open
+5 Continuous integration
+========================
+
+``.ci/run`` in clean clones with a bare ``PATH`` and an empty home
+folder: exit 0 after 1,337 seconds at 1ff70eb, and after 1,145 seconds
+at f3ec42a, whose code is that of the later commits.
+
+6 Left open
 ===========
 
 - The defect of section 3 is not mended.
