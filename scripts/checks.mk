@@ -18,7 +18,8 @@ ROS_RTL_CHECK = $(ROS_CHECK_ENV) sh $(ROS_ROOT)/scripts/rtl_check.sh
 
 .PHONY: measure-rtl check-fourstate check-fourstate-selftest check-fourstate-gate-selftest check-latency \
         check-latency-selftest check-scan check-scan-selftest check-layers check-layers-selftest \
-        check-eco-left-selftest check-gate-stuck check-gate-stuck-selftest check-scan-capture-selftest
+        check-eco-left-selftest check-gate-stuck check-gate-stuck-selftest check-scan-capture-selftest \
+        check-antennas-gds check-antennas-gds-selftest
 
 # =============================================================================
 # RTL simulations
@@ -217,6 +218,91 @@ check-layers-selftest:
 	@grep -q "^LAYERS FAIL 1 shapes on TopMetal2" $(ROS_CHECKS)/layers_selftest/bad_gds.log \
 	  || { echo "selftest: unexpected message"; exit 1; }
 	@echo "selftest: the check failed on both bad inputs, as expected"
+
+# =============================================================================
+# Antennas on the GDS
+# =============================================================================
+
+# The router's check reads each SRAM pin from its LEF, and the kit's antenna
+# deck counts a diode or driver that only a higher metal joins. The strict
+# deck is the kit's deck with that changed: a diode counts for a level only
+# where the wires up to that level join it. It is written from the kit's deck
+# at run time and read on the merged GDS, SRAMs included. A cumulative metal
+# ratio up to ROS_ANTENNA_ALLOW stands and is listed; the check fails above
+# it and on any item of another rule. The deck takes about half an hour on
+# the block at four threads.
+ROS_ANTENNA_DECKS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ROS_ANTENNA_DIR    ?= $(ROS_CHECKS)/antenna_gds
+ROS_ANTENNA_GDS    ?= $(ROS_CHECK_BASE)/../signed/6_final.gds
+ROS_ANTENNA_ODB    ?= $(ROS_CHECK_BASE)/../signed/6_final.odb
+ROS_ANTENNA_TOP    ?= ros
+ROS_ANTENNA_ALLOW  ?= 220
+ROS_ANTENNA_THREADS ?= 4
+ROS_ANTENNA_TIMEOUT ?= 7200
+ROS_ANTENNA_CASES   = $(ROS_ROOT)/tests/cases/antenna_case.py
+ROS_ANTENNA_JUDGE   = $(ROS_ODB_PYTHON) $(ROS_ROOT)/scripts/antenna_gds.py --allow $(ROS_ANTENNA_ALLOW)
+
+# $(call ros_antenna_deck,OUT_DIR)
+define ros_antenna_deck
+	@mkdir -p $(1)
+	@test -f $(ROS_ANTENNA_DECKS)/antenna.drc || { echo "ANTENNA GDS ERROR no $(ROS_ANTENNA_DECKS)/antenna.drc"; exit 2; }
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ROS_ANTENNA_DECKS)'|" $(ROS_ANTENNA_DECKS)/antenna.drc > $(1)/strict.drc
+	@test $$(diff $(ROS_ANTENNA_DECKS)/antenna.drc $(1)/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "ANTENNA GDS ERROR the kit's deck has changed: the strict copy does not differ in 4 lines"; exit 2; }
+endef
+
+# $(call ros_antenna_run,OUT_DIR,GDS,TOP,NAME)
+define ros_antenna_run
+	@test -f $(2) || { echo "ANTENNA GDS ERROR no $(2)"; exit 2; }
+	@rm -f $(1)/$(4).lyrdb $(1)/$(4).log
+	@status=0; timeout $(ROS_ANTENNA_TIMEOUT) klayout -b -r $(1)/strict.drc -rd input=$(2) -rd topcell=$(3) \
+	  -rd report=$(1)/$(4).lyrdb -rd threads=$(ROS_ANTENNA_THREADS) > $(1)/$(4).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(1)/$(4).log; echo "ANTENNA GDS ERROR klayout ended with status $$status"; exit 2; fi
+endef
+
+check-antennas-gds:
+	$(call ros_antenna_deck,$(ROS_ANTENNA_DIR))
+	$(call ros_antenna_run,$(ROS_ANTENNA_DIR),$(ROS_ANTENNA_GDS),$(ROS_ANTENNA_TOP),block)
+	$(ROS_ANTENNA_JUDGE) --report $(ROS_ANTENNA_DIR)/block.lyrdb --log $(ROS_ANTENNA_DIR)/block.log \
+	  --odb $(ROS_ANTENNA_ODB) --out $(ROS_ANTENNA_DIR)/gates.tsv
+
+# One gate on a long Metal2 strip: with a diode joined on Metal1 it passes,
+# at a ratio of about 215 it stands, at about 312 it fails, and a cut log
+# cannot be judged.
+ROS_ANTENNA_SELFTEST = $(ROS_CHECKS)/antenna_gds_selftest
+
+check-antennas-gds-selftest:
+	@rm -rf $(ROS_ANTENNA_SELFTEST)
+	$(call ros_antenna_deck,$(ROS_ANTENNA_SELFTEST))
+	for kind in good allowed bad; do \
+	  $(PYTHON_EXE) $(ROS_ANTENNA_CASES) $$kind $(ROS_ANTENNA_SELFTEST)/$$kind.gds || exit 1; done
+	$(call ros_antenna_run,$(ROS_ANTENNA_SELFTEST),$(ROS_ANTENNA_SELFTEST)/good.gds,antenna_case,good)
+	$(call ros_antenna_run,$(ROS_ANTENNA_SELFTEST),$(ROS_ANTENNA_SELFTEST)/allowed.gds,antenna_case,allowed)
+	$(call ros_antenna_run,$(ROS_ANTENNA_SELFTEST),$(ROS_ANTENNA_SELFTEST)/bad.gds,antenna_case,bad)
+	$(ROS_ANTENNA_JUDGE) --report $(ROS_ANTENNA_SELFTEST)/good.lyrdb --log $(ROS_ANTENNA_SELFTEST)/good.log \
+	  > $(ROS_ANTENNA_SELFTEST)/good.judged
+	@cat $(ROS_ANTENNA_SELFTEST)/good.judged
+	@grep -q "^ANTENNA GDS PASS 0 gates over" $(ROS_ANTENNA_SELFTEST)/good.judged || { echo "selftest: unexpected message"; exit 1; }
+	$(ROS_ANTENNA_JUDGE) --report $(ROS_ANTENNA_SELFTEST)/allowed.lyrdb --log $(ROS_ANTENNA_SELFTEST)/allowed.log \
+	  > $(ROS_ANTENNA_SELFTEST)/allowed.judged
+	@cat $(ROS_ANTENNA_SELFTEST)/allowed.judged
+	@grep -q "^STANDS Ant.b_Metal2 *ratio 215.1 against 200 " $(ROS_ANTENNA_SELFTEST)/allowed.judged \
+	  || { echo "selftest: unexpected message"; exit 1; }
+	@grep -q "^ANTENNA GDS PASS 1 gates over a cumulative metal limit, 0 of them above 220, 1 at most 220" \
+	  $(ROS_ANTENNA_SELFTEST)/allowed.judged || { echo "selftest: unexpected message"; exit 1; }
+	@status=0; $(ROS_ANTENNA_JUDGE) --report $(ROS_ANTENNA_SELFTEST)/bad.lyrdb --log $(ROS_ANTENNA_SELFTEST)/bad.log \
+	  > $(ROS_ANTENNA_SELFTEST)/bad.judged || status=$$?; \
+	cat $(ROS_ANTENNA_SELFTEST)/bad.judged; \
+	if [ $$status -ne 1 ]; then echo "selftest: exit status $$status, expected 1 for a gate at a ratio of 312"; exit 1; fi
+	@grep -q "^FAIL   Ant.b_Metal2 *ratio 312.0 against 200 " $(ROS_ANTENNA_SELFTEST)/bad.judged \
+	  || { echo "selftest: unexpected message"; exit 1; }
+	@head -n 5 $(ROS_ANTENNA_SELFTEST)/bad.log > $(ROS_ANTENNA_SELFTEST)/cut.log
+	@status=0; $(ROS_ANTENNA_JUDGE) --report $(ROS_ANTENNA_SELFTEST)/good.lyrdb --log $(ROS_ANTENNA_SELFTEST)/cut.log \
+	  > $(ROS_ANTENNA_SELFTEST)/cut.judged || status=$$?; \
+	cat $(ROS_ANTENNA_SELFTEST)/cut.judged; \
+	if [ $$status -ne 2 ]; then echo "selftest: exit status $$status, expected 2 for an unfinished run"; exit 1; fi
+	@echo "selftest: the diode case passed, the 215 case stood, the 312 case failed and the cut log could not be judged, as expected"
 
 # =============================================================================
 # ECO measurement reader
