@@ -31,7 +31,8 @@ model-test:
 # Project tests (the README's test command)
 # =============================================================================
 
-test: model-test check-offlist-selftest check-fourstate check-fourstate-selftest check-latency check-latency-selftest check-layers-selftest check-eco-left-selftest check-measure-selftest
+test: model-test check-offlist-selftest check-fourstate check-fourstate-selftest check-latency check-latency-selftest check-layers-selftest check-eco-left-selftest check-measure-selftest \
+      check-antennas-gds-selftest
 
 # =============================================================================
 # Sign-off runs
@@ -72,6 +73,7 @@ signoff: eco
 	$(MAKE) power-table clock-report
 	$(MAKE) views
 	$(MAKE) views-check views-check-selftest
+	$(MAKE) check-antennas-gds ROS_ANTENNA_GDS=$(ROS_FINAL)/6_final.gds ROS_ANTENNA_ODB=$(ROS_FINAL)/6_final.odb
 
 clean:
 	rm -rf build/flow build/signoff

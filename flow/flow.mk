@@ -62,9 +62,9 @@ $(eval $(call ROS_STAMP_RULE,synth,$(ROS_CELLS)/dont_use.txt $(ROS_RTL_DEPS) $(R
 $(ROS_STAMPS)/synth.md5: | $(ROS_CELLS)/dont_use.txt
 $(eval $(call ROS_STAMP_RULE,place,$(ROS_TCL_DEPS) $(ROS_SDC_DEPS) $(ROS_CONFIG)))
 $(eval $(call ROS_STAMP_RULE,cts,$(ROS_SCRIPTS)/cts_pre.tcl $(ROS_SCRIPTS)/clock_tree.tcl $(ROS_SCRIPTS)/cts_post.tcl $(ROS_SCRIPTS)/chains.tcl $(ROS_SDC_DEPS) $(ROS_LATE_DEPS)))
-$(eval $(call ROS_STAMP_RULE,grt,$(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_pre.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_SCRIPTS)/chains.tcl $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,grt,$(ROS_SCRIPTS)/fastroute.tcl $(ROS_SCRIPTS)/grt_pre.tcl $(ROS_SCRIPTS)/grt_post.tcl $(ROS_SCRIPTS)/macro_diodes.tcl $(ROS_SCRIPTS)/chains.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,route,$(ROS_SCRIPTS)/route_pre.tcl $(ROS_SCRIPTS)/route_post.tcl $(ROS_LATE_DEPS)))
-$(eval $(call ROS_STAMP_RULE,fill,$(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_LATE_DEPS)))
+$(eval $(call ROS_STAMP_RULE,fill,$(ROS_SCRIPTS)/route_extract.tcl $(ROS_SCRIPTS)/route_eco.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_SCRIPTS)/macro_diodes.tcl $(ROS_LATE_DEPS)))
 $(eval $(call ROS_STAMP_RULE,final,$(ROS_LATE_DEPS)))
 
 .PHONY: ros-force
@@ -175,7 +175,7 @@ ROS_ECO_MARGINS = setup_slack_ns=0.113 hold_slack_ns=0.031
 ROS_ECO_LEAD           := $(shell sed -n 's/^export ROS_MACRO_CLOCK_LEAD *= *//p' $(ROS_LATE_CONFIG))
 ROS_ECO_LEAD_TOLERANCE := $(shell sed -n 's/^export ROS_RETAP_TOLERANCE *= *//p' $(ROS_LATE_CONFIG))
 
-$(eval $(call ROS_STAMP_RULE,eco,$(ROS_SCRIPTS)/eco.tcl $(ROS_SCRIPTS)/retap.tcl $(ROS_SCRIPTS)/grt_pre.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_ROOT)/flow/eco_rounds.sh $(ROS_ROOT)/scripts/eco_left.py \
+$(eval $(call ROS_STAMP_RULE,eco,$(ROS_SCRIPTS)/eco.tcl $(ROS_SCRIPTS)/retap.tcl $(ROS_SCRIPTS)/grt_pre.tcl $(ROS_SCRIPTS)/mend.tcl $(ROS_SCRIPTS)/macro_diodes.tcl $(ROS_ROOT)/flow/eco_rounds.sh $(ROS_ROOT)/scripts/eco_left.py \
   $(ROS_LATE_DEPS) $(ROS_ROOT)/signoff/ros.toml $(ROS_ROOT)/signoff/ros.limits.toml $(ROS_SDC_DEPS)))
 
 $(ROS_SIGNED)/6_final.odb: $(ROS_RESULTS)/6_final.gds $(ROS_STAMPS)/eco.md5

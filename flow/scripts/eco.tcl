@@ -103,6 +103,11 @@ repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_figures "after timing repair"
 
+# Diodes where a buffer now drives an SRAM input or is driven by an SRAM
+# output, or where an SRAM clock pin moved to another tree net
+source $::env(ROS_ROOT)/flow/scripts/macro_diodes.tcl
+ros_macro_diodes $::env(FLOW_VARIANT)
+
 # =============================================================================
 # Legalization of changed cells
 # =============================================================================

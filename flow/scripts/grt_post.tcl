@@ -17,7 +17,13 @@ if {[ros_remove_chains]} {
     repair_timing_helper -setup_margin 0.05
     ros_remove_chains
 }
+
+# Diodes at the SRAM inputs and beside the gates the SRAMs drive, placed
+# after the repairs, since the resizer counts a diode as fanout
+source $::env(ROS_ROOT)/flow/scripts/macro_diodes.tcl
+ros_macro_diodes grt
 detailed_placement
+global_connect
 
 # On a 7.5 ns trial the incremental routes took ten read-data nets of the
 # replica straight over the macro and stopped with overflow (GRT-0116),

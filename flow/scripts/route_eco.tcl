@@ -33,6 +33,8 @@ ros_mend $violators route_mend
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+source $::env(ROS_ROOT)/flow/scripts/macro_diodes.tcl
+ros_macro_diodes route_eco
 detailed_placement
 check_placement -verbose
 
