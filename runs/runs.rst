@@ -60,6 +60,7 @@ R21b2 0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,38
 R21c  0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,389 (51.5%)
 R22   8a6b5e7  final        +0.228    0         +0.050    0         0     750,389 (51.5%)
 R23   4584625  measurement  -         -         -         -         -     -
+R24   f70a692  final        +0.221    0         +0.049    0         0     763,681 (51.9%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -178,11 +179,19 @@ clk_ddc periods after the release of a first can show ``smp_ready`` high
 at one edge only, and the beat taken there was lost in 108 of 1,568
 trials.
 
+R24 is release 3.2: release 3.1's design laid out again with an antenna
+diode at every SRAM input and beside every gate that an SRAM output
+drives, and the GDS antenna check added to ``make signoff``. A clean
+clone of f70a692 gave SIGNOFF PASS with 29 checks and ANTENNA GDS PASS
+with no gate over the limit. The floorplan check ends OPEN on the listed
+starting utilization, and the two clock targets stay listed, so release
+3.2 is not signed off.
+
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
-drawn by ``make pictures`` from R21b2's signed database, whose
-``6_final.odb`` is byte-equal to R21c's and R22's, and reduced with
-ImageMagick (``convert -resize 1400x -colors 64``). ``congestion.png``
-is still R08's: in the R16b, R17c and R18c runs the picture's global route left
-the heat map empty (GUI-0066), and R21b2's drew no heat map either. The picture ``gain.png`` was
+drawn by ``make pictures`` from R24's signed database (``placed.png``
+from its placement) and reduced with ImageMagick (``convert -resize
+1400x -colors 64``). ``congestion.png`` is still R08's: in the R16b,
+R17c and R18c runs the picture's global route left the heat map empty
+(GUI-0066), and R21b2's and R24's drew no heat map either. The picture ``gain.png`` was
 drawn by ``make gain-picture`` from the R12b database, with the 98 cells
 that the ECO added highlighted, and reduced the same way.

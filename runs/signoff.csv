@@ -1,18 +1,18 @@
 name,figure,value
 ros,bench_pulse_cycles,16563
-ros,cell_area_um2,750389
+ros,cell_area_um2,763681
 ros,core_area_um2,3.32507e+06
 ros,die_area_um2,3.46387e+06
 ros,excepted_endpoints,9492
 ros,exceptions,11
-ros,hold_slack_ns,0.05015
+ros,hold_slack_ns,0.049011
 ros,max_delays_ns,47.5
 ros,period_ns,7.5
-ros,power_mw,64.2241
-ros,setup_slack_ns,0.227605
+ros,power_mw,64.3105
+ros,setup_slack_ns,0.220569
 ros,synth_cells,74078
 ros,timed_endpoints,22790
-ros,wire_length_um,2.69693e+06
+ros,wire_length_um,2.71526e+06
 ros-gain,bench_pulse_cycles,16447
 ros-gain,cell_area_um2,878242
 ros-gain,core_area_um2,3.32507e+06
