@@ -105,7 +105,7 @@ both clocks running. What each reset clears is given in the
 specification, section 5.2.
 
 After a clk_ddc reset, let ``rst_ddc_n`` fall again only once
-``smp_ready`` has risen. In release 3.1 a second clk_ddc reset that falls
+``smp_ready`` has risen. In releases 3.1 and 3.2 a second clk_ddc reset that falls
 soon after the first one's release (0.27 to 2.91 clk_ddc periods after
 it in the simulation of run R23) can show ``smp_ready`` high at a single
 edge, and the beat that the port takes there can be lost (specification,
@@ -118,7 +118,7 @@ opens every clock gate, so a gate is open while the chains shift and
 follows its functional enable in a capture cycle. The chains never mix
 clocks, so they carry no lockup latch.
 
-The chain lengths of release 3.1 are given below.
+The chain lengths of releases 3.1 and 3.2 are given below.
 
 ====== ========= ============ ========================================
 Chain  Clock     Flip-flops   Ports
@@ -449,4 +449,46 @@ arrivals
 SRAM clock pins     leads +0.421 to +0.710 ns      leads +0.436 to +0.761 ns, buffer taps only
 Workload power      64.1 mW                        64.2 mW
 Static IR drop      0.08%                          0.12%
+=================== ============================== ==============================================
+
+13 Release 3.2
+==============
+
+Release 3.2 is release 3.1's RTL laid out again, with the same grade,
+ports, pins, pin order, outline, supplies and port budgets, so sections
+1 to 4, 6 and 11's budget table hold as they are, and so does section
+12 on the sample port. Every SRAM signal input has an antenna diode
+(``sg13g2_antennanp``) just outside the macro's 40 um halo, and every
+standard cell that an SRAM output drives has one beside it. On the
+signed GDS, with the metal and gates inside the SRAMs, no gate exceeds
+the kit's cumulative metal ratio of 200 when a diode counts only from
+the metal that joins it (``make check-antennas-gds``, run R24). The
+chip's own antenna check covers its wires to the block's pins.
+
+The budgets count from the mean clock arrival at the port registers
+(figures ``clock_arrival_<clock>_func_<corner>_ns`` of run R24):
+
+========== ========== ========== ==========
+Clock      Slow       Typical    Fast
+========== ========== ========== ==========
+clk_core   1.661 ns   1.069 ns   0.731 ns
+clk_ddc    0.682 ns   0.435 ns   0.298 ns
+========== ========== ========== ==========
+
+The changes that the chip sees are listed below.
+
+=================== ============================== ==============================================
+Item                Release 3.1                    Release 3.2
+=================== ============================== ==============================================
+Antenna diodes at   none of their own              one at every SRAM input and beside every gate
+the SRAMs                                          that an SRAM output drives
+Fall of rst_ddc_n   at least 0.13 ns after the     at least 0.233 ns after the edge
+counted after an    edge
+edge (pins)
+clk_core insertion  1.04 to 2.04 ns (slow)         1.04 to 2.05 ns (slow)
+clk_core register   1.41 to 2.04 ns (slow)         1.40 to 2.05 ns (slow)
+arrivals
+SRAM clock pins     leads +0.436 to +0.761 ns      leads +0.435 to +0.760 ns, buffer taps only
+Workload power      64.2 mW                        64.3 mW
+Static IR drop      0.12%                          0.12%
 =================== ============================== ==============================================

@@ -7,7 +7,8 @@
 Crosby-ROS Interface Specification
 ==========================================
 
-This interface specification describes release 3.1. The beats and rules
+This interface specification describes release 3.2, whose RTL is that
+of release 3.1. The beats and rules
 are those of release 1.1, which adds the profile gain exponent P to the
 control word and to the result header and is otherwise release 1.0. From
 release 2.0 ``scan_en`` also opens every clock gate. Release 3.0 runs
@@ -213,8 +214,8 @@ Reset             Port behaviour
                   beat taken there never takes effect. It is low from the fourth, and high again
                   within the bounds of the specification, section 5.2. The result stream and the
                   configuration (P included) are not affected. The packet of the next pulse
-                  header accepted after the reset has its decode-error flag set. In release
-                  3.1 a second ``rst_ddc_n`` reset that falls before ``smp_ready`` has risen
+                  header accepted after the reset has its decode-error flag set. In releases
+                  3.1 and 3.2 a second ``rst_ddc_n`` reset that falls before ``smp_ready`` has risen
                   can show ``smp_ready`` high at a single edge and lose the beat taken there
                   (specification, section 5.2, the defect at its end).
 ================= =================================================================================
@@ -224,7 +225,7 @@ What each reset keeps and drops, when a clk_ddc reset counts and how the
 bounds on ``smp_ready`` are found are given in the specification, section
 5.2. A beat offered in the first cycle after a reset ends waits
 for ``smp_ready`` and is then processed normally, except in the defect of
-release 3.1 named in the table above.
+releases 3.1 and 3.2 named in the table above.
 
 7 Port timing
 =============

@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   release.rst  Release notes of Crosby-ROS 1.0 to 3.1
+   release.rst  Release notes of Crosby-ROS 1.0 to 3.2
    ----------------------------------------------------------------------------
 
 ==============================
@@ -520,3 +520,81 @@ in ``signoff/pending``.
   within 1.0 ns, but the plan asks for such flops to be sized or
   duplicated, and no path report was read for them in this release.
 - The weaknesses of release 3.0 (section 7.4) hold otherwise.
+
+9 Release 3.2
+=============
+
+9.1 Change
+----------
+
+Release 3.2 is release 3.1's design laid out again with antenna diodes
+at the SRAMs. Its RTL and constraints are those of 0d2c068, and its
+release commit is f70a692. One ``make signoff`` from a clean clone of
+f70a692 with empty build and home folders gave SIGNOFF PASS with 29
+checks passed (run record R24).
+
+- An ``sg13g2_antennanp`` stands just outside the halo at every SRAM
+  signal input, and one beside every standard cell that an SRAM output
+  drives, where the net has none near (``flow/scripts/macro_diodes.tcl``):
+  2,369 in the global-route stage, and 33 more that the routed repair
+  round and the two ECO rounds found missing.
+- ``make check-antennas-gds`` runs the kit's antenna deck on the signed
+  GDS, the SRAMs' own metal and gates included, with a diode counted only
+  from the metal that joins it. A cumulative metal ratio above 220 fails
+  it, and one from the kit's limit of 200 to 220 stands and is listed.
+  ``make signoff`` ends with it, and ``make test`` runs its self-test.
+  Sign-off's antenna item reads each SRAM pin from its LEF only, so this
+  check stands in for it on the GDS (``signoff/pending``, a ``tool:``
+  row).
+
+Release 3.1's layout has no diodes at the SRAMs, and the GDS antenna
+check was not run on it here. Read with the same strict deck, its signed
+GDS as built from a clean checkout of 05bf934 shows one SRAM input net
+over the limit: ``u_twiddle.u_sram/A_ADDR[1]`` at 221 on Metal4, against
+200. Sign-off's antenna item passed that layout in R22.
+
+The release is not signed off, because the project's own checks do not
+all pass: the floorplan check ends OPEN on its listed starting
+utilization (section 8.3), and the clock targets of section 7.3 stay
+missed and listed (register arrivals 0.652 ns, insertion 2.05 ns). Every
+other own check passed in R24, the GDS antenna check among them.
+
+9.2 Figures
+-----------
+
+The figures of the release run are given below beside release 3.1's.
+
+=================================== ====================== ======================
+Figure                              Release 3.1 (R22)      Release 3.2 (R24)
+=================================== ====================== ======================
+Setup slack, func, slow corner      +0.228 ns              +0.221 ns
+Hold slack, fast corner             +0.050 ns              +0.049 ns
+Pulse time, two iterations          16,563 cycles          16,563 cycles
+Logic cells, flip-flops             36,123, 4,133          36,123, 4,133
+Placed cells (fill aside)           -                      50,935
+Power, workload                     64.2 mW                64.3 mW
+Clock tree, flip-flops, macros      5.07, 12.77, 34.12 mW  5.10, 12.78, 34.14 mW
+Static IR drop (assumed feed)       0.12%                  0.12%
+DRC markers, LVS                    0, pass                0, pass
+Gates over the GDS antenna limit    not run                0 (none from 200 to 220)
+ECO rounds                          2                      2
+=================================== ====================== ======================
+
+9.3 Known weaknesses
+--------------------
+
+- The misses of section 8.3 and the clock targets of section 7.3
+  (register arrivals 0.652 ns, insertion 2.05 ns).
+- The defect and the bounds on ``smp_ready`` of section 8.4 hold
+  unchanged, since the RTL is release 3.1's.
+- A beat taken at the edge at which ``rst_ddc_n`` falls counts either way
+  when the fall comes within 0.233 ns of that edge at the pins (0.13 ns
+  on release 3.1's layout).
+- The GDS antenna check is the project's own, and sign-off's antenna
+  item does not see the metal and gates inside the SRAMs
+  (``signoff/pending``). The diodes
+  are placed by distance: a diode joined to its net only through an
+  upper metal would not count, and only the check on the routed GDS
+  shows whether each one does.
+- The other weaknesses of section 8.4 and of release 3.0 (section 7.4)
+  hold.

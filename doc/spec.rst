@@ -23,7 +23,7 @@ eight SRAM macros. ``clk_core`` runs at 133.3 MHz (7.5 ns) and clocks
 every unit. ``clk_ddc`` runs at 60 MHz and clocks only the write side of
 the sample FIFO.
 
-This specification describes release 3.1, the 133.3 MHz grade of the
+This specification describes release 3.2, the 133.3 MHz grade of the
 block. Release 1.1 added the profile gain of section 2.7 and is otherwise
 release 1.0: with the gain exponent P = 0 every result beat equals release
 1.0's bit for bit. Release 2.0 carries release 1.1's function unchanged,
@@ -47,6 +47,10 @@ Release 3.1 is release 3.0 with the sample FIFO's reset corrected: a
 beat that the port takes after ``rst_ddc_n`` falls never reaches the
 decoder (section 5.2). A pulse takes about 5 cycles more (section 3.3),
 and every result beat equals release 3.0's.
+
+Release 3.2 is release 3.1 laid out again with an antenna diode at every
+SRAM input and beside every gate that an SRAM output drives. Its RTL,
+function, ports, pins, outline and memories are release 3.1's.
 
 The port list, beat formats and ordering rules are given in the interface
 specification (Crosby-ROS Interface Specification). This document gives the
@@ -554,10 +558,12 @@ given at the end of this section.
 
 An edge counts as before the fall when the fall reaches the
 synchronizer's first stage after that edge and its hold time. At the pins
-that holds for a fall at least 0.13 ns after the clk_ddc edge, at every
-corner of the release 3.1 layout (``make reset-margin`` on run R21c,
-whose signed database is byte-equal to R22's). A fall closer to the
-edge may count either way for the beat of that edge.
+that holds for a fall at least 0.233 ns after the clk_ddc edge, at every
+corner of the release 3.2 layout (``make reset-margin`` on the signed
+database of run R24: 0.233 ns slow, 0.193 ns typical, 0.171 ns fast).
+On the release 3.1 layout the figure was 0.13 ns (run R21c, whose signed
+database is byte-equal to R22's). A fall closer to the edge may count
+either way for the beat of that edge.
 
 A clk_ddc reset that falls after ``smp_ready`` has first risen since the
 last core reset counts. One that falls earlier may or may not count. When
@@ -646,7 +652,7 @@ resets longer than 1 ns over the minimum, a held header together with a
 second reset, resets while the decoder takes a stream of beats, or
 late-resolving synchronizers.
 
-Defect of release 3.1: where a second ``rst_ddc_n`` reset falls 0.27 to
+Defect of releases 3.1 and 3.2: where a second ``rst_ddc_n`` reset falls 0.27 to
 2.91 clk_ddc periods after the release of a first, ``smp_ready`` can be
 high at the 4th edge after the second release only, and low again from
 the 5th until it rises again at the 13th edge at most (110 of the 1,568
