@@ -56,9 +56,9 @@ signed GDS, read so, shows `u_twiddle.u_sram/A_ADDR[1]` at 221 on Metal4
 
 - An `sg13g2_antennanp` stands just outside the halo at every SRAM signal
   input, and one beside every standard cell that an SRAM output drives,
-  where the net has none near (`flow/scripts/macro_diodes.tcl`). The
-  global-route stage adds 2,369 after its repairs; the routed repair
-  round and the ECO rounds added 33 more where buffers or a moved SRAM
+  where the net has none near (`flow/scripts/macro_diodes.tcl`). In R24
+  the global-route stage added 2,369 after its repairs, and the routed
+  repair round and the ECO rounds 33 more where buffers or a moved SRAM
   clock pin left one missing.
 - `make check-antennas-gds` writes the kit's antenna deck with a diode
   counted only from the metal that joins it, runs it on the signed GDS
@@ -66,15 +66,16 @@ signed GDS, read so, shows `u_twiddle.u_sram/A_ADDR[1]` at 221 on Metal4
   or any item of another rule; one from 200 to 220 stands and is listed.
   `make signoff` ends with it, and `make test` runs its self-test. It is
   the project's own check standing in where sign-off cannot judge the
-  SRAMs' inside, listed as a `tool:` row in `signoff/pending`.
+  metal and gates inside the SRAMs, listed as a `tool:` row in
+  `signoff/pending`.
 
 R24, one `make signoff` from a clean clone of f70a692, gives SIGNOFF PASS
 (29 checks) and ANTENNA GDS PASS with no gate over the limit. Setup slack
 is +0.221 ns and hold slack +0.049 ns, and the workload takes 64.31 mW at
 133.3 MHz: SRAM macros 34.14 mW, flip-flops 12.78 mW, clock tree 5.10 mW,
 the 48 gates 0.14 mW and other logic 12.08 mW (`make power-table`). With
-the diodes removed from a copy of the GDS, the check fails 117 gates, 52
-of them inside the SRAMs (run record R24, section 4). Release 3.2 is
+every diode removed from a copy of the GDS before the ECO stage, the
+check fails 117 gates, 52 of them inside the SRAMs (run record R24, section 4). Release 3.2 is
 still not signed off, for the same three listed own misses as release
 3.1 (Status).
 
