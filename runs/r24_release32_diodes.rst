@@ -125,8 +125,17 @@ Of the 117, 52 lie inside the SRAMs and 65 in standard cells. The same
 GDS with its diodes passed with no gate over the limit. The copy is not
 a layout of the project; the probe is not part of ``make``.
 
-5 Left open
-===========
+5 Continuous integration
+========================
+
+``.ci/run`` in a clean clone of 1a973bd with a bare ``PATH`` and an empty
+home folder: exit 0 after 1,036 seconds. The GDS antenna check's
+self-test passed its four cases, and the floorplan check ended
+``FLOORPLAN CHECK OPEN (1 listed in signoff/pending)``. The later commits
+change only documents.
+
+6 Left open
+=============
 
 - The starting utilization (49.04%) and the two clock targets
   (0.652 ns, 2.05 ns) stay missed and listed, so release 3.2 is not
