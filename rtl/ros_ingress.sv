@@ -108,7 +108,7 @@ module ros_ingress (
   assign write_next   = write_count + {3'd0, write_enable};
   assign write_shown  = gray_to_binary(write_gray);
   assign used_next    = write_next - gray_to_binary(read_gray_ddc);
-  assign ready_next   = (used_next != 4'd8) & ddc_running & ~flush_request & ~flush_waiting;
+  assign ready_next   = (used_next != 4'd8) & ddc_running & ~ddc_stopped & ~flush_request & ~flush_waiting;
 
   // A beat is shown to the read side two edges after it was taken, once the
   // synchronizer tells whether rst_ddc_n was still high at that edge. Beats
@@ -145,7 +145,12 @@ module ros_ingress (
   // after the last shown pointer step, so that step reaches the read side
   // first whatever the skew between the two synchronizers. It is held until
   // the acknowledgement rises, and ready stays low until that has fallen
-  // again, so the read side never discards a new beat.
+  // again. ddc_stopped is set from the edge after the reset is seen until the
+  // edge after its release is seen, and the request takes it only once an
+  // earlier handshake has ended. Ready is held low while ddc_stopped is set
+  // as well, so a reset that ends while an earlier handshake is still open
+  // gives no ready edge ahead of its own request. The read side therefore
+  // discards only beats that were taken before a reset fell.
   always_ff @(posedge clk_ddc or negedge ddc_rst_n) begin
     if (!ddc_rst_n) begin
       ddc_started   <= 1'b0;
