@@ -623,6 +623,61 @@ def ddc_kept_case():
     return case
 
 
+TWICE_TRIALS = 29
+TWICE_GUARD = 10
+TWICE_PEAK_STEP = 512
+
+
+# Each trial's control word and R_U load differ from every earlier one, so a
+# lost item changes its own pulse. The next trial sets the same fields afresh,
+# so the loss does not reach its pulse.
+def twice_control(trial):
+    return control_beat(0, TWICE_GUARD + trial, gain=trial % 2 * KEPT_GAIN)
+
+
+def twice_replica(trial):
+    return replica_spectrum(CODES[UP], REPLICA_PEAK - TWICE_PEAK_STEP * (trial + 1))
+
+
+def ddc_twice_case(kind, first_pulse, seed):
+    """A pulse, then in each trial two clk_ddc resets and one item that ends with a pulse.
+
+    The testbench lets rst_ddc_n fall a second time 0.25 to 3 clk_ddc periods
+    after the first release and offers the item from the second release. The
+    item is a pulse, a control word and a pulse, or a load of R_U and a pulse.
+    """
+    case = Case("ddc_twice_" + kind)
+    scene = Scene(seed, **MIXED_SCENE)
+    case.add(setup_beats(70, 110, 0, 0))
+    window, first_only = scene.window(UP, 0, H)
+    case.add_pulse(first_pulse, UP, H, window, first_only)
+
+    for trial in range(TWICE_TRIALS):
+        case.separator.ddc_reset()
+        case.separator.ddc_reset()
+        if kind == "control":
+            case.add([twice_control(trial)])
+        elif kind == "replica":
+            case.add(replica_beats(0, twice_replica(trial)))
+        code = trial % 2
+        polarization = trial // 2 % 2
+        window, first_only = scene.window(code, trial // 4 + 1, polarization)
+        case.add_pulse(first_pulse + 1 + trial, code, polarization, window, first_only)
+    return case
+
+
+def ddc_twice_pulse_case():
+    return ddc_twice_case("pulse", 2001, 197)
+
+
+def ddc_twice_control_case():
+    return ddc_twice_case("control", 2101, 199)
+
+
+def ddc_twice_replica_case():
+    return ddc_twice_case("replica", 2201, 211)
+
+
 # -----------------------------------------------------------------------------
 # Threshold edge case
 # -----------------------------------------------------------------------------
@@ -748,7 +803,8 @@ CASES = [workload_case, mixed_case, config_case, errors_case, fullscale_case,
          replica_case, guard_case, restart_case, resume_case,
          gain_control_case, gain_scale_case, gain_headroom_case, gain_clip_case,
          gain_last_case, gain_timing_case, gain_keep_case, gain_restart_case,
-         threshold_edge_case, ddc_cut_case, ddc_kept_case]
+         threshold_edge_case, ddc_cut_case, ddc_kept_case,
+         ddc_twice_pulse_case, ddc_twice_control_case, ddc_twice_replica_case]
 
 # -----------------------------------------------------------------------------
 # Expected outcomes
@@ -776,6 +832,9 @@ EXPECTED = {
     "threshold_edge": [(901, 0, 0), (902, 0, 0)],
     "ddc_cut": [(1801, 0, 0)] + [(1802 + index, 1, 0) for index in range(6)],
     "ddc_kept": [(1901, 0, 0), (1902, 1, 0)],
+    "ddc_twice_pulse": [(2001, 0, 0)] + [(2002 + index, 1, 0) for index in range(TWICE_TRIALS)],
+    "ddc_twice_control": [(2101, 0, 0)] + [(2102 + index, 1, 0) for index in range(TWICE_TRIALS)],
+    "ddc_twice_replica": [(2201, 0, 0)] + [(2202 + index, 1, 0) for index in range(TWICE_TRIALS)],
 }
 
 # P and N in each header
@@ -817,6 +876,10 @@ def check_case(case):
             sys.exit("gen_vectors: ddc_cut headers carry N, P and valid gates %s" % sorted(fields))
     if case.name == "ddc_kept":
         check_ddc_kept(case)
+    if case.name == "ddc_twice_control":
+        check_twice_control(case)
+    if case.name == "ddc_twice_replica":
+        check_twice_replica(case)
     if case.name in EXPECTED_GAIN:
         check_gain_case(case)
     if case.name == "threshold_edge":
@@ -910,6 +973,25 @@ def check_ddc_kept(case):
         if same_profiles(other, result):
             sys.exit("gen_vectors: ddc_kept pulse %d does not depend on the last beat of its replica load"
                      % header["pulse"])
+
+
+def check_twice_control(case):
+    """No two headers may carry the same N, P and valid gates."""
+    fields = [(packet[0] >> 44 & 3, packet[0] >> 28 & 7, packet[0] >> 32 & 0x3FF) for packet in case.packets]
+    if len(set(fields)) != len(fields):
+        sys.exit("gen_vectors: ddc_twice_control headers repeat N, P and valid gates %s" % fields)
+
+
+def check_twice_replica(case):
+    """Every pulse must differ from what the R_U of the trial before would give."""
+    stale = REPLICAS[UP]
+    for trial, (header, result) in enumerate(case.separator.results[-TWICE_TRIALS:]):
+        window = case.windows[header["pulse"]][0]
+        other = model.process_window(window, header["code"], header["iterations"], header["threshold_u"],
+                                     header["threshold_d"], header["guard"], stale, REPLICAS[DOWN], header["gain"])
+        if same_profiles(other, result):
+            sys.exit("gen_vectors: ddc_twice_replica pulse %d does not depend on its load of R_U" % header["pulse"])
+        stale = twice_replica(trial)
 
 
 def check_threshold_edge(case):

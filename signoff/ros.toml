@@ -58,7 +58,10 @@ plusargs = ["+test=drain_rate +seed=1",
             "+test=header_hold",
             "+test=whole_case +case=threshold_edge",
             "+test=ddc_cut +seed=2",
-            "+test=ddc_kept +seed=5"]
+            "+test=ddc_kept +seed=5",
+            "+test=ddc_twice +kind=pulse +seed=3",
+            "+test=ddc_twice +kind=control +seed=4",
+            "+test=ddc_twice +kind=replica +seed=7"]
 
 # =============================================================================
 # Scan

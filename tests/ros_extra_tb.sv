@@ -27,6 +27,13 @@ module ros_extra_tb;
   localparam int FALL_MIN_PS       = 200;
   localparam int FALL_MAX_PS       = 4000;
   localparam int OFFER_LEAD_PS     = 2000;
+  localparam int TWICE_TRIALS      = 29;
+  localparam int RELEASE_CLEAR_PS  = 300;
+
+  // first edge at which smp_ready is high after a clk_ddc reset that counts,
+  // and after one that falls before smp_ready has risen from the reset before
+  localparam int READY_BOUND       = 14;
+  localparam int READY_BOUND_TWICE = 19;
 
   // A cut control word that wrongly takes effect sets N = 3, and its pulse
   // then needs about 21,600 cycles from the last sample to the last beat.
@@ -85,6 +92,7 @@ module ros_extra_tb;
 
   string       test_name      = "drain_rate";
   string       case_name      = "workload";
+  string       twice_kind     = "pulse";
   int unsigned seed           = 1;
   real         period_ns      = 7.5;
   int          core_period_ps = 7500;
@@ -95,8 +103,11 @@ module ros_extra_tb;
 
   task automatic read_options();
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("kind=%s", twice_kind));
     if (test_name == "ddc_cut" || test_name == "ddc_kept")
       case_name = test_name;
+    if (test_name == "ddc_twice")
+      case_name = {"ddc_twice_", twice_kind};
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -175,8 +186,13 @@ module ros_extra_tb;
     $finish;
   endtask
 
+  // A run that sets watchdog_start restarts the count.
+  longint watchdog_start = 0;
+
   task automatic watchdog();
-    repeat (WATCHDOG_CYCLES) @(posedge clk_core);
+    do
+      @(posedge clk_core);
+    while (core_cycle < watchdog_start + WATCHDOG_CYCLES);
     $display("ERROR at %0.3f ns: watchdog expired after %0d cycles, %0d of %0d packets received", $realtime,
              WATCHDOG_CYCLES, packets_received, packets_expected);
     $display("BENCH FAIL");
@@ -658,6 +674,141 @@ module ros_extra_tb;
     finish_test();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Two clk_ddc resets in quick succession
+  // ---------------------------------------------------------------------------
+
+  bit twice_watch    = 1'b0;
+  bit ready_risen    = 1'b0;
+  int twice_edge     = 0;
+  int ready_edge     = 0;
+  int ready_low_edge = 0;
+
+  always @(posedge smp_ready) ready_risen = 1'b1;
+
+  // smp_ready comes from a register, so its value at the falling edge of
+  // clk_ddc is its value at the next rising edge, without a race against the
+  // port's own update there.
+  logic ready_at_edge = 1'b0;
+  bit   offer_pending = 1'b0;
+  int   offer_index   = 0;
+
+  always @(negedge clk_ddc) begin : offer_check
+    if (twice_watch && offer_pending && source_index == offer_index)
+      report_error($sformatf("beat %0d offered with smp_ready high was not taken at edge %0d", offer_index,
+                             twice_edge));
+    offer_pending = twice_watch && smp_valid && smp_ready;
+    offer_index   = source_index;
+    ready_at_edge = smp_ready;
+  end
+
+  // Edge 1 is the first clk_ddc edge after the second release.
+  always @(posedge clk_ddc) begin : ready_edges
+    if (twice_watch) begin
+      twice_edge = twice_edge + 1;
+      if (ready_at_edge && ready_edge == 0)
+        ready_edge = twice_edge;
+      if (!ready_at_edge && ready_edge != 0 && ready_low_edge == 0)
+        ready_low_edge = twice_edge;
+    end
+  end
+
+  // Gap from the first release to the second fall, in hundredths of a
+  // clk_ddc period: 0.25 to 2.95 in tenths, then 3.00.
+  function automatic int twice_gap(input int trial);
+    return (trial == TWICE_TRIALS - 1) ? 300 : 25 + 10 * trial;
+  endfunction
+
+  // A setup pulse, then one trial for each gap. Each trial lets rst_ddc_n
+  // fall and hold for the minimum twice, the second fall the gap after the
+  // first release, and offers its item from the second release: a pulse, a
+  // control word and a pulse, or a load of R_U and a pulse. The pulse must
+  // show the item and carry the decode-error flag.
+  task automatic run_ddc_twice();
+    logic [3:0] first_type;
+    int         start;
+    int         last_plus_one;
+    int         gap;
+    int         gap_ps;
+    int         fall_ps;
+    int         bound;
+    bit         risen;
+    string      subcase;
+
+    sink_mode      = SINK_ALWAYS;
+    packet_summary = 1'b1;
+    load_case(case_name);
+    case (twice_kind)
+      "pulse":   first_type = 4'h1;
+      "control": first_type = 4'h6;
+      "replica": first_type = 4'h3;
+      default: begin
+        first_type = 4'h0;
+        report_error($sformatf("unknown kind %s", twice_kind));
+      end
+    endcase
+    if (header_total != TWICE_TRIALS + 1)
+      report_error($sformatf("case %s has %0d pulses, expected %0d", case_name, header_total, TWICE_TRIALS + 1));
+    for (int trial = 1; trial < header_total; trial++)
+      if (beats[header_index[trial - 1] + BLOCK_BEATS][35:32] != first_type)
+        report_error($sformatf("case %s: item %0d does not begin with a %s beat", case_name, trial, twice_kind));
+    packets_expected = header_total;
+
+    reset_and_start(header_index[0] + BLOCK_BEATS);
+    wait (source_index >= source_end);
+    check_next_packet("setup pulse", CUT_PACKET_CYCLES);
+
+    for (int trial = 1; trial < header_total; trial++) begin
+      start         = header_index[trial - 1] + BLOCK_BEATS;
+      last_plus_one = header_index[trial] + BLOCK_BEATS;
+      gap           = twice_gap(trial - 1);
+      gap_ps        = gap * DDC_PERIOD_PS / 100;
+
+      // previous packet drained, decoder idle, FIFO empty
+      wait (source_index >= source_end && packets_received + packets_missed == trial);
+      repeat (IDLE_CYCLES) @(posedge clk_core);
+      watchdog_start = core_cycle;
+
+      // Move the first fall until the second release keeps clear of a clk_ddc
+      // edge, so that the edge count does not rest on the order of two events
+      // at one time.
+      fall_ps = random_between(FALL_MIN_PS, FALL_MAX_PS);
+      while ((fall_ps + gap_ps) % DDC_PERIOD_PS < RELEASE_CLEAR_PS
+             || (fall_ps + gap_ps) % DDC_PERIOD_PS > DDC_PERIOD_PS - RELEASE_CLEAR_PS)
+        fall_ps = fall_ps + 2 * RELEASE_CLEAR_PS;
+
+      // two resets
+      @(posedge clk_ddc);
+      pulse_ddc_reset(fall_ps);
+      ready_risen = 1'b0;
+      #(gap_ps / 1000.0);
+      risen = ready_risen;
+      pulse_ddc_reset(0);
+
+      // item offered from the second release
+      twice_edge     = 0;
+      ready_edge     = 0;
+      ready_low_edge = 0;
+      twice_watch    = 1'b1;
+      source_end     = last_plus_one;
+      smp_valid      = 1'b1;
+      smp_data       = beats[start][35:0];
+      wait (source_index >= last_plus_one);
+      twice_watch = 1'b0;
+
+      bound = risen ? READY_BOUND : READY_BOUND_TWICE;
+      if (ready_edge > bound)
+        report_error($sformatf("gap %0d.%02d: smp_ready first high at edge %0d, bound %0d", gap / 100, gap % 100,
+                               ready_edge, bound));
+      subcase = $sformatf("gap %0d.%02d, rst_ddc_n %0.3f ns after edge 0, %s, smp_ready high from edge %0d", gap / 100,
+                          gap % 100, fall_ps / 1000.0, twice_kind, ready_edge);
+      if (ready_low_edge != 0)
+        subcase = $sformatf("%s, low again at edge %0d", subcase, ready_low_edge);
+      check_next_packet(subcase, CUT_PACKET_CYCLES);
+    end
+    finish_test();
+  endtask
+
   initial begin : main
     read_options();
     fork
@@ -672,6 +823,7 @@ module ros_extra_tb;
       "whole_case":  run_whole_case();
       "ddc_cut":     run_ddc_cut();
       "ddc_kept":    run_ddc_kept();
+      "ddc_twice":   run_ddc_twice();
       default:       report_error($sformatf("unknown test %s", test_name));
     endcase
     end_run();
