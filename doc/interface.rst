@@ -7,14 +7,15 @@
 Crosby-ROS Interface Specification
 ==========================================
 
-This interface specification describes release 3.2, whose RTL is that
-of release 3.1. The beats and rules
+This interface specification describes release 3.3. The beats and rules
 are those of release 1.1, which adds the profile gain exponent P to the
 control word and to the result header and is otherwise release 1.0. From
 release 2.0 ``scan_en`` also opens every clock gate. Release 3.0 runs
 clk_core at 133.3 MHz in place of 120 MHz, and the port budgets that
 follow from its period are given in section 7. Release 3.1 corrects
-what a reset of clk_ddc does to the beats taken as it falls (section 6).
+what a reset of clk_ddc does to the beats taken as it falls, and release
+3.3 what a second such reset soon after a first does to the next beat
+(section 6).
 
 1 Ports
 =======
@@ -214,18 +215,15 @@ Reset             Port behaviour
                   beat taken there never takes effect. It is low from the fourth, and high again
                   within the bounds of the specification, section 5.2. The result stream and the
                   configuration (P included) are not affected. The packet of the next pulse
-                  header accepted after the reset has its decode-error flag set. In releases
-                  3.1 and 3.2 a second ``rst_ddc_n`` reset that falls before ``smp_ready`` has risen
-                  can show ``smp_ready`` high at a single edge and lose the beat taken there
-                  (specification, section 5.2, the defect at its end).
+                  header accepted after the reset has its decode-error flag set. This holds for
+                  a reset that falls again before ``smp_ready`` has risen from the one before.
 ================= =================================================================================
 
 No beat taken while the logic behind the port is in reset takes effect.
 What each reset keeps and drops, when a clk_ddc reset counts and how the
 bounds on ``smp_ready`` are found are given in the specification, section
 5.2. A beat offered in the first cycle after a reset ends waits
-for ``smp_ready`` and is then processed normally, except in the defect of
-releases 3.1 and 3.2 named in the table above.
+for ``smp_ready`` and is then processed normally.
 
 7 Port timing
 =============

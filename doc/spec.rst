@@ -23,7 +23,7 @@ eight SRAM macros. ``clk_core`` runs at 133.3 MHz (7.5 ns) and clocks
 every unit. ``clk_ddc`` runs at 60 MHz and clocks only the write side of
 the sample FIFO.
 
-This specification describes release 3.2, the 133.3 MHz grade of the
+This specification describes release 3.3, the 133.3 MHz grade of the
 block. Release 1.1 added the profile gain of section 2.7 and is otherwise
 release 1.0: with the gain exponent P = 0 every result beat equals release
 1.0's bit for bit. Release 2.0 carries release 1.1's function unchanged,
@@ -51,6 +51,12 @@ and every result beat equals release 3.0's.
 Release 3.2 is release 3.1 laid out again with an antenna diode at every
 SRAM input and beside every gate that an SRAM output drives. Its RTL,
 function, ports, pins, outline and memories are release 3.1's.
+
+Release 3.3 is release 3.2 with the sample port's reset mended again: a
+second ``rst_ddc_n`` reset that falls soon after a first one's release no
+longer loses a beat (section 5.2). Its ports, pins, outline, memories and
+antenna diodes are release 3.2's, and every result beat equals release
+3.2's.
 
 The port list, beat formats and ordering rules are given in the interface
 specification (Crosby-ROS Interface Specification). This document gives the
@@ -553,17 +559,19 @@ it is loaded again. The packet of the next pulse header accepted after the
 reset has its decode-error flag set. Configuration (the profile gain
 exponent P too), the engines and the result stream are not affected.
 ``smp_ready`` stays low until the read side's acknowledgement has been
-seen to fall, so no new beat can be discarded, except in the defect
-given at the end of this section.
+seen to fall. A reset that falls again before that keeps ``smp_ready``
+low until any discard that it asks for has ended as well, so no beat
+taken after a reset ends is discarded.
 
 An edge counts as before the fall when the fall reaches the
 synchronizer's first stage after that edge and its hold time. At the pins
-that holds for a fall at least 0.233 ns after the clk_ddc edge, at every
-corner of the release 3.2 layout (``make reset-margin`` on the signed
-database of run R24: 0.233 ns slow, 0.193 ns typical, 0.171 ns fast).
-On the release 3.1 layout the figure was 0.13 ns (run R21c, whose signed
-database is byte-equal to R22's). A fall closer to the edge may count
-either way for the beat of that edge.
+that holds for a fall at least 0.131 ns after the clk_ddc edge, at every
+corner of the release 3.3 layout (``make reset-margin`` on the signed
+database of run R25: 0.108 ns slow, 0.127 ns typical, 0.131 ns fast).
+On the release 3.2 layout the figure was 0.233 ns (run R24), and on the
+release 3.1 layout 0.13 ns (run R21c, whose signed database is
+byte-equal to R22's). A fall closer to the edge may count either way
+for the beat of that edge.
 
 A clk_ddc reset that falls after ``smp_ready`` has first risen since the
 last core reset counts. One that falls earlier may or may not count. When
@@ -572,12 +580,11 @@ discarded and no decode error is recorded, and ``smp_ready`` stays low
 until ``rst_ddc_n`` has been high for two clk_ddc edges.
 
 ``smp_ready`` rises again within a bound of clk_ddc edges after the last
-reset pin rises. The count runs from the release to the first edge from
-which a beat that the port takes reaches the decoder, that edge included,
-so the first edge after the release is edge 1. Outside the defect at the
-end of this section, that is the first edge at which ``smp_ready`` is
-high. The simulation column gives the latest such edge of an RTL
-simulation (``make measure-rtl``, run R23) at four phases of clk_ddc
+reset pin rises. The count runs from the release to the first edge at
+which ``smp_ready`` is high, that edge included, so the first edge after
+the release is edge 1. A beat that the port takes there reaches the
+decoder. The simulation column gives the latest such edge of an RTL
+simulation (``make measure-rtl``, run R25) at four phases of clk_ddc
 against clk_core, over resets of random phase. The bound adds one edge
 for each crossing through a synchronizer on the longest path to that
 edge, since a first stage that resolves late passes its change one clock
@@ -593,24 +600,25 @@ later:
   the first reset's acknowledgement has fallen back into clk_ddc, so the
   first reset's request falling into clk_core and its acknowledgement
   falling into clk_ddc come ahead of the four crossings of the second
-  reset. In traces of the latest cases at the first phase, that
-  acknowledgement reached clk_ddc at the last edge before the second
-  release, or at the first edge after it where the defect below
-  struck.
+  reset. That acknowledgement can reach clk_ddc as late as the first edge
+  after the second release.
 
-Row 3 applies where its condition holds, and row 2 to every other
-``rst_ddc_n`` reset that counts. Each row gives the largest figures of
-the cases that it covers.
+Rows 3 and 4 apply where their conditions hold, and row 2 to every
+other ``rst_ddc_n`` reset that counts. Where the conditions of rows 3
+and 4 both hold, the larger bound, 19, applies. Each row gives the
+largest figures of the cases that it covers.
 
 =============================================== ============ ===========
 Pin released last                               Simulation   Bound
 =============================================== ============ ===========
 ``rst_core_n``, with ``rst_ddc_n`` high         6            7
 ``rst_ddc_n``, after a reset that counts        10           14
-``rst_ddc_n``, after a reset that counts and    14           19
+``rst_ddc_n``, after a reset that counts and    14           18
 falls while the decoder holds a pulse or
-replica header, or before ``smp_ready`` has
-risen after an earlier clk_ddc reset
+replica header
+``rst_ddc_n``, after a second reset that falls  13           19
+before ``smp_ready`` has risen after an
+earlier clk_ddc reset
 =============================================== ============ ===========
 
 The simulation covers the cases below, at each of the four phases. Each
@@ -635,39 +643,24 @@ otherwise.
   times). The 14th edge came in 20 of the 644 trials, with the fall 8.1
   to 9.0 periods before that edge; the other trials gave the 8th to the
   13th. Bound 18.
-- Row 3, second reset: with the FIFO empty and the decoder idle, a second
-  reset falls 0 to 12.25 clk_ddc periods after the release of a first
-  (392 trials), and the source offers a beat from the second release.
-  Where the second fall came before ``smp_ready`` had risen (1,054
-  trials), the latest edge was the 12th, or the 13th where the defect
-  below lost the beat. Bound 13 + 6 = 19. Where it came after (514
-  trials, row 2), the 10th.
+- Row 4: with the FIFO empty and the decoder idle, a second reset falls
+  0 to 12.25 clk_ddc periods after the release of a first (392 trials),
+  and the source offers a beat from the second release. Where the second
+  fall came before ``smp_ready`` had risen (1,051 trials), the 13th edge
+  came in 106 trials, with the fall 0.27 to 2.91 periods after the first
+  release, and the other trials gave the 8th to the 12th. Where it came
+  after (517 trials, row 2), the latest edge was the 10th. In all 1,568
+  trials ``smp_ready`` stayed high for 24 edges from the first, and the
+  beat taken there reached the decoder.
 
 In the held cases, where the fall lies about 7 to 9 periods before that
 edge, the decoder releases the header as the read side sees the reset,
 and the read side lets the decoder take the shown beats, up to eight,
 before it flushes the FIFO. A longer reset leaves more of that time
-inside the reset. ``make measure-rtl`` does not simulate row 3 with
-resets longer than 1 ns over the minimum, a held header together with a
-second reset, resets while the decoder takes a stream of beats, or
-late-resolving synchronizers.
-
-Defect of releases 3.1 and 3.2: where a second ``rst_ddc_n`` reset falls 0.27 to
-2.91 clk_ddc periods after the release of a first, ``smp_ready`` can be
-high at the 4th edge after the second release only, and low again from
-the 5th until it rises again at the 13th edge at most (110 of the 1,568
-trials of the second-reset case in run R23). The first reset's acknowledgement
-falls back into clk_ddc just after the second release, ``smp_ready``
-rises at the same edge as the second reset's flush request, and the
-flush, held until that request falls, passes over the pointer step of
-the beat that the port takes at the 4th edge. That beat did not reach
-the decoder in 108 of those 110 trials; it reached it in the other two
-and in every trial without the defect. The table counts a trial whose
-beat was lost to the edge from which ``smp_ready`` stays high. Where the
-second reset fell after ``smp_ready`` had risen, no trial lost its beat
-or saw ``smp_ready`` fall again, so a source that lets ``rst_ddc_n`` fall
-again only after ``smp_ready`` has risen since the last clk_ddc reset
-avoids the loss (integration notes, section 5).
+inside the reset. ``make measure-rtl`` does not simulate rows 3 and 4
+with resets longer than 1 ns over the minimum, a held header together
+with a second reset, resets while the decoder takes a stream of beats,
+or late-resolving synchronizers.
 
 ``smp_ready`` is low while either domain is in reset, and ``res_valid`` is
 low while clk_core is in reset.
