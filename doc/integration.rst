@@ -104,13 +104,6 @@ least 4 periods of clk_ddc (66.7 ns, almost 9 periods of clk_core) with
 both clocks running. What each reset clears is given in the
 specification, section 5.2.
 
-After a clk_ddc reset, let ``rst_ddc_n`` fall again only once
-``smp_ready`` has risen. In releases 3.1 and 3.2 a second clk_ddc reset that falls
-soon after the first one's release (0.27 to 2.91 clk_ddc periods after
-it in the simulation of run R23) can show ``smp_ready`` high at a single
-edge, and the beat that the port takes there can be lost (specification,
-section 5.2, the defect at its end).
-
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. In
 shift mode ``test_mode`` is held at 1, ``scan_en`` selects shift, both
 clocks run at 25 MHz and the reset synchronizers are bypassed. ``scan_en``
@@ -118,7 +111,7 @@ opens every clock gate, so a gate is open while the chains shift and
 follows its functional enable in a capture cycle. The chains never mix
 clocks, so they carry no lockup latch.
 
-The chain lengths of releases 3.1 and 3.2 are given below.
+The chain lengths of releases 3.1 to 3.3 are given below.
 
 ====== ========= ============ ========================================
 Chain  Clock     Flip-flops   Ports
@@ -419,8 +412,8 @@ may still show ``smp_ready`` high at the first three clk_ddc edges after
 ``rst_ddc_n`` falls, but a beat taken there never takes effect, and
 ``smp_ready`` rises again within the bounds of the specification, section
 5.2, after a reset pin is released. A second clk_ddc reset soon after a
-first can lose one beat (section 5). In test mode the resets follow
-the rule of section 5.
+first can lose one beat, which release 3.3 mends (section 14). In test
+mode the resets follow the rule of section 5.
 
 The budgets count from the mean clock arrival at the port registers
 (figures ``clock_arrival_<clock>_func_<corner>_ns`` of runs R21c and R22,
@@ -491,4 +484,47 @@ arrivals
 SRAM clock pins     leads +0.436 to +0.761 ns      leads +0.435 to +0.760 ns, buffer taps only
 Workload power      64.2 mW                        64.3 mW
 Static IR drop      0.12%                          0.12%
+=================== ============================== ==============================================
+
+14 Release 3.3
+==============
+
+Release 3.3 keeps release 3.2's grade, ports, pins, pin order, outline,
+supplies, port budgets and antenna diodes at the SRAMs, so sections 1 to
+4, 6 and 11's budget table hold as they are. It was laid out again from
+its RTL. A second clk_ddc reset that falls soon after a first one's
+release no longer loses a beat: ``smp_ready`` stays low until the flush
+of the last reset has ended, and a beat offered from the release is
+taken then and processed normally (specification, section 5.2). On
+the signed GDS no gate exceeds the kit's cumulative metal ratio of
+200 when a diode counts only from the metal that joins it (``make
+check-antennas-gds``, run R25).
+
+The budgets count from the mean clock arrival at the port registers
+(figures ``clock_arrival_<clock>_func_<corner>_ns`` of run R25):
+
+========== ========== ========== ==========
+Clock      Slow       Typical    Fast
+========== ========== ========== ==========
+clk_core   1.665 ns   1.076 ns   0.739 ns
+clk_ddc    0.684 ns   0.436 ns   0.297 ns
+========== ========== ========== ==========
+
+The changes that the chip sees are listed below.
+
+=================== ============================== ==============================================
+Item                Release 3.2                    Release 3.3
+=================== ============================== ==============================================
+Second clk_ddc      can lose the beat taken at     ``smp_ready`` rises only once the second
+reset before        a single high edge of          reset's flush has ended, within 19 edges of
+``smp_ready`` rose  ``smp_ready``                  the release (specification, section 5.2)
+Fall of rst_ddc_n   at least 0.233 ns after the    at least 0.131 ns after the edge
+counted after an    edge
+edge (pins)
+clk_core insertion  1.04 to 2.05 ns (slow)         1.05 to 2.17 ns (slow)
+clk_core register   1.40 to 2.05 ns (slow)         1.42 to 2.17 ns (slow)
+arrivals
+SRAM clock pins     leads +0.435 to +0.760 ns      leads +0.393 to +0.587 ns, buffer taps only
+Workload power      64.3 mW                        64.2 mW
+Static IR drop      0.12%                          0.11%
 =================== ============================== ==============================================

@@ -1,6 +1,6 @@
 ..
    ----------------------------------------------------------------------------
-   release.rst  Release notes of Crosby-ROS 1.0 to 3.2
+   release.rst  Release notes of Crosby-ROS 1.0 to 3.3
    ----------------------------------------------------------------------------
 
 ==============================
@@ -497,13 +497,11 @@ in ``signoff/pending``.
 
 - The miss of section 8.3 and the clock targets of section 7.3 (register
   arrivals 0.631 ns, insertion 2.04 ns).
-- Defect, not mended: where a second ``rst_ddc_n`` reset falls 0.27 to
-  2.91 clk_ddc periods after the release of a first, ``smp_ready`` can be
-  high at one edge only, and the beat that the port takes there was lost
-  in 108 of the 1,568 trials of ``make measure-rtl`` (specification,
-  section 5.2, run record R23). The integration notes, section 5, ask the
-  source to let ``rst_ddc_n`` fall again only after ``smp_ready`` has
-  risen.
+- Defect: where a second ``rst_ddc_n`` reset falls 0.27 to 2.91 clk_ddc
+  periods after the release of a first, ``smp_ready`` can be high at one
+  edge only, and the beat that the port takes there was lost in 108 of
+  the 1,568 trials of ``make measure-rtl`` (run record R23). Release 3.3
+  mends it (section 10).
 - The bounds on ``smp_ready`` after a reset in the specification, section
   5.2, are an RTL simulation plus one edge for each synchronizer crossing
   on the longest path. No simulation with late-resolving synchronizers
@@ -586,7 +584,8 @@ ECO rounds                          2                      2
 - The misses of section 8.3 and the clock targets of section 7.3
   (register arrivals 0.652 ns, insertion 2.05 ns).
 - The defect and the bounds on ``smp_ready`` of section 8.4 hold
-  unchanged, since the RTL is release 3.1's.
+  unchanged, since the RTL is release 3.1's. Release 3.3 mends the
+  defect (section 10).
 - A beat taken at the edge at which ``rst_ddc_n`` falls counts either way
   when the fall comes within 0.233 ns of that edge at the pins (0.13 ns
   on release 3.1's layout).
@@ -598,3 +597,81 @@ ECO rounds                          2                      2
   shows whether each one does.
 - The other weaknesses of section 8.4 and of release 3.0 (section 7.4)
   hold.
+
+10 Release 3.3
+==============
+
+10.1 Change
+-----------
+
+Release 3.3 is release 3.2 with one function mended and a new layout on
+the same outline, pins, grade and flow. Its design is that of commit
+05cdb9d, which is also its release commit. One ``make signoff`` from a
+clean clone of 05cdb9d with empty build and home folders gave SIGNOFF
+PASS with 29 checks passed (run record R25).
+
+- The sample port no longer loses a beat after a second ``rst_ddc_n``
+  reset that falls soon after a first one's release. ``smp_ready`` is
+  held low while a reset that has been seen waits for its flush request,
+  so it rises only once the flush of the last reset has ended
+  (specification, section 5.2). ``smp_ready`` stays registered and
+  blocked only synchronously, and a pulse still takes 16,563 cycles in
+  the workload.
+- The second testbench runs two minimum-length clk_ddc resets with the
+  second falling 0.25 to 3.0 clk_ddc periods after the first release,
+  each followed by a pulse, a control word or a replica load, checked on
+  the next packet (``+test=ddc_twice``). On the RTL of release 3.2 every
+  run fails.
+- The bounds on ``smp_ready`` were measured again with ``make
+  measure-rtl``. The second reset now has a row of its own (13, bound
+  19), the held headers keep 14 with their own bound of 18, and the
+  first two rows are unchanged.
+
+The release is not signed off, because the project's own targets are
+not all met. The floorplan check ends OPEN on its listed starting
+utilization (49.00%, section 8.3), the clock targets of section 7.3 stay missed
+and listed (register arrivals 0.744 ns, insertion 2.17 ns), and one SRAM
+clock pin leads its capture registers by 0.393 ns against 0.4 to 0.8 ns
+(listed). Every other own check passed in R25, the GDS antenna check
+among them.
+
+10.2 Figures
+------------
+
+The figures of the release run are given below beside release 3.2's.
+
+=================================== ====================== ======================
+Figure                              Release 3.2 (R24)      Release 3.3 (R25)
+=================================== ====================== ======================
+Setup slack, func, slow corner      +0.221 ns              +0.254 ns
+Hold slack, fast corner             +0.049 ns              +0.046 ns
+Pulse time, two iterations          16,563 cycles          16,563 cycles
+Logic cells, flip-flops             36,123, 4,133          36,138, 4,133
+Power, workload                     64.3 mW                64.2 mW
+Static IR drop (assumed feed)       0.12%                  0.11%
+DRC markers, LVS                    0, pass                0, pass
+Gates over the GDS antenna limit    0                      0 gates over 200
+Register arrivals, slow corner      0.652 ns               0.744 ns
+Insertion, slow corner              2.05 ns                2.17 ns
+SRAM leads, slow corner             +0.435 to +0.760 ns    +0.393 to +0.587 ns
+Fall of rst_ddc_n counted after     0.233 ns               0.131 ns
+an edge (pins)
+ECO rounds                          2                      1
+=================================== ====================== ======================
+
+10.3 Known weaknesses
+---------------------
+
+- The misses of section 10.1.
+- The bounds on ``smp_ready`` in the specification, section 5.2, are an
+  RTL simulation plus one edge for each synchronizer crossing on the
+  longest path. No simulation with late-resolving synchronizers was run.
+  The held-header and second-reset cases were simulated with resets of
+  the minimum length only, and a held header together with a second
+  reset, or resets while the decoder takes a stream of beats, not at
+  all.
+- A beat taken at the edge at which ``rst_ddc_n`` falls counts either way
+  when the fall comes within 0.131 ns of that edge at the pins.
+- The GDS antenna check is the project's own (``signoff/pending``), and
+  the SRAM diodes are placed by distance (section 9.3).
+- The other weaknesses of sections 8.4 and 7.4 hold.
