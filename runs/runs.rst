@@ -61,6 +61,7 @@ R21c  0d2c068  ECO round 2  +0.228    0         +0.050    0         0     750,38
 R22   8a6b5e7  final        +0.228    0         +0.050    0         0     750,389 (51.5%)
 R23   4584625  measurement  -         -         -         -         -     -
 R24   f70a692  final        +0.221    0         +0.049    0         0     763,681 (51.9%)
+R25   05cdb9d  ECO round 1  +0.254    0         +0.046    0         0     766,515 (52.0%)
 ===== ======== ============ ========= ========= ========= ========= ===== ==================
 
 R01 synthesized the first complete RTL with array multipliers (49,264
@@ -187,11 +188,20 @@ with no gate over the limit. The floorplan check ends OPEN on the listed
 starting utilization, and the two clock targets stay listed, so release
 3.2 is not signed off.
 
+R25 is release 3.3: ``smp_ready`` is also held low while ``ddc_stopped``
+is set, which mends the beat that R23 saw lost after a second clk_ddc
+reset, with the second bench's ``ddc_twice`` runs and a new ``make
+measure-rtl``. A clean clone of 05cdb9d gave SIGNOFF PASS with 29 checks
+and ANTENNA GDS PASS. The new placement left one SRAM clock lead at
+0.393 ns, below the plan's 0.4 ns, and widened the register arrivals to
+0.744 ns; both stay listed with the starting utilization and the
+insertion, so release 3.3 is not signed off.
+
 The pictures ``layout.png``, ``placed.png`` and ``clocktree.png`` were
-drawn by ``make pictures`` from R24's signed database (``placed.png``
+drawn by ``make pictures`` from R25's signed database (``placed.png``
 from its placement) and reduced with ImageMagick (``convert -resize
 1400x -colors 64``). ``congestion.png`` is still R08's: in the R16b,
 R17c and R18c runs the picture's global route left the heat map empty
-(GUI-0066), and R21b2's and R24's drew no heat map either. The picture ``gain.png`` was
+(GUI-0066), and R21b2's, R24's and R25's drew no heat map either. The picture ``gain.png`` was
 drawn by ``make gain-picture`` from the R12b database, with the 98 cells
 that the ECO added highlighted, and reduced the same way.

@@ -1,18 +1,18 @@
 name,figure,value
 ros,bench_pulse_cycles,16563
-ros,cell_area_um2,763681
+ros,cell_area_um2,766515
 ros,core_area_um2,3.32507e+06
 ros,die_area_um2,3.46387e+06
-ros,excepted_endpoints,9492
+ros,excepted_endpoints,9494
 ros,exceptions,11
-ros,hold_slack_ns,0.049011
+ros,hold_slack_ns,0.046411
 ros,max_delays_ns,47.5
 ros,period_ns,7.5
-ros,power_mw,64.3105
-ros,setup_slack_ns,0.220569
-ros,synth_cells,74078
-ros,timed_endpoints,22790
-ros,wire_length_um,2.71526e+06
+ros,power_mw,64.2452
+ros,setup_slack_ns,0.254315
+ros,synth_cells,74106
+ros,timed_endpoints,22791
+ros,wire_length_um,2.72348e+06
 ros-gain,bench_pulse_cycles,16447
 ros-gain,cell_area_um2,878242
 ros-gain,core_area_um2,3.32507e+06
