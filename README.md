@@ -64,8 +64,9 @@ changes (specification, section 5.2):
   RTL of release 3.2 all three runs fail.
 - `make measure-rtl` measured the bounds on `smp_ready` again (run
   record R25, section 2). A second reset that falls before `smp_ready`
-  has risen gives the 13th edge at most (bound 19), and the beat taken
-  there reached the decoder in all 1,568 trials.
+  has risen gives the 13th edge at most (bound 19), and in all 1,568
+  trials of the second-reset case the beat taken at the first high edge
+  reached the decoder.
 
 No ECO patch or metal-change script was written for this release: it is
 a new layout from the RTL, and the ECO stage is the flow's own.
@@ -77,8 +78,9 @@ PASS (29 checks) and ANTENNA GDS PASS with 0 gates over 200. Setup slack is
 buffers 4.96 mW, the 48 gates 0.14 mW and other logic 12.16 mW (`make
 power-table`). A fall of `rst_ddc_n` at least 0.131 ns after a clk_ddc
 edge at the pins counts as after that edge at every corner (`make
-reset-margin`). Release 3.3 is not signed
-off: besides the three listed misses of release 3.2, one SRAM clock pin
+reset-margin`). Release 3.3 is not signed off. The three misses of
+release 3.2 stay listed with R25's figures (starting utilization 49.00%,
+register arrivals 0.744 ns, insertion 2.17 ns), and one SRAM clock pin
 leads its capture registers by 0.393 ns against 0.4 to 0.8 ns, also
 listed (Status).
 
