@@ -195,7 +195,17 @@ The starting utilization is 49.00%, against 49.04% in R24: the changed
 netlist gives a design area of 1,569,550 um2 at the floorplan, against
 1,570,776 um2.
 
-6 Left open
+6 Continuous integration
+========================
+
+``.ci/run`` in a clean clone of 99bb7d2 with a bare ``PATH`` and an empty
+home folder: exit 0 after 1,135 seconds. The second bench's three
+``ddc_twice`` runs passed in coverage and in each mutant, the mutant
+check took 158 seconds, and the floorplan check ended ``FLOORPLAN CHECK
+OPEN (1 listed in signoff/pending)`` on the 49.00% starting utilization.
+The later commits change only documents.
+
+7 Left open
 ===========
 
 - The starting utilization (49.04%) and the two clock targets stay
