@@ -200,8 +200,8 @@ netlist gives a design area of 1,569,550 um2 at the floorplan, against
 
 ``.ci/run`` in a clean clone of 99bb7d2 with a bare ``PATH`` and an empty
 home folder: exit 0 after 1,135 seconds. The second bench's three
-``ddc_twice`` runs passed in coverage and in each mutant, the mutant
-check took 158 seconds, and the floorplan check ended ``FLOORPLAN CHECK
+``ddc_twice`` runs passed in the coverage check, the mutant check took
+158 seconds, and the floorplan check ended ``FLOORPLAN CHECK
 OPEN (1 listed in signoff/pending)`` on the 49.00% starting utilization.
 The later commits change only documents.
 
